@@ -1,0 +1,335 @@
+Cesme-EFPGA plan
+================
+
+Cesme-EFPGA is an embedded FPGA macro in ASAP7. Eight logic tiles stand in
+two rows of four, above and below a horizontal spine. The spine holds the
+level-link crossbar, the SoC user ports, eight block RAMs, the configuration
+ring controller, the JTAG TAP and the memory BIST. Everything that the user
+sees runs on ``fabric_clk`` at 850 MHz (1.176 ns) at the slow corner (SS,
+0.63 V, 100 C).
+
+The macro is built in two levels. ``efpga_tile`` is hardened once and placed
+eight times. ``efpga_top`` holds the spine logic, the SRAM wrappers and the
+eight tile macros. The ports, registers and command set are in
+"Cesme-EFPGA interface". The switch element follows "VLSI Design and
+Implementation of a High-Speed Multicast Switch Fabric" (Li, Venkatesan and
+Heys), section II.
+
+Logic element and cluster
+-------------------------
+
+A cluster holds ``ELEMENTS_PER_CLUSTER`` logic elements (8). An element is a
+LUT4 and one flip-flop, and its output is always registered. The LUT output
+is ``lut[{in3, in2, in1, in0}]`` for the 16 truth-table bits ``lut[15:0]``.
+The flop loads 0 while the fabric is held or in reset.
+
+Each element input has a 5-bit select over the cluster's 20 candidates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - select
+     - candidate
+   * - 0 to 11
+     - cluster network input 0 to 11
+   * - 12 to 19
+     - element 0 to 7 of the same cluster (its flop output)
+   * - 20 to 31
+     - constant 0
+
+An element therefore carries 36 configuration bits. A cluster also has a
+status byte, one bit per element, which ``cfg_capture`` loads from the
+element flops.
+
+Tile network
+------------
+
+A tile has 16 clusters in a 4 x 4 grid of four quads. Cluster ``c = 4q + k``
+is cluster ``k`` (0 to 3) of quad ``q`` (0 to 3). Quad ``q`` is at grid
+position (``q mod 2``, ``q div 2``) and cluster ``k`` at (``k mod 2``,
+``k div 2``) inside it, with x towards east and y away from the south edge.
+
+The network is built from 4 x 4 switch elements. Output ``o`` (0 to 3) of a
+switch element is a 4:1 mux over its inputs 0 to 3, steered by two
+configuration bits. Outputs 0 and 1 are the regular and alternate links of
+the first destination, outputs 2 and 3 those of the second. There are no
+tags and no arbitration. Below, ``u1[q][m]`` and ``t1[q][m]`` are the up and
+turned links of quad ``q`` at up level 1, ``t2[m]`` the turned links of up
+level 2, and ``d2[q][r]`` the links from down level 2 into quad ``q``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - element
+     - input i
+     - output o
+   * - up level 1, quad q
+     - s = 0 to 7
+     - element s of cluster i of quad q
+     - o = 0, 1: ``u1[q][2s + o]``; o = 2, 3: ``t1[q][2s + o - 2]``
+   * - up level 2
+     - n = 0 to 15
+     - ``u1[i][n]``
+     - ``t2[4n + o]``
+   * - down level 2
+     - p = 0 to 31
+     - i = 0: ``t2[p]``, 1: ``t2[p + 32]``, 2: ``down_link[p]``, 3:
+       ``down_link[p + 32]``
+     - o = 0, 1: ``d2[p mod 4][2 (p div 4) + o]``; o = 2, 3:
+       ``d2[(p + 1) mod 4][16 + 2 (p div 4) + o - 2]``
+   * - down level 1, quad q
+     - s = 0 to 11
+     - ``L[12i + s]``, where ``L[0..31] = d2[q][0..31]`` and
+       ``L[32..47] = t1[q][0..15]``
+     - network input s of cluster o of quad q
+
+The up-links leave from registers at the south edge. ``up_link[3n + o]``
+registers ``t2[4n + o]`` for n = 0 to 15 and o = 0 to 2, and the 16
+shortcuts ``up_link[48 + 4q + k]`` register ``u1[q][4k + 1]``, the alternate
+up output of up-level-1 element 2k. Every ``down_link`` bit is registered at
+the south edge before it enters down level 2.
+
+The longest path inside a tile runs from an element flop through up level 1,
+up level 2, down level 2, down level 1, an input mux and a LUT to an element
+flop, and must close in one cycle.
+
+Reachability
+~~~~~~~~~~~~
+
+The wiring above gives these paths, which the reference model and the
+testbench use to route their bitstreams.
+
+* Element e of any cluster of quad q reaches network inputs
+  ``2 ((e + 4) mod 6)`` and ``2 ((e + 4) mod 6) + 1`` of every cluster of
+  quad q through ``t1`` and down level 1 alone. Elements e and e + 6 share
+  those two inputs.
+* Element e reaches up-level-2 elements 2e and 2e + 1, hence
+  ``t2[8e .. 8e + 7]``, which reach down-level-2 elements feeding every
+  quad, and so every cluster of the tile in one cycle.
+* Element e reaches ``up_link[6e .. 6e + 5]``. Element 2k of any cluster
+  of quad q also reaches the shortcut ``up_link[48 + 4q + k]``.
+* ``down_link[j]`` reaches every cluster of quads ``j mod 4`` and
+  ``(j + 1) mod 4`` through down levels 2 and 1.
+
+Spine
+-----
+
+Tile ``t`` is in row ``r = t div 4`` (row 0 above the spine) and column
+``x = t mod 4`` (column 0 at the west end). Block RAM ``b`` stands under
+column ``b div 2``. The spine has one register stage between the tiles.
+``soc_in`` is registered before the muxes. Each down-link and ``soc_out``
+bit is an 8:1 mux with a 3-bit select, followed by a register. ``(x, r)``
+names the tile at column x and row r, ``up(x, r)[j]`` its ``up_link[j]``,
+``rd(b)[j]`` bit j of block RAM b's read data, and ``si[j]`` the SoC input
+register j.
+
+.. list-table::
+   :header-rows: 1
+
+   * - select
+     - ``down_link[j]`` of tile (x, r)
+     - ``soc_out[64h + j]``
+   * - 0
+     - ``up(x, 1-r)[j]``
+     - ``up(0, h)[j]``
+   * - 1
+     - ``up(x xor 1, r)[j]``
+     - ``up(0, 1-h)[j]``
+   * - 2
+     - ``up(x xor 1, 1-r)[j]``
+     - ``up(1, h)[j]``
+   * - 3
+     - ``rd(2x)[j]``
+     - ``up(1, 1-h)[j]``
+   * - 4
+     - ``rd(2x+1)[j]``
+     - ``rd(0)[j]``
+   * - 5
+     - ``si[64r + j]``
+     - ``rd(1)[j]``
+   * - 6
+     - j < 32: ``up(x xor 2, r)[j]``; j >= 32: ``up(x xor 2, 1-r)[j-32]``
+     - j < 32: ``up(2, h)[j]``; j >= 32: ``up(3, h)[j-32]``
+   * - 7
+     - j < 32: ``up(x xor 3, r)[j]``; j >= 32: ``up(x xor 3, 1-r)[j-32]``
+     - ``rd(2+h)[j]``
+
+Every tile has direct candidates from each of the other seven, so an
+element reaches an element of any other tile in 4 cycles (up-link register,
+spine register, down-link register, element).
+
+Block RAM ports
+~~~~~~~~~~~~~~~
+
+The SRAM inputs have no spine register, since the SRAM's own input
+registers serve. Each of the six fields of block RAM b (column x = b div 2)
+has a 3-bit select. A field takes its bits from an up-link group at a fixed
+offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - width
+     - bits of the group
+   * - write data
+     - 64
+     - 63:0
+   * - byte mask
+     - 8
+     - 31:24
+   * - write address
+     - 7
+     - 6:0
+   * - read address
+     - 7
+     - 14:8
+   * - write enable
+     - 1
+     - 16
+   * - read enable
+     - 1
+     - 17
+
+.. list-table::
+   :header-rows: 1
+
+   * - select
+     - group
+   * - 0
+     - ``up(x, 0)``
+   * - 1
+     - ``up(x, 1)``
+   * - 2
+     - ``up(x xor 1, 0)``
+   * - 3
+     - ``up(x xor 1, 1)``
+   * - 4
+     - ``si[63:0]``
+   * - 5
+     - ``si[127:64]``
+   * - 6
+     - all ones
+   * - 7
+     - all zeros
+
+Select 6 holds an enable or a mask at 1 while the up-links toggle, as the
+peak workload needs. A read of an address and a write of the same address
+at one edge returns zeros, as the interface document states.
+
+Configuration bitstream
+-----------------------
+
+The bitstream layout (positions, lanes, segment order) is in the interface
+document. Here are the segments' bit lists. Select fields are stored least
+significant bit first.
+
+Tile segment (5,760 bits, 720 positions):
+
+* Clusters 0 to 15 in order, 296 bits each. In cluster c, bit
+  ``n = 8f + e`` (f = 0 to 36, e = 0 to 7) is field bit f of element e:
+  f = 0 to 15 is ``lut[f]``, f = 16 to 35 is bit ``(f - 16) mod 5`` of the
+  select of input ``(f - 16) div 5``, and f = 36 is the element's status
+  bit. Element e thus sits in lane e.
+* Then the 128 switch elements, 8 bits each: up level 1 (quad 0 to 3,
+  element 0 to 7), up level 2 (0 to 15), down level 2 (0 to 31), down level
+  1 (quad 0 to 3, element 0 to 11). Bit ``2o + b`` is bit b of output o's
+  select.
+
+Spine segment A (1,032 bits, 129 positions): for x = 3 down to 0, the 64
+down-link selects of tile (x, 0) (``down_link[0]`` first), then the six
+field selects of block RAM 2x in the order of the field table; then the
+selects of ``soc_out[0]`` to ``soc_out[63]``. Spine segment B is the same
+with tile (x, 1), block RAM 2x + 1 and ``soc_out[64]`` to ``soc_out[127]``.
+
+Configuration bits drive fabric logic continuously. The controller shifts
+only with the fabric held in reset (clock running) or with its root clock
+gated, and restarts or releases it at least 4 ``cfg_clk`` cycles after the
+last shift. In normal operation the bits are therefore quasi-static: a path
+from a configuration flop into a ``fabric_clk`` flop is never captured
+within 4 ``cfg_clk`` cycles (20 ns) of a change. This is the one written
+reason for the ``set_max_delay`` bound of 5.0 ns with hold cut on those
+paths in ``func``, ``config`` and ``bist``. In ``shift`` and ``capture`` both
+trees run from ``cfg_clk``, and those paths are timed as ordinary
+single-clock paths.
+
+Fabric control
+--------------
+
+The fabric domain's control logic runs on the ungated ``fabric_clk`` (after
+the test-mode clock mux, before the root clock gate). It takes the
+controller's hold and stop requests through synchronizers and sets:
+
+* the effective hold, which is the hold request, or ``fabric_rst_n``, or a
+  running BIST. It reaches the user logic through registers: the spine's
+  user-reset register and each tile's input register.
+* the root clock gate enable, which is the inverse of the stop request, or
+  a running BIST.
+* the block RAM user-enable register, which is low while the effective hold
+  is in force, so that neither a half-loaded configuration nor reset
+  up-links can write a block RAM.
+* ``soc_out_advance``, high when the next edge passes the root gate and the
+  effective hold is released.
+
+The hold and stop acknowledges return to the controller through
+synchronizers, after the hold has reached the tiles and the block RAM enable
+register, and after the clock gate has taken the new enable.
+
+The BIST sequencer also runs on the ungated clock. A start arrives from the
+TAP as a level request with an acknowledge (four-phase), so the request is
+seen whatever the fabric is doing.
+
+Clocks
+------
+
+``fabric_clk``, ``cfg_clk`` and ``tck`` enter on the west edge and are
+asynchronous to each other. A clock mux wrapper selects ``cfg_clk`` for the
+fabric tree when ``test_mode`` is set, and a clock gate wrapper at the root
+stops the user fabric for readback and status capture. Each clock has its
+own tree. The top's trees balance the spine's registers and the SRAM clock
+pins against the tiles' insertion delay.
+
+In ``capture``, both tile clock pins carry ``cfg_clk``, through different
+trees at the top. The tile is signed off with a test-mode skew budget of
+30 ps between its ``fabric_clk`` and ``cfg_clk`` pins, which its constraints
+add to the hold uncertainty of paths between the two trees, and the top
+holds each tile's pin skew in test mode within 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - ``func``
+     - all three at their periods
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST idle
+   * - ``config``
+     - all three
+     - as ``func``, and the fabric hold asserted
+   * - ``shift``
+     - ``cfg_clk`` at 5.0 ns drives every flop
+     - ``test_mode`` = 1, ``scan_en`` = 1
+   * - ``capture``
+     - ``cfg_clk`` at 5.0 ns drives every flop
+     - ``test_mode`` = 1, ``scan_en`` = 0
+   * - ``bist``
+     - ``fabric_clk``, ``tck``, ``cfg_clk``
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST owns the SRAM ports, fabric
+       hold asserted
+
+Test
+----
+
+Scan replaces every flop except the TAP's own, which hold ``test_mode``, and
+the asynchronous stages of the reset synchronizers. ASAP7's scan flop has
+only QN, so chains invert. Each tile has 16 chains from ``scan_in[15:0]`` on
+its west edge to ``scan_out[15:0]`` on its east edge, balanced within one
+flop. Each chain runs once through fabric-tree flops and once through
+ring-tree flops, each run ordered by placement, so it changes tree once. A
+lockup latch sits at that change and at the chain's end, since the next
+partition follows. At the top, chain j (0 to 31) enters on ``scan_in[j]``,
+passes chain j mod 16 of the four tiles of row j div 16 from west to east,
+then a segment of the spine's own flops, and leaves on ``scan_out[j]``. No
+chain ends on the first stage of a synchronizer.

@@ -1,0 +1,11 @@
+// Static clock select, switched only while both clocks are idle.
+module clock_mux (
+    input  logic clk_a,
+    input  logic clk_b,
+    input  logic select_b,
+    output logic clk_out
+);
+
+    assign clk_out = select_b ? clk_b : clk_a;
+
+endmodule
