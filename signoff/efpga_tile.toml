@@ -1,0 +1,69 @@
+include = "signoff/efpga_tile.limits.toml"
+design = "designs/efpga_tile.json"
+
+[files]
+synth = "build/efpga_tile/1_synth.v"
+def = "build/efpga_tile/final.def"
+gds = "build/efpga_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/efpga_tile/func.sdc"]
+
+[[mode]]
+name = "config"
+sdc = ["constraints/efpga_tile/config.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/efpga_tile/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/efpga_tile/capture.sdc"]
+
+# Level links leave 411 ps inside the tile; the spine's wire across the macro takes the rest.
+[[timing.port]]
+name = ["down_link*", "up_link*", "fabric_rst_n"]
+modes = ["func", "config"]
+input_ns = [0.0, 0.765]
+output_ns = [0.0, 0.765]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["func", "config", "shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["cfg_shift", "cfg_capture"]
+modes = ["func", "config", "shift", "capture"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[crossing]]
+scheme = "static"
+from = ["*config_q*"]
+modes = ["func", "config"]
+reason = "Configuration bits change only while the fabric is held in reset or its root clock is gated, and no fabric flop captures within 4 cfg_clk cycles of a shift (Cesme-EFPGA plan, Configuration bitstream)."
+
+[[crossing]]
+scheme = "static"
+from = ["*element_q*"]
+to = ["*status_q*"]
+modes = ["func", "config"]
+reason = "The ring controller captures status only with the fabric root clock gated, so the element flops are still (Cesme-EFPGA interface, CAPTURE)."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and the chains are stitched by placement."
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,49 @@
+include = "signoff/efpga_top.limits.toml"
+design = "designs/efpga_top.json"
+patience = 3
+
+[files]
+synth = "build/efpga_top/1_synth.v"
+def = "build/efpga_top/final.def"
+gds = "build/efpga_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/efpga_top/func.sdc"]
+
+[[mode]]
+name = "config"
+sdc = ["constraints/efpga_top/config.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/efpga_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/efpga_top/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/efpga_top/bist.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "efpga_tile"
+lef = "build/efpga_tile/efpga_tile.lef"
+gds = "build/efpga_tile/final.gds"
+lib = { slow = "build/efpga_tile/efpga_tile_slow.lib", typical = "build/efpga_tile/efpga_tile_typical.lib", fast = "build/efpga_tile/efpga_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and the spine segments are stitched by placement."
+
+[power]
+workload = "test=workload"
