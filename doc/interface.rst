@@ -267,9 +267,10 @@ cycle ahead of a fabric clock stop (readback, status capture), of a hold
 (load, ``cfg_rst_n``, BIST) and of a ``fabric_rst_n`` reaching the user logic,
 so an SoC that transfers only when it is high never repeats or loses a word.
 
-From ``soc_in`` to an element flop takes 3 advancing edges (SoC register,
-down-link register, element), and from an element to ``soc_out`` 3 (up-link
-register, SoC output register, with the output visible after the second).
+From ``soc_in`` to an element flop takes 4 advancing edges (SoC input
+register, spine down-link register, tile down-link register, element), and
+from an element to ``soc_out`` 2 more (up-link register, SoC output
+register).
 
 Configuration ring controller
 -----------------------------
@@ -443,7 +444,8 @@ field from configured candidates (the plan lists them).
   stopped, the user port does not write or read the memory. Its contents
   are kept across holds, loads, readback, ``fabric_rst_n`` and
   ``cfg_rst_n``.
-* Contents after power-up are unknown.
+* Contents after power-up are unknown. A hold or reset does not clear the
+  read data either, which keeps the last word read.
 
 From an element driving a read address to an element receiving the data
 takes 5 advancing edges. From written data to an element reading it back
