@@ -1,0 +1,80 @@
+// Block RAM wrapper around one 128 x 64 register file macro.
+module bram_macro (
+    input  logic        fabric_clk,           // gated user fabric clock
+    input  logic        user_reset,
+    input  logic        user_enable,
+    input  logic [63:0] write_data,
+    input  logic [7:0]  byte_mask,
+    input  logic [6:0]  write_address,
+    input  logic [6:0]  read_address,
+    input  logic        write_enable,
+    input  logic        read_enable,
+    output logic [63:0] read_data,
+    input  logic        bist_active,
+    input  logic        bist_write_enable,
+    input  logic        bist_read_enable,
+    input  logic [6:0]  bist_write_address,
+    input  logic [6:0]  bist_read_address,
+    input  logic [63:0] bist_write_data,
+    input  logic [7:0]  bist_write_mask,
+    output logic [63:0] macro_read_data
+);
+
+    logic        user_write;
+    logic        user_read;
+    logic        macro_write_enable;
+    logic        macro_read_enable;
+    logic [6:0]  macro_write_address;
+    logic [6:0]  macro_read_address;
+    logic [63:0] macro_write_data;
+    logic [7:0]  macro_byte_mask;
+    logic [63:0] macro_bit_mask;
+    logic        collision_q;
+
+    // USER PORT
+
+    assign user_write = write_enable & user_enable;
+    assign user_read = read_enable & user_enable;
+
+    // BIST TAKEOVER
+
+    assign macro_write_enable = bist_active ? bist_write_enable : user_write;
+    assign macro_read_enable = bist_active ? bist_read_enable : user_read;
+    assign macro_write_address = bist_active ? bist_write_address : write_address;
+    assign macro_read_address = bist_active ? bist_read_address : read_address;
+    assign macro_write_data = bist_active ? bist_write_data : write_data;
+    assign macro_byte_mask = bist_active ? bist_write_mask : byte_mask;
+
+    for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_mask
+        assign macro_bit_mask[8 * byte_index +: 8] = {8{macro_byte_mask[byte_index]}};
+    end
+
+    // MACRO
+
+    fakeregfile_128x64 u_macro (
+        .rclk      (fabric_clk),
+        .wclk      (fabric_clk),
+        .ren_in    (macro_read_enable),
+        .wen_in    (macro_write_enable),
+        .raddr_in  (macro_read_address),
+        .waddr_in  (macro_write_address),
+        .wdata_in  (macro_write_data),
+        .wmask_in  (macro_bit_mask),
+        .rdata_out (macro_read_data)
+    );
+
+    // COLLISION ZEROS
+
+    // The macro's read is undefined when the same edge writes the word, so that
+    // read returns zeros until the next user read.
+    always_ff @(posedge fabric_clk) begin
+        if (user_reset) begin
+            collision_q <= 1'b0;
+        end else if (user_read) begin
+            collision_q <= user_write && (write_address == read_address);
+        end
+    end
+
+    assign read_data = collision_q ? '0 : macro_read_data;
+
+endmodule
