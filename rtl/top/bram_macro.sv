@@ -1,7 +1,6 @@
 // Block RAM wrapper around one 128 x 64 register file macro.
 module bram_macro (
     input  logic        fabric_clk,           // gated user fabric clock
-    input  logic        user_reset,
     input  logic        user_enable,
     input  logic [63:0] write_data,
     input  logic [7:0]  byte_mask,
@@ -66,11 +65,10 @@ module bram_macro (
     // COLLISION ZEROS
 
     // The macro's read is undefined when the same edge writes the word, so that
-    // read returns zeros until the next user read.
+    // read returns zeros until the next user read. The flag has no reset,
+    // because the read data must keep the last word read across holds and resets.
     always_ff @(posedge fabric_clk) begin
-        if (user_reset) begin
-            collision_q <= 1'b0;
-        end else if (user_read) begin
+        if (user_read) begin
             collision_q <= user_write && (write_address == read_address);
         end
     end
