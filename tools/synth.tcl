@@ -27,10 +27,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # MACROS
 if {$level eq "efpga_top"} {
-    set tile_view $build_dir/../efpga_tile/efpga_tile.lib
-    if {[file exists $tile_view]} {
-        read_liberty $tile_view
-    }
+    read_liberty $build_dir/../efpga_tile/efpga_tile_slow.lib
     read_liberty $lib_dir/fakeregfile_128x64.lib
 }
 
