@@ -1,0 +1,27 @@
+# FLOORPLAN
+set CORE_UTILIZATION 0.52
+set AREA_GROWTH 1.25            ;# scan flops, clock trees, scan-enable buffers, hold repair
+set OUTLINE_GRID 2.16           ;# 8 rows, 40 sites, and whole pitches of M2 to M6
+set CORE_MARGIN 2.16
+set PLACE_SITE asap7sc7p5t
+set SOUTH_PIN_LAYER M5
+set SIDE_PIN_LAYER M4
+set PIN_CORNER_SPACE 4.32
+set TAP_CELL TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+set LINK_BAND_DENSITY 0.35      ;# link registers and their reset gates, with room for buffers
+
+# POWER GRID
+set RAIL_WIDTH 0.018
+set M5_STRAP_WIDTH 0.12
+set M5_STRAP_SPACING 0.072
+set M5_STRAP_PITCH 5.4
+set M6_STRAP_WIDTH 0.288
+set M6_STRAP_SPACING 0.096
+set M6_STRAP_PITCH 5.4
+
+# PLACEMENT
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M6
+set PLACE_DENSITY 0.62
+set ROUTING_LAYER_ADJUSTMENT 0.25
