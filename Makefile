@@ -49,7 +49,7 @@ $(2)/1_synth.v: $(2)/1_synth.stamp
 
 $(2)/2_1_floorplan.stamp: $(2)/1_synth.v $(4) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(LIBRARY_SCRIPTS) \
-	    flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl constraints/$(1)/flow.sdc
+	    flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl
 
 $(2)/2_1_floorplan.odb $(2)/2_1_floorplan.def &: $(2)/2_1_floorplan.stamp
 	@mkdir -p $(2)/logs
@@ -58,7 +58,7 @@ $(2)/2_1_floorplan.odb $(2)/2_1_floorplan.def &: $(2)/2_1_floorplan.stamp
 
 $(2)/2_2_power_grid.stamp: $(2)/2_1_floorplan.odb $(4) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(LIBRARY_SCRIPTS) \
-	    flow/$(1)/settings.tcl flow/$(1)/power_grid.tcl constraints/$(1)/flow.sdc
+	    flow/$(1)/settings.tcl flow/$(1)/power_grid.tcl flow/scan/swap.tcl
 
 $(2)/2_2_power_grid.odb $(2)/2_2_power_grid.def &: $(2)/2_2_power_grid.stamp
 	@mkdir -p $(2)/logs
@@ -67,7 +67,7 @@ $(2)/2_2_power_grid.odb $(2)/2_2_power_grid.def &: $(2)/2_2_power_grid.stamp
 
 $(2)/3_1_global_place.stamp: $(2)/2_2_power_grid.odb $(4) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(LIBRARY_SCRIPTS) \
-	    flow/$(1)/settings.tcl flow/global_place.tcl constraints/$(1)/flow.sdc
+	    flow/$(1)/settings.tcl flow/global_place.tcl flow/scan/stitch.tcl constraints/$(1)/flow.sdc
 
 $(2)/3_1_global_place.odb $(2)/3_1_global_place.def &: $(2)/3_1_global_place.stamp
 	@mkdir -p $(2)/logs

@@ -16,6 +16,9 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # REPORTS
 estimate_parasitics -placement
@@ -34,4 +37,4 @@ write_def $results/3_2_detail_place.def
 
 # CONGESTION
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
-global_route -allow_congestion -congestion_report_file $results/3_2_detail_place.congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $results/3_2_detail_place.congestion.rpt

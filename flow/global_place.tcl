@@ -21,6 +21,12 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -l
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
+# SCAN STITCH
+set ::scan_level $design
+source flow/scan/stitch.tcl
+
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -43,7 +43,7 @@ set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports {scan_out[*]}]
 
 # QUASI-STATIC CONFIGURATION
 set config_flops [get_cells -hierarchical *config_q*]
-set status_flops [get_cells -hierarchical *status_q*]
+set ring_flops [get_cells -hierarchical {*config_q* *status_q*}]
 
 # Configuration bits change only while the fabric is held or its clock is
 # stopped, and 4 cfg_clk cycles pass before it runs again: one cfg_clk period
@@ -51,10 +51,18 @@ set status_flops [get_cells -hierarchical *status_q*]
 set_max_delay 5000 -ignore_clock_latency -from $config_flops -to [get_clocks fabric_clk]
 set_false_path -hold -from $config_flops -to [get_clocks fabric_clk]
 
-# The status byte captures the element flops only while the fabric clock is
-# stopped, so these paths get the same static bound.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks fabric_clk] -to $status_flops
-set_false_path -hold -from [get_clocks fabric_clk] -to $status_flops
+# From the fabric tree into the ring tree run the status capture, which the
+# controller makes only with the fabric clock stopped, and the scan hop where
+# each chain changes tree, idle while scan_en is low. Both get the same
+# static bound.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks fabric_clk] -to $ring_flops
+set_false_path -hold -from [get_clocks fabric_clk] -to $ring_flops
+
+# SCAN INPUTS
+# scan_in reaches the fabric tree only through the scan inputs of its flops,
+# which carry nothing while scan_en is low, so it gets the static bound too.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks fabric_clk]
 
 # SCAN ENABLE
 # scan_en settles before the test clocks start, and only in test mode do both

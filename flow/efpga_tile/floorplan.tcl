@@ -5,7 +5,6 @@ source flow/efpga_tile/settings.tcl
 set results $::env(RESULTS_DIR)
 read_verilog $results/1_synth.v
 link_design efpga_tile
-read_sdc constraints/efpga_tile/flow.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

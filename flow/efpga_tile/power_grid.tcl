@@ -2,7 +2,6 @@ set results $::env(RESULTS_DIR)
 read_db $results/2_1_floorplan.odb
 source flow/libraries.tcl
 source flow/efpga_tile/settings.tcl
-read_sdc constraints/efpga_tile/flow.sdc
 
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -25,6 +24,12 @@ add_pdn_connect -grid tile_grid -layers {M1 M2}
 add_pdn_connect -grid tile_grid -layers {M2 M5}
 add_pdn_connect -grid tile_grid -layers {M5 M6}
 pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# SCAN SWAP
+set ::scan_level efpga_tile
+source flow/scan/swap.tcl
 
 write_db $results/2_2_power_grid.odb
 write_def $results/2_2_power_grid.def
