@@ -408,6 +408,9 @@ proc scan_wire_chain {chain entry_net elements exit_port} {
     set old_net [$exit_port getNet]
     $exit_port disconnect
     $exit_port connect $net
+    if {$old_net ne "NULL" && [$old_net getName] eq [$exit_port getName]} {
+        $old_net rename "scan_chain${chain}_segment_in"
+    }
     if {$old_net ne "NULL" && [$old_net getBTermCount] == 0} {
         set loads 0
         foreach iterm [$old_net getITerms] {

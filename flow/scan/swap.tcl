@@ -29,7 +29,7 @@ if {$::scan_level eq "efpga_top"} {
 
 # MASTER CLASSES
 proc scan_master_class {master} {
-    if {![$master isSequential]} {
+    if {[$master isBlock] || ![$master isSequential]} {
         return other
     }
     set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
