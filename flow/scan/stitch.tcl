@@ -81,11 +81,10 @@ proc scan_trace_clock {net} {
             }
         }
         foreach input $inputs {
-            set upstream [$input getNet]
-            if {$input eq "NULL" || $upstream eq "NULL"} {
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
                 continue
             }
-            lassign [scan_trace_clock $upstream] upstream_ports upstream_gates
+            lassign [scan_trace_clock [$input getNet]] upstream_ports upstream_gates
             lappend ports {*}$upstream_ports
             lappend gates {*}$upstream_gates
         }
@@ -288,6 +287,32 @@ proc scan_port_point {bterm} {
 }
 
 # WIRING
+# Loads of a net, looking through buffers: {inst ITERM} and {port BTERM}.
+proc scan_loads {net} {
+    set loads {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend loads [list port $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[scan_cell_class [$inst getMaster]] eq "buffer"} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend loads {*}[scan_loads [$output getNet]]
+                }
+            }
+        } else {
+            lappend loads [list inst $iterm]
+        }
+    }
+    return $loads
+}
+
 proc scan_net {name} {
     global block
     set net [$block findNet $name]
@@ -447,8 +472,11 @@ foreach inst [$block getInsts] {
     if {[scan_cell_class [$inst getMaster]] ne "scan_flop"} {
         continue
     }
-    lassign [scan_clock_of $inst] tree domain clock_net
     set name [$inst getName]
+    if {![$inst isPlaced]} {
+        error "scan stitch: $name is not placed, and the chains follow placement"
+    }
+    lassign [scan_clock_of $inst] tree domain clock_net
     lappend flops [list $name {*}[scan_center [$inst getBBox]]]
     dict set tree_of $name [list $tree $clock_net]
     if {[scan_is_first_stage $inst $domain]} {
@@ -575,11 +603,12 @@ if {$::scan_level eq "efpga_top"} {
         set tile_chain [expr {$chain % 16}]
         set net [$input_port getNet]
         set tiles {}
-        while {1} {
+        while {$net ne "NULL"} {
             set tile_input ""
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getInst] isBlock] && [[$iterm getMTerm] getName] eq "scan_in\[$tile_chain\]"} {
-                    set tile_input $iterm
+            foreach load [scan_loads $net] {
+                if {[lindex $load 0] eq "inst" && [[[lindex $load 1] getInst] isBlock]
+                        && [[[lindex $load 1] getMTerm] getName] eq "scan_in\[$tile_chain\]"} {
+                    set tile_input [lindex $load 1]
                 }
             }
             if {$tile_input eq ""} {
@@ -588,11 +617,8 @@ if {$::scan_level eq "efpga_top"} {
             set tile [$tile_input getInst]
             lappend tiles $tile
             set net [[$tile findITerm "scan_out\[$tile_chain\]"] getNet]
-            if {$net eq "NULL"} {
-                error "scan stitch: scan_out\[$tile_chain\] of [$tile getName] is open"
-            }
         }
-        if {[llength $tiles] != $tile_count || [$output_port getNet] ne $net} {
+        if {[llength $tiles] != $tile_count || [list port $output_port] ni [scan_loads $net]} {
             error "scan stitch: scan_in\[$chain\] does not pass $tile_count tiles to scan_out\[$chain\]"
         }
         lappend segments [list $chain [lindex $tiles end] $net $output_port]
@@ -689,7 +715,10 @@ odb::dbNet_destroy $tie_net
 odb::dbInst_destroy $tie
 
 # REPORT
-puts [format "%-6s %7s %13s %8s %7s" chain length tree_changes latches wire_um]
+if {$::scan_level eq "efpga_top"} {
+    puts "The flops of a top chain are those of its spine segment, behind four tile chains."
+}
+puts [format "%-6s %7s %13s %8s %7s" chain flops tree_changes latches wire_um]
 set lengths {}
 set units [$block getDbUnitsPerMicron]
 foreach row [lsort -integer -index 0 $table] {

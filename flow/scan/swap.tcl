@@ -194,7 +194,7 @@ puts "scan swap $::scan_level: [llength $swap_list] flops swapped"
 foreach master_name [lsort [array names swapped_count]] {
     puts [format "  %-28s -> %-26s %6d" $master_name [$twin_of($master_name) getName] $swapped_count($master_name)]
 }
-puts "scan swap $::scan_level: [llength $tap_kept] TAP flops kept $tap_prefixes"
+puts "scan swap $::scan_level: [llength $tap_kept] TAP flops kept"
 puts "scan swap $::scan_level: [llength $async_kept] asynchronous set or reset flops kept"
 foreach name [lsort $async_kept] {
     puts "  $name"
