@@ -575,7 +575,7 @@ if {$::scan_level eq "efpga_tile"} {
             $input_port connect $entry_net
         }
         set latches [scan_wire_chain $chain $entry_net $elements $output_port]
-        lappend table [list $chain [expr {$fabric_length + $ring_length}] 1 $latches $fabric_length $ring_length $wire]
+        lappend table [list $chain [expr {$fabric_length + $ring_length}] 1 $latches "$fabric_length+$ring_length" $wire]
     }
 }
 
@@ -701,7 +701,11 @@ if {$::scan_level eq "efpga_top"} {
         }
 
         set latches [scan_wire_chain $chain $tile_net $elements $output_port]
-        lappend table [list $chain [llength $zone_points] [expr {[llength $best_runs] - 1}] $latches "" "" $best_length]
+        set run_lengths {}
+        foreach run $best_runs {
+            lappend run_lengths [llength $run]
+        }
+        lappend table [list $chain [llength $zone_points] [expr {[llength $best_runs] - 1}] $latches [join $run_lengths +] $best_length]
     }
 }
 
@@ -718,12 +722,12 @@ odb::dbInst_destroy $tie
 if {$::scan_level eq "efpga_top"} {
     puts "The flops of a top chain are those of its spine segment, behind four tile chains."
 }
-puts [format "%-6s %7s %13s %8s %7s" chain flops tree_changes latches wire_um]
+puts [format "%-6s %7s %13s %8s %-12s %7s" chain flops tree_changes latches runs wire_um]
 set lengths {}
 set units [$block getDbUnitsPerMicron]
 foreach row [lsort -integer -index 0 $table] {
-    lassign $row chain length changes latches - - wire
+    lassign $row chain length changes latches runs wire
     lappend lengths $length
-    puts [format "%-6d %7d %13d %8d %7.0f" $chain $length $changes $latches [expr {double($wire) / $units}]]
+    puts [format "%-6d %7d %13d %8d %-12s %7.0f" $chain $length $changes $latches $runs [expr {double($wire) / $units}]]
 }
 puts "scan stitch $::scan_level: [llength $table] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
