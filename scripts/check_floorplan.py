@@ -678,17 +678,18 @@ def check_top_floorplan(report, design, macros):
                 f"span centered {offset:+.1f} um off, limit {limit:.1f} um")
 
 
-def check_keepouts(report, design, macros, sites):
+def check_keepouts(report, design, macros, sites, settings):
     core = core_box(design, sites)
     keepouts = list(design.blockages)
     macro_count = 0
+    setting_halo = float(settings.get("MACRO_HALO", 0.0))
     for name, component in design.components.items():
         macro = macros[component["master"]]
         if not macro.kind.startswith("BLOCK"):
             continue
         macro_count += 1
         box = footprint(component, macro)
-        left, bottom, right, top = component["halo"] or (0.0, 0.0, 0.0, 0.0)
+        left, bottom, right, top = component["halo"] or (setting_halo,) * 4
         keepouts.append((box[0] - left, box[1] - bottom, box[2] + right, box[3] + top))
     outside = 0
     inside = 0
@@ -703,7 +704,8 @@ def check_keepouts(report, design, macros, sites):
             inside += 1
     report.line(outside == 0 and inside == 0, "keep-outs",
                 f"{outside} cells outside the core rows, {inside} cells in the {len(keepouts)} keep-outs "
-                f"({macro_count} macros with their halos, {len(design.blockages)} placement blockages)")
+                f"({macro_count} macros with their halos of {setting_halo} um unless the DEF gives one, "
+                f"{len(design.blockages)} placement blockages)")
 
 
 def check_layers(report, level, design, settings, stage, tech_layers):
@@ -852,7 +854,7 @@ def main():
         check_pins(report, arguments.level, design)
         if arguments.level == "efpga_top":
             check_top_floorplan(report, design, macros)
-        check_keepouts(report, design, macros, sites)
+        check_keepouts(report, design, macros, sites, settings)
         check_layers(report, arguments.level, design, settings, stage, layers)
         check_chains(report, arguments.level, design, macros, tile_lengths)
     except (ParseError, KeyError, ValueError, IndexError) as error:
