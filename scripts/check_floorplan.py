@@ -241,8 +241,9 @@ def footprint(component, macro):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def overlap(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+def overlap(first, second, tolerance=0.001):
+    return (first[0] < second[2] - tolerance and second[0] < first[2] - tolerance
+            and first[1] < second[3] - tolerance and second[1] < first[3] - tolerance)
 
 
 def pin_center(pin):
