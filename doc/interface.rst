@@ -445,7 +445,8 @@ field from configured candidates (the plan lists them).
   are kept across holds, loads, readback, ``fabric_rst_n`` and
   ``cfg_rst_n``.
 * Contents after power-up are unknown. A hold or reset does not clear the
-  read data either, which keeps the last word read.
+  read data either, which keeps the last word read. After a BIST the read
+  data shows the BIST's last read, which is a word of zeros.
 
 From an element driving a read address to an element receiving the data
 takes 5 advancing edges. From written data to an element reading it back

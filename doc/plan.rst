@@ -272,6 +272,11 @@ controller's hold and stop requests through synchronizers and sets:
 * ``soc_out_advance``, high when the next edge passes the root gate and the
   effective hold is released.
 
+The tiles register their reset input once more, so the spine's user
+registers, the block RAM user enable and ``soc_out_advance`` take the hold
+from the same stage as the tiles' input registers. Every user register of
+the macro therefore enters and leaves the hold at the same edge.
+
 The hold and stop acknowledges return to the controller through
 synchronizers, after the hold has reached the tiles and the block RAM enable
 register, and after the clock gate has taken the new enable.
