@@ -5,7 +5,7 @@ set stage $::env(STAGE)
 source flow/lef.tcl
 read_def $results/$stage.def
 
-save_image -width 1200 \
+save_image -resolution 0.1 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $results/$stage.png

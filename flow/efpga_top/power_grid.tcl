@@ -1,0 +1,55 @@
+set results $::env(RESULTS_DIR)
+read_db $results/2_1_floorplan.odb
+source flow/libraries.tcl
+source flow/efpga_top/settings.tcl
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails under the rows and M5 straps feed the spine's cells. M7 runs over
+# the whole macro and lands on the tiles' M6 pins; dense M8 and M9 straps
+# carry the current from the bumps, which sit over the whole macro, and M9
+# holds the supply pins.
+define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top_grid -layer M1 -width $RAIL_WIDTH -followpins
+add_pdn_stripe -grid top_grid -layer M2 -width $RAIL_WIDTH -followpins
+add_pdn_stripe -grid top_grid -layer M5 -width $M5_STRAP_WIDTH -spacing $M5_STRAP_SPACING \
+    -pitch $M5_STRAP_PITCH -offset [expr {$M5_STRAP_PITCH / 2}]
+add_pdn_stripe -grid top_grid -layer M7 -width $M7_STRAP_WIDTH -spacing $M7_STRAP_SPACING \
+    -pitch $M7_STRAP_PITCH -offset [expr {$M7_STRAP_PITCH / 2}]
+add_pdn_stripe -grid top_grid -layer M8 -width $UPPER_STRAP_WIDTH -spacing $UPPER_STRAP_SPACING \
+    -pitch $UPPER_STRAP_PITCH -offset [expr {$UPPER_STRAP_PITCH / 2}]
+add_pdn_stripe -grid top_grid -layer M9 -width $UPPER_STRAP_WIDTH -spacing $UPPER_STRAP_SPACING \
+    -pitch $UPPER_STRAP_PITCH -offset [expr {$UPPER_STRAP_PITCH / 2}]
+add_pdn_connect -grid top_grid -layers {M1 M2}
+add_pdn_connect -grid top_grid -layers {M2 M5}
+add_pdn_connect -grid top_grid -layers {M5 M7}
+add_pdn_connect -grid top_grid -layers {M7 M8}
+
+# Default M8 to M9 vias break the cut spacing rule, so their cuts are spread.
+add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# Default M6 to M7 vias break the V6 spacing rule, so their cuts are spread.
+define_pdn_grid -name tile_grid -voltage_domains CORE -macro -cells efpga_tile
+add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch 0.078
+
+# REGISTER FILES
+define_pdn_grid -name register_file_grid -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -halo [list $MACRO_HALO $MACRO_HALO $MACRO_HALO $MACRO_HALO]
+add_pdn_connect -grid register_file_grid -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# SCAN SWAP
+set ::scan_level efpga_top
+source flow/scan/swap.tcl
+
+write_db $results/2_2_power_grid.odb
+write_def $results/2_2_power_grid.def
