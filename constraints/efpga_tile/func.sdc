@@ -39,11 +39,12 @@ set_input_delay {*}[at_mean_arrival cfg_clk] -max 2500 $ring_controls
 set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $ring_controls
 
 # SCAN PORTS
-set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay {*}[at_mean_arrival cfg_clk] -max 2000 $scan_inputs
-set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $scan_inputs
-set_output_delay {*}[at_mean_arrival cfg_clk] -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports {scan_out[*]}]
+# The scan ports carry nothing while scan_en is low, so one cfg_clk period
+# bounds them, hold cut.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # QUASI-STATIC CONFIGURATION
 set config_flops [get_cells -hierarchical *config_q*]
@@ -61,9 +62,3 @@ set_false_path -hold -from $config_flops -to [get_clocks fabric_clk]
 # static bound.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks fabric_clk] -to $ring_flops
 set_false_path -hold -from [get_clocks fabric_clk] -to $ring_flops
-
-# SCAN INPUTS
-# scan_in reaches the fabric tree only through the scan inputs of its flops,
-# which carry nothing while scan_en is low, so it gets the static bound too.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks fabric_clk]
-set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks fabric_clk]

@@ -41,7 +41,7 @@ set_input_delay {*}[at_mean_arrival cfg_clk] -max 2500 $ring_controls
 set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $ring_controls
 
 # SCAN PORTS
-set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival cfg_clk] -max 2000 $scan_inputs
 set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival cfg_clk] -max 2000 [get_ports {scan_out[*]}]

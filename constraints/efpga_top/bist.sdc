@@ -68,11 +68,12 @@ set_output_delay {*}[at_mean_arrival tck] -max 10000 [get_ports tdo]
 set_output_delay {*}[at_mean_arrival tck] -min 0 [get_ports tdo]
 
 # SCAN PORTS
-set scan_inputs [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}[at_mean_arrival cfg_clk] -max 2000 $scan_inputs
-set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $scan_inputs
-set_output_delay {*}[at_mean_arrival cfg_clk] -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports {scan_out[*]}]
+# The scan ports carry nothing while scan_en is low, so one cfg_clk period
+# bounds them, hold cut.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # RESETS
 # The three resets are asserted asynchronously at their synchronizers and
@@ -109,12 +110,9 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks tck]
 
 # SCAN CHAINS
-# Each chain enters a tile on the fabric tree, coming from a pin or from the
-# ring tree of the tile to its west, and may leave the spine from the fabric
-# tree. These hops carry nothing while scan_en is low, so one cfg_clk period
-# bounds them, hold cut.
+# Each chain enters a tile on the fabric tree, coming from the ring tree of
+# the tile to its west. These hops carry nothing while scan_en is low, so
+# one cfg_clk period bounds them, hold cut.
 set tile_scan_inputs [get_pins -hierarchical {g_tile*/scan_in[*]}]
 set_max_delay 5000 -ignore_clock_latency -through $tile_scan_inputs -to [get_clocks fabric_clk]
 set_false_path -hold -through $tile_scan_inputs -to [get_clocks fabric_clk]
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_ports {scan_out[*]}]
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_ports {scan_out[*]}]

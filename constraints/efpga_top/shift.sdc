@@ -53,9 +53,8 @@ set_output_delay {*}[at_mean_arrival tck] -max 10000 [get_ports tdo]
 set_output_delay {*}[at_mean_arrival tck] -min 0 [get_ports tdo]
 
 # SCAN PORTS
-set scan_inputs [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}[at_mean_arrival cfg_clk] -max 2000 $scan_inputs
-set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $scan_inputs
+set_input_delay {*}[at_mean_arrival cfg_clk] -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival cfg_clk] -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports {scan_out[*]}]
 
