@@ -21,6 +21,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # test_mode is the TAP's scan-select register, which stores the value
 # and drives QN.
 set_case_analysis 0 [get_pins {u_jtag_tap.test_mode*/QN}]
+# Capture mode: fabric_clk reaches no flop. It is held, so that the mux's
+# redundant term passes none of its edges.
+set_case_analysis 0 [get_ports fabric_clk]
 # Capture mode: every flop loads its functional input.
 set_case_analysis 0 [get_ports scan_en]
 

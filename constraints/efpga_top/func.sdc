@@ -30,7 +30,7 @@ set_case_analysis 1 [get_pins {u_bist_sequencer.busy*/QN}]
 # The mux is the one load of the fabric_clk pin. Its gates keep a redundant
 # term through which cfg_clk would still pass the held select, so cfg_clk is
 # stopped at its output.
-set clock_mux [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports fabric_clk]] -filter "direction == input"]]
+set clock_mux [get_cells -of_objects [get_pins -of_objects [get_nets fabric_clk] -filter "direction == input"]]
 set_sense -type clock -stop_propagation -clocks [get_clocks cfg_clk] [get_pins -of_objects $clock_mux -filter "direction == output"]
 
 # PORT ELECTRICAL
