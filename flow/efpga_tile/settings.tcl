@@ -1,7 +1,7 @@
 # FLOORPLAN
 set CORE_UTILIZATION 0.52
 set AREA_GROWTH 1.25            ;# scan flops, clock trees, scan-enable buffers, hold repair
-set OUTLINE_GRID 2.16           ;# 8 rows, 40 sites, and whole pitches of M2 to M6
+set OUTLINE_GRID 2.16           ;# 8 rows, 40 sites, and whole pitches of M2 to M5
 set CORE_MARGIN 2.16
 set PLACE_SITE asap7sc7p5t
 set SOUTH_PIN_LAYER M5
