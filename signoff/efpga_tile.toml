@@ -25,7 +25,7 @@ sdc = ["constraints/efpga_tile/capture.sdc"]
 # Level links leave 411 ps inside the tile; the spine's wire across the macro takes the rest.
 [[timing.port]]
 name = ["down_link*", "up_link*", "fabric_rst_n"]
-modes = ["func", "config"]
+modes = ["func", "config", "shift", "capture"]
 input_ns = [0.0, 0.765]
 output_ns = [0.0, 0.765]
 
@@ -45,6 +45,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Ports are driven and loaded as by the spine's registers.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
 
 [[crossing]]
 scheme = "static"

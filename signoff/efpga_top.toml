@@ -39,6 +39,44 @@ lef = "build/efpga_tile/efpga_tile.lef"
 gds = "build/efpga_tile/final.gds"
 lib = { slow = "build/efpga_tile/efpga_tile_slow.lib", typical = "build/efpga_tile/efpga_tile_typical.lib", fast = "build/efpga_tile/efpga_tile_fast.lib" }
 
+# The TAP keeps running in the test modes, since it holds test_mode.
+[[timing.clock]]
+name = "tck"
+modes = ["shift", "capture"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.035]
+
+# The test modes keep the functional budgets of every port.
+[[timing.port]]
+name = ["soc_in*", "soc_out*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["tdi", "tms", "tdo"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Ports are driven and loaded as by SoC registers beside the macro.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
