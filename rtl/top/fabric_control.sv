@@ -19,7 +19,9 @@ module fabric_control (
     logic stop_sync;
     logic hold_next;
     logic gate_next;
+    logic hold_stage;
     logic tile_hold;   // copy of the tiles' own reset input register
+    logic tile_hold_next;
     logic hold_reached;
     logic release_reached;
 
@@ -43,30 +45,39 @@ module fabric_control (
 
     assign gate_next = fabric_reset | bist_busy | ~stop_sync;
 
+    assign tile_hold_next = gate_enable ? hold_stage : tile_hold;
+
     // HOLD AND GATE REGISTERS
+    // The tiles register tile_reset_n once more. The spine's user registers
+    // enter the hold a stage ahead of the tiles, so soc_out never moves at an
+    // edge without soc_out_advance, and leave it with the tiles' copy, so
+    // every user register starts at the same edge. The block RAM enable
+    // also drops a stage early, so no write can slip in behind the hold.
     always_ff @(posedge clk) begin
         if (fabric_reset) begin
             gate_enable <= 1'b1;
-            user_reset <= 1'b1;
+            hold_stage <= 1'b1;
             tile_reset_n <= '0;
             bram_user_enable <= 1'b0;
             soc_out_advance <= 1'b0;
         end else begin
             gate_enable <= gate_next;
-            user_reset <= hold_next;
+            hold_stage <= hold_next;
             tile_reset_n <= {8{~hold_next}};
             bram_user_enable <= ~hold_next;
-            soc_out_advance <= gate_next & ~hold_next;
+            soc_out_advance <= gate_next & ~hold_next & ~tile_hold_next;
         end
     end
+
+    assign user_reset = hold_stage | tile_hold;
 
     // ACKNOWLEDGES
     // The tiles register their reset input on the gated clock, so the copy
     // follows only at edges that pass the root gate. While the gate is shut
     // the tiles take no edge, and the next one that passes reaches their
     // input register first, so the acknowledge does not wait for it.
-    assign hold_reached = user_reset & (tile_hold | ~gate_enable);
-    assign release_reached = ~user_reset & (~tile_hold | ~gate_enable);
+    assign hold_reached = hold_stage & (tile_hold | ~gate_enable);
+    assign release_reached = ~hold_stage & (~tile_hold | ~gate_enable);
 
     always_ff @(posedge clk) begin
         if (fabric_reset) begin
@@ -74,9 +85,7 @@ module fabric_control (
             hold_ack <= 1'b1;
             stop_ack <= 1'b0;
         end else begin
-            if (gate_enable) begin
-                tile_hold <= user_reset;
-            end
+            tile_hold <= tile_hold_next;
 
             if (hold_reached) begin
                 hold_ack <= 1'b1;
