@@ -5,19 +5,22 @@ module bist_sequencer (
     input  logic             start_request,
     output logic             start_ack,
     input  logic             hold_in_force,
-    input  logic [7:0][63:0] read_data,
+    input  logic [7:0]       mismatch,
     output logic             bist_active,
     output logic             bist_write_enable,
     output logic             bist_read_enable,
     output logic [6:0]       bist_write_address,
     output logic [6:0]       bist_read_address,
-    output logic [63:0]      bist_write_data,
+    output logic             bist_write_value,
     output logic [7:0]       bist_write_mask,
+    output logic             compare_valid,
+    output logic [7:0]       compare_expect,
     output logic             busy,
     output logic             done,
     output logic             refused,
     output logic [7:0]       pass,
-    output logic [7:0]       fail
+    output logic [7:0]       fail,
+    output logic             all_pass
 );
 
     localparam logic [3:0] LAST_ELEMENT = 4'd10;
@@ -51,11 +54,7 @@ module bist_sequencer (
     logic            write_issue;
     logic            last_step;
 
-    logic            write_value;
     logic [7:0]      read_expect;
-    logic            compare_valid;
-    logic [7:0]      compare_expect;
-    logic [7:0][7:0] byte_mismatch;
     logic [7:0]      error;
 
     // START SYNCHRONIZER
@@ -142,6 +141,7 @@ module bist_sequencer (
             refused <= 1'b0;
             pass <= '0;
             fail <= '0;
+            all_pass <= 1'b0;
             element <= '0;
             step <= '0;
         end else begin
@@ -156,6 +156,7 @@ module bist_sequencer (
                     refused <= 1'b0;
                     pass <= '0;
                     fail <= '0;
+                    all_pass <= 1'b0;
                     step <= '0;
                 end else begin
                     refused <= 1'b1;
@@ -192,6 +193,7 @@ module bist_sequencer (
                     if (step == DRAIN_CYCLES) begin
                         pass <= ~error;
                         fail <= error;
+                        all_pass <= ~|error;
                     end
                     if (step == DRAIN_CYCLES + 8'd1) begin
                         phase <= IDLE;
@@ -213,7 +215,7 @@ module bist_sequencer (
             bist_read_address <= '0;
             bist_write_address <= '0;
             bist_write_mask <= '0;
-            write_value <= 1'b0;
+            bist_write_value <= 1'b0;
             read_expect <= '0;
         end else begin
             bist_read_enable <= (phase == MARCH) & read_issue;
@@ -221,38 +223,31 @@ module bist_sequencer (
             bist_read_address <= step_address;
             bist_write_address <= element_reads ? bist_read_address : step_address;
             bist_write_mask <= element_write_mask;
-            write_value <= element_write_value;
+            bist_write_value <= element_write_value;
             read_expect <= element_expect;
         end
     end
 
     assign bist_active = busy;
-    assign bist_write_data = {64{write_value}};
 
     // READ COMPARE
-    // Read data is checked a byte at a time in the cycle after the memory
-    // returns it, and folded into the error bits one cycle later.
+    // Each block RAM wrapper compares its own read data in the cycle after
+    // the memory returns it, so only one mismatch bit per macro crosses the
+    // spine. The bits are folded into the error bits one cycle later.
     always_ff @(posedge clk) begin
         if (fabric_reset) begin
             compare_valid <= 1'b0;
             compare_expect <= '0;
-            byte_mismatch <= '0;
             error <= '0;
         end else begin
             compare_valid <= bist_read_enable;
             compare_expect <= read_expect;
 
-            for (int macro = 0; macro < 8; macro++) begin
-                for (int byte_index = 0; byte_index < 8; byte_index++) begin
-                    byte_mismatch[macro][byte_index] <= compare_valid & (read_data[macro][8*byte_index +: 8] != {8{compare_expect[byte_index]}});
-                end
-            end
-
             if (phase == WARMUP) begin
                 error <= '0;
             end else begin
                 for (int macro = 0; macro < 8; macro++) begin
-                    error[macro] <= error[macro] | (|byte_mismatch[macro]);
+                    error[macro] <= error[macro] | mismatch[macro];
                 end
             end
         end

@@ -14,9 +14,11 @@ module bram_macro (
     input  logic        bist_read_enable,
     input  logic [6:0]  bist_write_address,
     input  logic [6:0]  bist_read_address,
-    input  logic [63:0] bist_write_data,
+    input  logic        bist_write_value,
     input  logic [7:0]  bist_write_mask,
-    output logic [63:0] macro_read_data
+    input  logic        bist_compare_valid,
+    input  logic [7:0]  bist_compare_expect,
+    output logic        bist_mismatch
 );
 
     logic        user_write;
@@ -28,6 +30,8 @@ module bram_macro (
     logic [63:0] macro_write_data;
     logic [7:0]  macro_byte_mask;
     logic [63:0] macro_bit_mask;
+    logic [63:0] macro_read_data;
+    logic [63:0] compare_word;
     logic        collision_q;
 
     // USER PORT
@@ -41,7 +45,7 @@ module bram_macro (
     assign macro_read_enable = bist_active ? bist_read_enable : user_read;
     assign macro_write_address = bist_active ? bist_write_address : write_address;
     assign macro_read_address = bist_active ? bist_read_address : read_address;
-    assign macro_write_data = bist_active ? bist_write_data : write_data;
+    assign macro_write_data = bist_active ? {64{bist_write_value}} : write_data;
     assign macro_byte_mask = bist_active ? bist_write_mask : byte_mask;
 
     for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_mask
@@ -74,5 +78,14 @@ module bram_macro (
     end
 
     assign read_data = collision_q ? '0 : macro_read_data;
+
+    // BIST COMPARE
+    for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_expect
+        assign compare_word[8 * byte_index +: 8] = {8{bist_compare_expect[byte_index]}};
+    end
+
+    always_ff @(posedge fabric_clk) begin
+        bist_mismatch <= bist_compare_valid & (macro_read_data != compare_word);
+    end
 
 endmodule

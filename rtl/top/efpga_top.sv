@@ -64,7 +64,7 @@ module efpga_top (
     logic [7:0]       bram_write_enable;
     logic [7:0]       bram_read_enable;
     logic [7:0][63:0] bram_read_data;
-    logic [7:0][63:0] bram_macro_read_data;
+    logic [7:0]       bist_mismatch;
 
     // BIST
     logic             bist_start_request;
@@ -74,7 +74,9 @@ module efpga_top (
     logic             bist_read_enable;
     logic [6:0]       bist_write_address;
     logic [6:0]       bist_read_address;
-    logic [63:0]      bist_write_data;
+    logic             bist_write_value;
+    logic             bist_compare_valid;
+    logic [7:0]       bist_compare_expect;
     logic [7:0]       bist_write_mask;
     logic             bist_busy;
     logic             bist_done;
@@ -115,7 +117,6 @@ module efpga_top (
 
     // CONTROL UNITS
 
-    assign bist_all_pass = &bist_pass;
 
     ring_controller #(
         .RING_BYTES (6018)
@@ -161,19 +162,22 @@ module efpga_top (
         .start_request      (bist_start_request),
         .start_ack          (bist_start_ack),
         .hold_in_force      (hold_in_force),
-        .read_data          (bram_macro_read_data),
+        .mismatch           (bist_mismatch),
         .bist_active        (bist_active),
         .bist_write_enable  (bist_write_enable),
         .bist_read_enable   (bist_read_enable),
         .bist_write_address (bist_write_address),
         .bist_read_address  (bist_read_address),
-        .bist_write_data    (bist_write_data),
+        .bist_write_value   (bist_write_value),
         .bist_write_mask    (bist_write_mask),
+        .compare_valid      (bist_compare_valid),
+        .compare_expect     (bist_compare_expect),
         .busy               (bist_busy),
         .done               (bist_done),
         .refused            (bist_refused),
         .pass               (bist_pass),
-        .fail               (bist_fail)
+        .fail               (bist_fail),
+        .all_pass           (bist_all_pass)
     );
 
     jtag_tap u_jtag_tap (
@@ -213,19 +217,19 @@ module efpga_top (
         end
 
         efpga_tile u_tile (
-            .fabric_clk   (fabric_user_clk),
-            .cfg_clk      (cfg_clk),
-            .fabric_rst_n (tile_reset_n[tile]),
-            .down_link    (down_link[tile]),
-            .up_link      (up_link[tile]),
-            .cfg_shift    (cfg_shift),
-            .cfg_capture  (cfg_capture),
-            .ring_in      (tile_ring_in[tile]),
-            .ring_out     (tile_ring_out[tile]),
-            .scan_in      (tile_scan_in[tile]),
-            .scan_out     (tile_scan_out[tile]),
-            .scan_en      (scan_en),
-            .test_mode    (test_mode)
+            .fabric_clk          (fabric_user_clk),
+            .cfg_clk             (cfg_clk),
+            .fabric_rst_n        (tile_reset_n[tile]),
+            .down_link           (down_link[tile]),
+            .up_link             (up_link[tile]),
+            .cfg_shift           (cfg_shift),
+            .cfg_capture         (cfg_capture),
+            .ring_in             (tile_ring_in[tile]),
+            .ring_out            (tile_ring_out[tile]),
+            .scan_in             (tile_scan_in[tile]),
+            .scan_out            (tile_scan_out[tile]),
+            .scan_en             (scan_en),
+            .test_mode           (test_mode)
         );
     end
 
@@ -262,23 +266,25 @@ module efpga_top (
 
     for (genvar bram = 0; bram < 8; bram++) begin : g_bram
         bram_macro u_bram (
-            .fabric_clk         (fabric_user_clk),
-            .user_enable        (bram_user_enable),
-            .write_data         (bram_write_data[bram]),
-            .byte_mask          (bram_byte_mask[bram]),
-            .write_address      (bram_write_address[bram]),
-            .read_address       (bram_read_address[bram]),
-            .write_enable       (bram_write_enable[bram]),
-            .read_enable        (bram_read_enable[bram]),
-            .read_data          (bram_read_data[bram]),
-            .bist_active        (bist_active),
-            .bist_write_enable  (bist_write_enable),
-            .bist_read_enable   (bist_read_enable),
-            .bist_write_address (bist_write_address),
-            .bist_read_address  (bist_read_address),
-            .bist_write_data    (bist_write_data),
-            .bist_write_mask    (bist_write_mask),
-            .macro_read_data    (bram_macro_read_data[bram])
+            .fabric_clk          (fabric_user_clk),
+            .user_enable         (bram_user_enable),
+            .write_data          (bram_write_data[bram]),
+            .byte_mask           (bram_byte_mask[bram]),
+            .write_address       (bram_write_address[bram]),
+            .read_address        (bram_read_address[bram]),
+            .write_enable        (bram_write_enable[bram]),
+            .read_enable         (bram_read_enable[bram]),
+            .read_data           (bram_read_data[bram]),
+            .bist_active         (bist_active),
+            .bist_write_enable   (bist_write_enable),
+            .bist_read_enable    (bist_read_enable),
+            .bist_write_address  (bist_write_address),
+            .bist_read_address   (bist_read_address),
+            .bist_write_value    (bist_write_value),
+            .bist_write_mask     (bist_write_mask),
+            .bist_compare_valid  (bist_compare_valid),
+            .bist_compare_expect (bist_compare_expect),
+            .bist_mismatch       (bist_mismatch[bram])
         );
     end
 
