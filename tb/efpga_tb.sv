@@ -1,0 +1,1738 @@
+// Self-checking top-level testbench of efpga_top, driven and judged at its ports only.
+module efpga_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    // SIZES
+    localparam int RING_BYTES     = 6018;
+    localparam int TILE_POSITIONS = 720;
+    localparam int ROW_1_BASE     = 3009;
+    localparam int SEGMENT_A_BASE = 2880;
+    localparam int SEGMENT_B_BASE = 5889;
+    localparam int ELEMENTS       = 1024;
+    localparam int MAX_CYCLES     = 4096;
+    localparam int MAX_PATHS      = 64;
+    localparam int BRAM_WORDS     = 128;
+    localparam int SEEN_BRAMS     = 4;
+    localparam int SCRIPT_WORDS   = 1024;
+
+    // RING COMMANDS
+    localparam logic [7:0] COMMAND_STATUS   = 8'h00;
+    localparam logic [7:0] COMMAND_LOAD     = 8'h01;
+    localparam logic [7:0] COMMAND_RUN      = 8'h02;
+    localparam logic [7:0] COMMAND_STOP     = 8'h03;
+    localparam logic [7:0] COMMAND_CAPTURE  = 8'h04;
+    localparam logic [7:0] COMMAND_READBACK = 8'h05;
+    localparam logic [7:0] COMMAND_HOLD     = 8'h06;
+
+    // STATUS BITS
+    localparam logic [7:0] LOADED    = 8'h01;
+    localparam logic [7:0] HELD      = 8'h02;
+    localparam logic [7:0] STOPPED   = 8'h04;
+    localparam logic [7:0] BIST_BUSY = 8'h08;
+    localparam logic [7:0] BIST_DONE = 8'h10;
+    localparam logic [7:0] BIST_PASS = 8'h20;
+    localparam logic [7:0] REFUSED   = 8'h40;
+
+    // TAP
+    localparam logic [3:0]  INSTRUCTION_IDCODE   = 4'b0001;
+    localparam logic [3:0]  INSTRUCTION_BIST     = 4'b1000;
+    localparam logic [3:0]  INSTRUCTION_SCAN_SEL = 4'b1001;
+    localparam logic [3:0]  INSTRUCTION_BYPASS   = 4'b1111;
+    localparam logic [31:0] IDCODE_VALUE         = 32'h1CE5_1001;
+    localparam int          BIST_BITS            = 25;
+    localparam logic [24:0] BIST_ALL_PASSED      = {1'b0, 8'h00, 8'hFF, 8'hFF};
+
+    // LIMITS
+    localparam int COMMAND_TIMEOUT = 4000;      // cfg_clk cycles
+    localparam int BYTE_TIMEOUT    = 200;
+    localparam int BIST_POLLS      = 12;
+    localparam longint SYNC_MARGIN = 80;        // fabric_clk cycles of crossing delay allowed
+
+    typedef enum logic [3:0] {
+        TEST_LOGIC_RESET, RUN_TEST_IDLE,
+        SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+        SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+    } tap_state_t;
+
+    typedef enum logic [1:0] {
+        TRAFFIC_IDLE,
+        TRAFFIC_CASE,
+        TRAFFIC_BRAM
+    } traffic_t;
+
+    // PORTS
+    logic         fabric_clk = 1'b0;
+    logic         cfg_clk = 1'b0;
+    logic         tck = 1'b0;
+    logic         fabric_rst_n = 1'b0;
+    logic         cfg_rst_n = 1'b0;
+    logic         trst_n = 1'b0;
+    logic [127:0] soc_in = '0;
+    logic [127:0] soc_out;
+    logic         soc_out_advance;
+    logic [7:0]   ring_in = '0;
+    logic         ring_in_valid = 1'b0;
+    logic [7:0]   ring_out;
+    logic         ring_out_valid;
+    logic         tms = 1'b1;
+    logic         tdi = 1'b0;
+    logic         tdo;
+    logic         scan_en = 1'b0;
+    logic [31:0]  scan_in = '0;
+    logic [31:0]  scan_out;
+
+    efpga_top dut (
+        .fabric_clk      (fabric_clk),
+        .cfg_clk         (cfg_clk),
+        .tck             (tck),
+        .fabric_rst_n    (fabric_rst_n),
+        .cfg_rst_n       (cfg_rst_n),
+        .trst_n          (trst_n),
+        .soc_in          (soc_in),
+        .soc_out         (soc_out),
+        .soc_out_advance (soc_out_advance),
+        .ring_in         (ring_in),
+        .ring_in_valid   (ring_in_valid),
+        .ring_out        (ring_out),
+        .ring_out_valid  (ring_out_valid),
+        .tms             (tms),
+        .tdi             (tdi),
+        .tdo             (tdo),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in),
+        .scan_out        (scan_out)
+    );
+
+    // CLOCKS
+    localparam real FABRIC_START_NS = 0.313;
+
+    real fabric_period_ns = 1.176;
+
+    // The three clocks start at unrelated offsets, so no edges line up.
+    initial begin
+        void'($value$plusargs("period_ns=%f", fabric_period_ns));
+        #(FABRIC_START_NS);
+        forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
+    end
+
+    initial begin
+        #1.717;
+        forever #2.5 cfg_clk = ~cfg_clk;
+    end
+
+    initial begin
+        #3.931;
+        forever #10.0 tck = ~tck;
+    end
+
+    // REPORTING
+    string test_name = "workload";
+    string case_name = "";
+    int    error_count = 0;
+
+    function automatic void fail(string message);
+        error_count++;
+        if (error_count <= 40) begin
+            $display("ERROR at %0.3f ns: %s", $realtime, message);
+        end
+    endfunction
+
+    task automatic finish_run();
+        #1;
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL with %0d errors", error_count);
+        end
+        $finish;
+    endtask
+
+    task automatic fatal(string message);
+        fail(message);
+        finish_run();
+    endtask
+
+    function automatic void check(bit condition, string message);
+        if (!condition) begin
+            fail(message);
+        end
+    endfunction
+
+    // CASE FILES
+    logic [8:0]    bitstream_words [RING_BYTES];     // bit 8 marks a line missing from the file
+    logic [7:0]    bitstream [RING_BYTES];
+    logic [31:0]   cycle_words [1];
+    logic [128:0]  soc_in_vectors [MAX_CYCLES];
+    logic [128:0]  soc_out_vectors [MAX_CYCLES];
+    logic [1024:0] state_vectors [MAX_CYCLES];
+    logic [31:0]   path_words [MAX_PATHS];        // soc_in bit [23:16], soc_out bit [15:8], latency [7:0]
+    int            case_cycles = 0;
+    int            path_count = 0;
+
+    task automatic require_file(string path);
+        int descriptor;
+        descriptor = $fopen(path, "r");
+        if (descriptor == 0) begin
+            fatal({"cannot read ", path});
+        end
+        $fclose(descriptor);
+    endtask
+
+    task automatic read_case(string name, bit with_paths);
+        string folder;
+        folder = {"tests/cases/", name, "/"};
+        case_name = name;
+
+        require_file({folder, "bitstream.hex"});
+        foreach (bitstream_words[k]) bitstream_words[k] = 9'h100;
+        $readmemh({folder, "bitstream.hex"}, bitstream_words);
+        foreach (bitstream_words[k]) begin
+            if (bitstream_words[k][8] !== 1'b0) begin
+                fatal($sformatf("%s: bitstream.hex ends at byte %0d of %0d", name, k, RING_BYTES));
+            end
+            bitstream[k] = bitstream_words[k][7:0];
+        end
+
+        require_file({folder, "cycles.hex"});
+        cycle_words[0] = '1;
+        $readmemh({folder, "cycles.hex"}, cycle_words);
+        case_cycles = int'(cycle_words[0]);
+        if (case_cycles < 1 || case_cycles > MAX_CYCLES) begin
+            fatal($sformatf("%s: %0d cycles, the bench holds 1 to %0d", name, case_cycles, MAX_CYCLES));
+        end
+
+        foreach (soc_in_vectors[k]) soc_in_vectors[k] = {1'b1, 128'h0};
+        foreach (soc_out_vectors[k]) soc_out_vectors[k] = {1'b1, 128'h0};
+        foreach (state_vectors[k]) state_vectors[k] = {1'b1, 1024'h0};
+        require_file({folder, "soc_in.hex"});
+        require_file({folder, "soc_out.hex"});
+        require_file({folder, "state.hex"});
+        $readmemh({folder, "soc_in.hex"}, soc_in_vectors);
+        $readmemh({folder, "soc_out.hex"}, soc_out_vectors);
+        $readmemh({folder, "state.hex"}, state_vectors);
+        for (int k = 0; k < case_cycles; k++) begin
+            if (soc_in_vectors[k][128] !== 1'b0 || soc_out_vectors[k][128] !== 1'b0 || state_vectors[k][1024] !== 1'b0) begin
+                fatal($sformatf("%s: vector files end before cycle %0d of %0d", name, k, case_cycles));
+            end
+        end
+
+        path_count = 0;
+        if (with_paths) begin
+            require_file({folder, "paths.hex"});
+            foreach (path_words[k]) path_words[k] = '1;
+            $readmemh({folder, "paths.hex"}, path_words);
+            while (path_count < MAX_PATHS && path_words[path_count] !== '1) begin
+                path_count++;
+            end
+            if (path_count == 0) begin
+                fatal($sformatf("%s: paths.hex holds no path", name));
+            end
+        end
+
+        $display("case %s: %0d cycles, %0d paths", name, case_cycles, path_count);
+    endtask
+
+    // BITSTREAM LAYOUT
+    logic [7:0] load_image [RING_BYTES];
+    logic [7:0] readback_image [RING_BYTES];
+    logic [7:0] first_readback [RING_BYTES];
+
+    function automatic int tile_base(int tile);
+        return tile < 4 ? TILE_POSITIONS * tile : ROW_1_BASE + TILE_POSITIONS * (tile - 4);
+    endfunction
+
+    // Byte B[k] of a load ends at ring position RING_BYTES - 1 - k.
+    function automatic int stream_index(int position);
+        return RING_BYTES - 1 - position;
+    endfunction
+
+    // status byte of a cluster: field 36 of its 8 elements, cluster position 36
+    function automatic int status_index(int tile, int cluster);
+        return stream_index(tile_base(tile) + 37 * cluster + 36);
+    endfunction
+
+    function automatic void set_spine_select(int segment_base, int select, logic [2:0] value);
+        int bit_index;
+        for (int i = 0; i < 3; i++) begin
+            bit_index = 3 * select + i;
+            load_image[stream_index(segment_base + bit_index / 8)][bit_index % 8] = value[i];
+        end
+    endfunction
+
+    // spine segment: per column 3 to 0, 64 down-link selects then 6 field selects; then 64 soc_out selects
+    function automatic int field_select(int column, int field);
+        return 70 * (3 - column) + 64 + field;
+    endfunction
+
+    function automatic int soc_out_select(int bit_index);
+        return 280 + bit_index;
+    endfunction
+
+    // Tiles stay all zero. Block RAMs 0 to 3 take every field from soc_in, and their
+    // read data reaches soc_out: rd(0)[31:0], rd(2)[63:32], rd(1)[31:0], rd(3)[63:32].
+    function automatic void build_bram_image();
+        int segment;
+        logic [2:0] value;
+
+        foreach (load_image[k]) load_image[k] = 8'h00;
+
+        for (int row = 0; row < 2; row++) begin
+            segment = row == 0 ? SEGMENT_A_BASE : SEGMENT_B_BASE;
+            for (int column = 0; column < 4; column++) begin
+                for (int field = 0; field < 6; field++) begin
+                    value = column < 2 ? 3'd4 : 3'd7;
+                    if (column == 0 && field == 0) begin
+                        value = 3'd5;
+                    end
+                    set_spine_select(segment, field_select(column, field), value);
+                end
+            end
+            for (int j = 0; j < 64; j++) begin
+                value = j >= 32 ? 3'd7 : (row == 0 ? 3'd4 : 3'd5);
+                set_spine_select(segment, soc_out_select(j), value);
+            end
+        end
+    endfunction
+
+    // A stream whose first bytes, once shifted in, set the spine selects to 6: a block RAM
+    // whose selects it reaches would write all ones to word 127 if the fabric ran.
+    function automatic void build_aggressor_image(int shifted);
+        logic [7:0] pattern [3];
+        int position;
+        pattern[0] = 8'hB6;
+        pattern[1] = 8'h6D;
+        pattern[2] = 8'hDB;
+        foreach (load_image[k]) begin
+            position = shifted - 1 - k;
+            load_image[k] = pattern[((position - SEGMENT_A_BASE) % 3 + 3) % 3];
+        end
+    endfunction
+
+    // BLOCK RAM MODEL
+    logic [63:0]  bram_memory [SEEN_BRAMS][BRAM_WORDS];
+    logic [7:0]   bram_memory_known [SEEN_BRAMS][BRAM_WORDS] = '{default: '{default: 8'h00}};
+    logic [63:0]  bram_read_data [SEEN_BRAMS];
+    logic [7:0]   bram_read_known [SEEN_BRAMS] = '{default: 8'h00};
+    logic [127:0] bram_soc_register = '0;
+    logic [127:0] bram_script [SCRIPT_WORDS];     // soc_in words still to send, from script_head
+    int           script_head = 0;
+    int           script_tail = 0;
+    bit           bram_read_fresh = 1'b0;
+    int           bram_reads_checked = 0;
+
+    function automatic logic [31:0] byte_bits(logic [3:0] known);
+        return {{8{known[3]}}, {8{known[2]}}, {8{known[1]}}, {8{known[0]}}};
+    endfunction
+
+    // soc_in word for the image: si[127:64] is the write data of RAMs 0 and 1,
+    // si[63:0] holds the controls and is the write data of RAMs 2 and 3.
+    function automatic logic [127:0] bram_word(bit write, bit read, logic [6:0] write_address,
+                                               logic [6:0] read_address, logic [7:0] mask,
+                                               logic [31:0] low_data, logic [31:0] high_data);
+        logic [127:0] word;
+        word = '0;
+        word[6:0] = write_address;
+        word[14:8] = read_address;
+        word[16] = write;
+        word[17] = read;
+        word[31:24] = mask;
+        word[63:32] = high_data;
+        word[95:64] = low_data;
+        word[127:96] = ~low_data;
+        return word;
+    endfunction
+
+    function automatic logic [31:0] low_pattern(int address, int round);
+        return 32'h9E37_79B9 * (address + 1) ^ (32'h0101_0101 * round);
+    endfunction
+
+    function automatic logic [31:0] high_pattern(int address, int round);
+        return 32'h7F4A_7C15 * (address + 3) ^ (32'h1010_1010 * round);
+    endfunction
+
+    // The script is a plain array: Verilator lost the last word of a queue popped in the monitor.
+    function automatic void script_push(logic [127:0] word);
+        if (script_head == script_tail) begin
+            script_head = 0;
+            script_tail = 0;
+        end
+        if (script_tail == SCRIPT_WORDS) begin
+            fail("block RAM script overflow");
+            return;
+        end
+        bram_script[script_tail] = word;
+        script_tail++;
+    endfunction
+
+    function automatic void script_clear();
+        script_head = script_tail;
+    endfunction
+
+    function automatic void bram_write(int address, logic [7:0] mask, int round);
+        script_push(bram_word(1'b1, 1'b0, address[6:0], 7'd0, mask, low_pattern(address, round), high_pattern(address, round)));
+    endfunction
+
+    function automatic void bram_read(int address);
+        script_push(bram_word(1'b0, 1'b1, 7'd0, address[6:0], 8'h00, $urandom, $urandom));
+    endfunction
+
+    // A hold or reset clears the SoC input register but keeps the read data.
+    function automatic void bram_model_reset();
+        bram_soc_register = '0;
+        bram_read_fresh = 1'b0;
+    endfunction
+
+    // BIST leaves every word and the read data zero
+    function automatic void bram_model_zero();
+        foreach (bram_memory[b, a]) begin
+            bram_memory[b][a] = '0;
+            bram_memory_known[b][a] = 8'hFF;
+        end
+        foreach (bram_read_data[b]) begin
+            bram_read_data[b] = '0;
+            bram_read_known[b] = 8'hFF;
+        end
+    endfunction
+
+    function automatic void bram_edge_result(logic [127:0] taken_word);
+        logic [127:0] expected;
+        logic [127:0] known;
+        logic [63:0]  data;
+        logic [6:0]   write_address;
+        logic [6:0]   read_address;
+        logic [7:0]   mask;
+        bit           write;
+        bit           read;
+
+        // soc_out register takes the read data of the edge before
+        expected = {bram_read_data[3][63:32], bram_read_data[1][31:0], bram_read_data[2][63:32], bram_read_data[0][31:0]};
+        known = {byte_bits(bram_read_known[3][7:4]), byte_bits(bram_read_known[1][3:0]),
+                 byte_bits(bram_read_known[2][7:4]), byte_bits(bram_read_known[0][3:0])};
+        if (((soc_out ^ expected) & known) !== '0) begin
+            fail($sformatf("block RAM read: soc_out %h, expected %h under %h", soc_out, expected, known));
+        end
+        if (bram_read_fresh && known == '1) begin
+            bram_reads_checked++;
+        end
+
+        // memory port, from the SoC input register of the edge before
+        write = bram_soc_register[16];
+        read = bram_soc_register[17];
+        write_address = bram_soc_register[6:0];
+        read_address = bram_soc_register[14:8];
+        mask = bram_soc_register[31:24];
+        for (int b = 0; b < SEEN_BRAMS; b++) begin
+            data = b < 2 ? bram_soc_register[127:64] : bram_soc_register[63:0];
+            if (read && write && read_address == write_address) begin
+                bram_read_data[b] = '0;
+                bram_read_known[b] = 8'hFF;
+            end else if (read) begin
+                bram_read_data[b] = bram_memory[b][read_address];
+                bram_read_known[b] = bram_memory_known[b][read_address];
+            end
+            if (write) begin
+                for (int i = 0; i < 8; i++) begin
+                    if (mask[i]) begin
+                        bram_memory[b][write_address][8*i +: 8] = data[8*i +: 8];
+                        bram_memory_known[b][write_address][i] = 1'b1;
+                    end
+                end
+            end
+        end
+        bram_read_fresh = read;
+
+        bram_soc_register = taken_word;
+    endfunction
+
+    // FABRIC SIDE
+    longint       fabric_cycles = 0;
+    int           advance_count = 0;
+    int           case_edge = 0;
+    logic         pending_advance = 1'b0;
+    logic [127:0] pending_word = '0;
+    logic [127:0] last_soc_out = '0;
+    bit           fabric_checks = 1'b0;
+    bit           advance_forbidden = 1'b0;
+    bit           soc_out_zero_required = 1'b0;
+    bit           soc_out_hold_required = 1'b0;
+    traffic_t     traffic = TRAFFIC_IDLE;
+    int           case_mismatches = 0;
+    int           case_change_edges = 0;
+    int           case_changes_seen = 0;
+    int           edges_beyond_case = 0;
+    longint       first_advance_cycle = -1;
+    longint       last_advance_cycle = 0;       // fabric_clk edge number of the last advancing edge
+    longint       edge_offset = 0;              // edge number less case edge while a case runs
+    logic [127:0] observed_soc_out [MAX_CYCLES];
+
+    always @(posedge fabric_clk) begin
+        fabric_cycles++;
+    end
+
+    // Results are judged and inputs driven mid-cycle, so no edge race arises.
+    always @(negedge fabric_clk) begin
+        if (fabric_checks) begin
+            fabric_edge_result();
+        end
+        fabric_next_edge();
+    end
+
+    function automatic logic [127:0] random_word();
+        return {$urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    function automatic void fabric_edge_result();
+        if (pending_advance) begin
+            advance_count++;
+            if (first_advance_cycle < 0) begin
+                first_advance_cycle = fabric_cycles;
+            end
+            last_advance_cycle = fabric_cycles;
+            case (traffic)
+                TRAFFIC_CASE: case_edge_result();
+                TRAFFIC_BRAM: bram_edge_result(pending_word);
+                default: ;
+            endcase
+        end else begin
+            if (soc_out !== last_soc_out && soc_out !== '0) begin
+                fail($sformatf("soc_out changed from %h to %h at an edge with soc_out_advance low", last_soc_out, soc_out));
+            end else if (soc_out_hold_required && soc_out !== last_soc_out) begin
+                fail("soc_out changed while the fabric clock was stopped");
+            end
+        end
+
+        if (soc_out_zero_required && soc_out !== '0) begin
+            fail($sformatf("soc_out is %h while the fabric is held", soc_out));
+        end
+
+        last_soc_out = soc_out;
+    endfunction
+
+    function automatic void fabric_next_edge();
+        if (fabric_checks && $isunknown(soc_out_advance)) begin
+            fail("soc_out_advance is unknown");
+        end
+        pending_advance = soc_out_advance === 1'b1;
+        if (fabric_checks && pending_advance && advance_forbidden) begin
+            fail("soc_out_advance is high while the fabric must be held or stopped");
+        end
+
+        // soc_in carries a word only before an advancing edge, junk before the others
+        if (pending_advance && traffic == TRAFFIC_CASE && case_edge < case_cycles) begin
+            pending_word = soc_in_vectors[case_edge][127:0];
+        end else if (pending_advance && traffic == TRAFFIC_BRAM && script_head < script_tail) begin
+            pending_word = bram_script[script_head];
+            script_head++;
+        end else if (pending_advance && traffic == TRAFFIC_BRAM) begin
+            pending_word = '0;
+        end else begin
+            pending_word = random_word();
+        end
+        soc_in = pending_word;
+    endfunction
+
+    function automatic void case_edge_result();
+        logic [127:0] expected;
+        logic [127:0] previous;
+
+        if (case_edge >= case_cycles) begin
+            edges_beyond_case++;
+            return;
+        end
+
+        expected = soc_out_vectors[case_edge][127:0];
+        previous = case_edge == 0 ? '0 : soc_out_vectors[case_edge - 1][127:0];
+        observed_soc_out[case_edge] = soc_out;
+        if (soc_out !== expected) begin
+            case_mismatches++;
+            fail($sformatf("case %s edge %0d: soc_out %h, model %h", case_name, case_edge, soc_out, expected));
+        end
+        edge_offset = fabric_cycles - case_edge - 1;
+
+        if (expected != previous) begin
+            case_change_edges++;
+            if (soc_out !== last_soc_out) begin
+                case_changes_seen++;
+            end
+        end
+
+        case_edge++;
+    endfunction
+
+    // WAITING
+    function automatic longint edges_before(realtime moment);
+        return longint'($floor((moment - FABRIC_START_NS) / fabric_period_ns)) + 1;
+    endfunction
+
+    function automatic real fabric_phase(realtime moment);
+        real periods;
+        periods = (moment - FABRIC_START_NS) / fabric_period_ns;
+        return (periods - $floor(periods)) * fabric_period_ns;
+    endfunction
+
+    task automatic wait_fabric_cycles(int count);
+        repeat (count) @(negedge fabric_clk);
+    endtask
+
+    task automatic wait_cfg_cycles(int count);
+        repeat (count) @(negedge cfg_clk);
+    endtask
+
+    task automatic wait_advances(int count);
+        int target;
+        int waited;
+        target = advance_count + count;
+        waited = 0;
+        while (advance_count < target) begin
+            @(negedge fabric_clk);
+            waited++;
+            if (waited > 20 * count + 200) begin
+                fatal($sformatf("%0d advancing edges expected, %0d seen", count, count - (target - advance_count)));
+            end
+        end
+    endtask
+
+    task automatic wait_case_edge(int target);
+        int waited;
+        waited = 0;
+        while (case_edge < target) begin
+            @(negedge fabric_clk);
+            waited++;
+            if (waited > 20 * (target + 10)) begin
+                fatal($sformatf("case %s stalled at edge %0d before edge %0d", case_name, case_edge, target));
+            end
+        end
+    endtask
+
+    task automatic bram_drain();
+        int waited;
+        waited = 0;
+        while (script_head < script_tail) begin
+            @(negedge fabric_clk);
+            waited++;
+            if (waited > 20 * BRAM_WORDS * 4) begin
+                fatal("the block RAM script is not taken");
+            end
+        end
+        wait_advances(4);
+    endtask
+
+    // RING HOST
+    logic [7:0] ring_queue [$];
+    realtime    command_time = 0.0;             // cfg_clk edge that takes the last command
+    bit         ring_checks = 1'b0;
+    int         load_bytes_sent = 0;
+
+    always @(negedge cfg_clk) begin
+        if (ring_checks) begin
+            if ($isunknown(ring_out_valid)) begin
+                fail("ring_out_valid is unknown");
+            end else if (ring_out_valid) begin
+                if ($isunknown(ring_out)) begin
+                    fail("ring_out is unknown while valid");
+                end
+                ring_queue.push_back(ring_out);
+            end
+        end
+    end
+
+    task automatic ring_send(logic [7:0] value);
+        @(negedge cfg_clk);
+        command_time = $realtime + 2.5;
+        ring_in = value;
+        ring_in_valid = 1'b1;
+        @(negedge cfg_clk);
+        ring_in = $urandom;
+        ring_in_valid = 1'b0;
+    endtask
+
+    task automatic ring_receive(output logic [7:0] value, input int timeout, input string what);
+        int waited;
+        waited = 0;
+        while (ring_queue.size() == 0) begin
+            @(negedge cfg_clk);
+            waited++;
+            if (waited > timeout) begin
+                fatal({"no ring answer to ", what});
+            end
+        end
+        value = ring_queue.pop_front();
+    endtask
+
+    task automatic ring_receive_status(output logic [7:0] status, input int timeout, input string what);
+        ring_receive(status, timeout, what);
+        if (status[7] !== 1'b0) begin
+            fail({"reserved status bit set in the answer to ", what});
+        end
+    endtask
+
+    task automatic ring_expect_silence(int cycles, string what);
+        wait_cfg_cycles(cycles);
+        if (ring_queue.size() != 0) begin
+            fail($sformatf("%0d unexpected ring bytes after %s", ring_queue.size(), what));
+            ring_queue.delete();
+        end
+    endtask
+
+    function automatic void expect_status(logic [7:0] status, logic [7:0] care, logic [7:0] value, string what);
+        if ((status & care) !== (value & care)) begin
+            fail($sformatf("%s: status %b, expected %b in bits %b", what, status, value, care));
+        end
+    endfunction
+
+    task automatic ring_command(logic [7:0] command, output logic [7:0] status, input string what);
+        if (ring_queue.size() != 0) begin
+            fail($sformatf("%0d unexpected ring bytes before %s", ring_queue.size(), what));
+            ring_queue.delete();
+        end
+        ring_send(command);
+        ring_receive_status(status, COMMAND_TIMEOUT, what);
+    endtask
+
+    task automatic ring_status(output logic [7:0] status);
+        ring_command(COMMAND_STATUS, status, "STATUS");
+    endtask
+
+    task automatic ring_run();
+        logic [7:0] status;
+        advance_forbidden = 1'b0;
+        soc_out_zero_required = 1'b0;
+        soc_out_hold_required = 1'b0;
+        first_advance_cycle = -1;
+        ring_command(COMMAND_RUN, status, "RUN");
+        expect_status(status, LOADED | HELD | STOPPED | REFUSED, LOADED, "RUN");
+    endtask
+
+    task automatic ring_stop();
+        logic [7:0] status;
+        ring_command(COMMAND_STOP, status, "STOP");
+        expect_status(status, STOPPED | REFUSED, STOPPED, "STOP");
+        advance_forbidden = 1'b1;
+        soc_out_hold_required = 1'b1;
+    endtask
+
+    task automatic ring_hold();
+        logic [7:0] status;
+        soc_out_hold_required = 1'b0;
+        ring_command(COMMAND_HOLD, status, "HOLD");
+        expect_status(status, HELD | STOPPED | REFUSED, HELD, "HOLD");
+        advance_forbidden = 1'b1;
+        soc_out_zero_required = 1'b1;
+    endtask
+
+    task automatic ring_capture();
+        logic [7:0] status;
+        ring_command(COMMAND_CAPTURE, status, "CAPTURE");
+        expect_status(status, STOPPED | REFUSED, STOPPED, "CAPTURE");
+    endtask
+
+    task automatic ring_refused(logic [7:0] command, string what);
+        logic [7:0] status;
+        ring_command(command, status, what);
+        expect_status(status, REFUSED, REFUSED, what);
+        ring_expect_silence(40, what);
+    endtask
+
+    // Sends load_image[0 .. byte_count-1]; a short count leaves the load unfinished.
+    task automatic ring_load(int byte_count);
+        logic [7:0] status;
+        soc_out_hold_required = 1'b0;
+        ring_command(COMMAND_LOAD, status, "LOAD");
+        expect_status(status, HELD | REFUSED, HELD, "LOAD ready");
+        advance_forbidden = 1'b1;
+        soc_out_zero_required = 1'b1;
+
+        load_bytes_sent = 0;
+        for (int k = 0; k < byte_count; k++) begin
+            @(negedge cfg_clk);
+            ring_in = load_image[k];
+            ring_in_valid = 1'b1;
+            load_bytes_sent = k + 1;
+            if (ring_queue.size() != 0) begin
+                fail($sformatf("ring answered during the data phase of a load, at byte %0d", k));
+                ring_queue.delete();
+            end
+        end
+        @(negedge cfg_clk);
+        ring_in_valid = 1'b0;
+
+        if (byte_count == RING_BYTES) begin
+            ring_receive_status(status, BYTE_TIMEOUT, "the last byte of a load");
+            expect_status(status, LOADED | HELD | REFUSED, LOADED | HELD, "LOAD end");
+        end
+    endtask
+
+    task automatic ring_readback(output logic [7:0] status);
+        if (ring_queue.size() != 0) begin
+            fail("unexpected ring bytes before READBACK");
+            ring_queue.delete();
+        end
+        ring_send(COMMAND_READBACK);
+        for (int k = 0; k < RING_BYTES; k++) begin
+            ring_receive(readback_image[k], k == 0 ? COMMAND_TIMEOUT : BYTE_TIMEOUT, "READBACK");
+        end
+        ring_receive_status(status, BYTE_TIMEOUT, "READBACK end");
+        expect_status(status, REFUSED, 8'h00, "READBACK end");
+    endtask
+
+    // RESETS
+    task automatic pulse_fabric_reset(int cycles);
+        @(negedge fabric_clk);
+        #(fabric_period_ns / 4.0);
+        fabric_rst_n = 1'b0;
+        wait_fabric_cycles(cycles);
+        fabric_rst_n = 1'b1;
+    endtask
+
+    // A command rides on the first cfg_clk edge after the release, and must be answered.
+    task automatic pulse_cfg_reset(output logic [7:0] status);
+        @(negedge cfg_clk);
+        #1.1;
+        cfg_rst_n = 1'b0;
+        ring_in_valid = 1'b0;
+        wait_cfg_cycles(2);
+        advance_forbidden = 1'b1;
+
+        // bytes during the reset are ignored
+        ring_in = COMMAND_STATUS;
+        ring_in_valid = 1'b1;
+        wait_cfg_cycles(4);
+        ring_in_valid = 1'b0;
+        soc_out_hold_required = 1'b0;
+        soc_out_zero_required = 1'b1;
+        ring_queue.delete();
+
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        ring_in = COMMAND_STATUS;
+        ring_in_valid = 1'b1;
+        @(negedge cfg_clk);
+        ring_in_valid = 1'b0;
+        ring_receive_status(status, 100, "a command on the first edge after cfg_rst_n");
+        expect_status(status, LOADED | REFUSED, 8'h00, "STATUS after cfg_rst_n");
+        ring_expect_silence(20, "the first command after cfg_rst_n");
+    endtask
+
+    // TAP HOST
+    tap_state_t tap_state = TEST_LOGIC_RESET;
+    bit         tap_checks = 1'b0;
+    longint     update_dr_cycle = 0;
+    longint     capture_dr_cycle = 0;
+
+    function automatic tap_state_t tap_next(tap_state_t state, logic mode);
+        case (state)
+            TEST_LOGIC_RESET: return mode ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+            RUN_TEST_IDLE:    return mode ? SELECT_DR : RUN_TEST_IDLE;
+            SELECT_DR:        return mode ? SELECT_IR : CAPTURE_DR;
+            CAPTURE_DR:       return mode ? EXIT1_DR : SHIFT_DR;
+            SHIFT_DR:         return mode ? EXIT1_DR : SHIFT_DR;
+            EXIT1_DR:         return mode ? UPDATE_DR : PAUSE_DR;
+            PAUSE_DR:         return mode ? EXIT2_DR : PAUSE_DR;
+            EXIT2_DR:         return mode ? UPDATE_DR : SHIFT_DR;
+            UPDATE_DR:        return mode ? SELECT_DR : RUN_TEST_IDLE;
+            SELECT_IR:        return mode ? TEST_LOGIC_RESET : CAPTURE_IR;
+            CAPTURE_IR:       return mode ? EXIT1_IR : SHIFT_IR;
+            SHIFT_IR:         return mode ? EXIT1_IR : SHIFT_IR;
+            EXIT1_IR:         return mode ? UPDATE_IR : PAUSE_IR;
+            PAUSE_IR:         return mode ? EXIT2_IR : PAUSE_IR;
+            EXIT2_IR:         return mode ? UPDATE_IR : SHIFT_IR;
+            default:          return mode ? SELECT_DR : RUN_TEST_IDLE;
+        endcase
+    endfunction
+
+    // tdo is launched on the rising edge, so it is read in the low half of the cycle
+    task automatic tap_step(logic mode, logic data, output logic out);
+        @(negedge tck);
+        out = tdo;
+        if (tap_checks) begin
+            if ($isunknown(tdo)) begin
+                fail($sformatf("tdo is unknown in TAP state %s", tap_state.name()));
+            end else if (tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0) begin
+                fail($sformatf("tdo is 1 in TAP state %s", tap_state.name()));
+            end
+        end
+        tms = mode;
+        tdi = data;
+        @(posedge tck);
+        if (tap_state == CAPTURE_DR) begin
+            capture_dr_cycle = fabric_cycles;
+        end
+        tap_state = tap_next(tap_state, mode);
+        if (tap_state == UPDATE_DR) begin
+            update_dr_cycle = fabric_cycles;
+        end
+    endtask
+
+    // trst_n rises with tck low, and the first rising edge after it must already act on tms
+    task automatic tap_reset_by_pin();
+        @(negedge tck);
+        tms = 1'b0;
+        tdi = 1'b0;
+        #1.3;
+        trst_n = 1'b0;
+        tap_state = TEST_LOGIC_RESET;
+        repeat (2) @(negedge tck);
+        #2.9;
+        trst_n = 1'b1;
+        @(posedge tck);
+        tap_state = tap_next(tap_state, tms);
+    endtask
+
+    task automatic tap_reset_by_mode();
+        logic out;
+        repeat (5) tap_step(1'b1, 1'b0, out);
+        check(tap_state == TEST_LOGIC_RESET, "TAP model not in Test-Logic-Reset");
+        tap_step(1'b0, 1'b0, out);
+    endtask
+
+    task automatic tap_shift_ir(logic [3:0] instruction, output logic [3:0] captured);
+        logic out;
+        check(tap_state == RUN_TEST_IDLE, "instruction shift must start in Run-Test/Idle");
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        for (int i = 0; i < 4; i++) begin
+            tap_step(i == 3, instruction[i], out);
+            captured[i] = out;
+        end
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+    endtask
+
+    task automatic tap_instruction(logic [3:0] instruction);
+        logic [3:0] captured;
+        tap_shift_ir(instruction, captured);
+        if (captured !== 4'b0001) begin
+            fail($sformatf("instruction register captured %b, expected 0001", captured));
+        end
+    endtask
+
+    task automatic tap_shift_dr(int width, logic [31:0] data_in, output logic [31:0] data_out);
+        logic out;
+        check(tap_state == RUN_TEST_IDLE, "data shift must start in Run-Test/Idle");
+        data_out = '0;
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        for (int i = 0; i < width; i++) begin
+            tap_step(i == width - 1, data_in[i], out);
+            data_out[i] = out;
+        end
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+    endtask
+
+    task automatic expect_idcode(string what);
+        logic [31:0] value;
+        tap_shift_dr(32, 32'h0, value);
+        if (value !== IDCODE_VALUE) begin
+            fail($sformatf("%s: IDCODE read %h", what, value));
+        end
+    endtask
+
+    // BIST THROUGH THE TAP
+    longint bist_reference_done = 0;     // cycles to the first capture showing done, first test
+    longint bist_reference_running = 0;  // cycles to the last capture showing it running
+
+    task automatic bist_read(output logic [24:0] result);
+        logic [31:0] value;
+        tap_shift_dr(BIST_BITS, 32'h0, value);
+        result = value[24:0];
+    endtask
+
+    task automatic bist_request(output logic [24:0] prior_register, output longint start_cycle);
+        logic [31:0] value;
+        tap_shift_dr(BIST_BITS, 32'h1, value);
+        prior_register = value[24:0];
+        start_cycle = update_dr_cycle;
+    endtask
+
+    // Polls until all eight done bits read 1; times are fabric_clk cycles from the start.
+    task automatic bist_wait(longint start_cycle, output logic [24:0] result,
+                             output longint done_cycles, output longint running_cycles);
+        running_cycles = 0;
+        for (int poll = 0; poll < BIST_POLLS; poll++) begin
+            bist_read(result);
+            if (result[7:0] === 8'hFF) begin
+                done_cycles = capture_dr_cycle - start_cycle;
+                return;
+            end
+            if (result[7:0] !== 8'h00) begin
+                fail($sformatf("BIST done bits %b while the test runs", result[7:0]));
+            end
+            running_cycles = capture_dr_cycle - start_cycle;
+        end
+        fatal($sformatf("BIST not done after %0d polls, register %h", BIST_POLLS, result));
+    endtask
+
+    // A refused request is answered fast: done returns to its old value with refused set.
+    task automatic bist_expect_refusal(logic [24:0] previous, string what);
+        logic [24:0] prior_register;
+        logic [24:0] result;
+        longint start_cycle;
+        bist_request(prior_register, start_cycle);
+        if (prior_register !== previous) begin
+            fail($sformatf("%s: BIST register %h before the request, expected %h", what, prior_register, previous));
+        end
+        for (int poll = 0; poll < 4; poll++) begin
+            bist_read(result);
+            if (result[7:0] !== 8'h00) begin
+                break;
+            end
+        end
+        if (result !== {1'b1, previous[23:0]}) begin
+            fail($sformatf("%s: BIST register %h after a refused start, expected %h", what, result, {1'b1, previous[23:0]}));
+        end
+    endtask
+
+    task automatic bist_run_for_case();
+        logic [24:0] prior_register;
+        logic [24:0] result;
+        longint start_cycle;
+        longint done_cycles;
+        longint running_cycles;
+        tap_instruction(INSTRUCTION_BIST);
+        bist_request(prior_register, start_cycle);
+        bist_wait(start_cycle, result, done_cycles, running_cycles);
+        if (result !== BIST_ALL_PASSED) begin
+            fail($sformatf("BIST before the case: register %h", result));
+        end
+    endtask
+
+    // POWER-UP
+    task automatic power_up();
+        wait_cfg_cycles(8);
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b1;
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+        tap_reset_by_pin();
+        wait_cfg_cycles(8);
+        fabric_checks = 1'b1;
+        ring_checks = 1'b1;
+        tap_checks = 1'b1;
+        advance_forbidden = 1'b1;
+        soc_out_zero_required = 1'b1;
+    endtask
+
+    // CASE RUNS
+    task automatic start_case(string name, bit with_paths);
+        read_case(name, with_paths);
+        foreach (load_image[k]) load_image[k] = bitstream[k];
+        ring_load(RING_BYTES);
+        bist_run_for_case();
+        case_edge = 0;
+        traffic = TRAFFIC_CASE;
+        ring_run();
+    endtask
+
+    task automatic finish_case();
+        wait_case_edge(case_cycles);
+        traffic = TRAFFIC_IDLE;
+        $display("case %s: %0d edges compared, %0d mismatches, soc_out changed at %0d of the %0d edges where the model changes",
+                 case_name, case_cycles, case_mismatches, case_changes_seen, case_change_edges);
+        if (case_changes_seen != case_change_edges) begin
+            fail("soc_out failed to change at edges where the model changes");
+        end
+    endtask
+
+    // Compares a readback with the bitstream, status bytes replaced by the model's state
+    // after edge state_edge; returns which elements matched.
+    function automatic logic [ELEMENTS-1:0] compare_readback(int state_edge);
+        logic [ELEMENTS-1:0] matched;
+        logic [7:0] expected;
+        int index;
+        int config_errors;
+        bit is_status [RING_BYTES];
+
+        foreach (is_status[k]) is_status[k] = 1'b0;
+        for (int tile = 0; tile < 8; tile++) begin
+            for (int cluster = 0; cluster < 16; cluster++) begin
+                index = status_index(tile, cluster);
+                is_status[index] = 1'b1;
+                expected = state_vectors[state_edge][128 * tile + 8 * cluster +: 8];
+                for (int e = 0; e < 8; e++) begin
+                    matched[128 * tile + 8 * cluster + e] = readback_image[index][e] === expected[e];
+                end
+            end
+        end
+
+        config_errors = 0;
+        foreach (readback_image[k]) begin
+            if (!is_status[k] && readback_image[k] !== bitstream[k]) begin
+                config_errors++;
+                if (config_errors <= 5) begin
+                    fail($sformatf("readback byte %0d is %h, loaded %h", k, readback_image[k], bitstream[k]));
+                end
+            end
+        end
+        if (config_errors > 0) begin
+            fail($sformatf("readback differs from the bitstream in %0d configuration bytes", config_errors));
+        end
+        return matched;
+    endfunction
+
+    // Stops the fabric; returns the number of edges taken so far.
+    task automatic stop_case(output int edges);
+        ring_stop();
+        edges = case_edge;
+        if (edges < 1 || edges >= case_cycles) begin
+            fatal($sformatf("case %s stopped at edge %0d, outside its %0d cycles", case_name, edges, case_cycles));
+        end
+    endtask
+
+    task automatic capture_and_compare(int edges, output logic [ELEMENTS-1:0] matched);
+        logic [7:0] status;
+        ring_capture();
+        ring_readback(status);
+        expect_status(status, STOPPED, STOPPED, "READBACK end");
+        matched = compare_readback(edges - 1);
+        $display("readback after edge %0d: %0d of %0d elements match the model", edges - 1, $countones(matched), ELEMENTS);
+    endtask
+
+    task automatic run_case_test();
+        start_case(case_name, 1'b0);
+        finish_case();
+    endtask
+
+    // WORKLOAD
+    task automatic run_workload_test();
+        logic [ELEMENTS-1:0] first_matched;
+        logic [ELEMENTS-1:0] second_matched;
+        int first_edges;
+        int second_edges;
+        int tries;
+        int evaluations;
+        bit toggling;
+        logic [7:0] status;
+        longint stop_latency;
+        longint predicted;
+        real stop_phase;
+        real phase_gap;
+        realtime send_time;
+
+        start_case("workload", 1'b0);
+        if (case_cycles < 120) begin
+            fatal($sformatf("workload has %0d cycles, too few for two status points", case_cycles));
+        end
+
+        wait_case_edge(case_cycles / 4);
+        stop_case(first_edges);
+        stop_latency = last_advance_cycle - edges_before(command_time);
+        stop_phase = fabric_phase(command_time);
+        capture_and_compare(first_edges, first_matched);
+        ring_run();
+
+        // An odd distance makes every toggling element differ between the points, so an
+        // element that misses a cycle cannot match at both. The edges that a STOP lets
+        // through depend on the fabric_clk phase at the cfg_clk edge that takes it, so
+        // the second STOP goes out at an edge of the first one's phase.
+        wait_case_edge(case_cycles / 2);
+        do begin
+            @(negedge cfg_clk);
+            send_time = $realtime + 2.5;
+            phase_gap = fabric_phase(send_time) - stop_phase;
+            phase_gap = phase_gap < 0.0 ? -phase_gap : phase_gap;
+            phase_gap = phase_gap > fabric_period_ns / 2.0 ? fabric_period_ns - phase_gap : phase_gap;
+            predicted = edges_before(send_time) + stop_latency - edge_offset;
+        end while (phase_gap > 0.15 || (predicted - first_edges) % 2 == 0);
+        ring_in = COMMAND_STOP;
+        ring_in_valid = 1'b1;
+        command_time = send_time;
+        @(negedge cfg_clk);
+        ring_in_valid = 1'b0;
+        ring_receive_status(status, COMMAND_TIMEOUT, "STOP");
+        expect_status(status, STOPPED | REFUSED, STOPPED, "STOP");
+        advance_forbidden = 1'b1;
+        soc_out_hold_required = 1'b1;
+        second_edges = case_edge;
+
+        tries = 0;
+        while ((second_edges - first_edges) % 2 == 0 && tries < 4) begin
+            ring_run();
+            wait_advances(1 + tries);
+            stop_case(second_edges);
+            tries++;
+        end
+        if ((second_edges - first_edges) % 2 == 0 || second_edges >= case_cycles) begin
+            fatal($sformatf("no stop an odd distance after edge %0d within the workload: %0d", first_edges, second_edges));
+        end
+        capture_and_compare(second_edges, second_matched);
+
+        evaluations = 0;
+        for (int e = 0; e < ELEMENTS; e++) begin
+            toggling = 1'b1;
+            for (int k = first_edges; k < second_edges; k++) begin
+                if (state_vectors[k][e] == state_vectors[k - 1][e]) begin
+                    toggling = 1'b0;
+                end
+            end
+            if (toggling && first_matched[e] && second_matched[e]) begin
+                evaluations++;
+            end
+        end
+        $display("status points %0d edges apart: %0d elements toggle every edge in the model and match at both",
+                 second_edges - first_edges, evaluations);
+        $display("FIGURE le_evals_per_cycle %0d", evaluations);
+        if ((first_matched & second_matched) !== '1) begin
+            fail($sformatf("captured state differs from the model at %0d elements", ELEMENTS - $countones(first_matched & second_matched)));
+        end
+
+        ring_run();
+        finish_case();
+    endtask
+
+    // LATENCY
+    // Latency in advancing edges from the soc_in line to the soc_out line: the smallest
+    // d at which every change of the input bit at edge k shows on the output bit at k + d.
+    function automatic int measure_latency(int input_bit, int output_bit);
+        int changes;
+        bit consistent;
+        logic input_previous;
+        for (int d = 1; d <= 32; d++) begin
+            changes = 0;
+            consistent = 1'b1;
+            for (int k = 1; k + d < case_cycles; k++) begin
+                input_previous = soc_in_vectors[k - 1][input_bit];
+                if (soc_in_vectors[k][input_bit] != input_previous) begin
+                    changes++;
+                    if (observed_soc_out[k + d][output_bit] === observed_soc_out[k + d - 1][output_bit]) begin
+                        consistent = 1'b0;
+                    end
+                end
+            end
+            if (consistent && changes > 0) begin
+                return d;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Paths in case order: through one element, one more element in the same tile,
+    // one more element in another tile, then block RAM paths.
+    task automatic run_latency_test();
+        int measured [MAX_PATHS];
+        int input_bit;
+        int output_bit;
+        int expected;
+
+        start_case("latency", 1'b1);
+        finish_case();
+        if (path_count < 3) begin
+            fatal($sformatf("latency case has %0d paths, at least 3 needed", path_count));
+        end
+
+        for (int p = 0; p < path_count; p++) begin
+            input_bit = int'(path_words[p][23:16]);
+            output_bit = int'(path_words[p][15:8]);
+            expected = int'(path_words[p][7:0]);
+            measured[p] = measure_latency(input_bit, output_bit);
+            $display("path %0d: soc_in[%0d] to soc_out[%0d] in %0d advancing edges, model %0d",
+                     p, input_bit, output_bit, measured[p], expected);
+            if (measured[p] != expected) begin
+                fail($sformatf("path %0d latency %0d, model %0d", p, measured[p], expected));
+            end
+        end
+
+        $display("FIGURE tile_hop_cycles %0d", measured[1] - measured[0]);
+        $display("FIGURE cross_tile_cycles %0d", measured[2] - measured[0]);
+    endtask
+
+    // READBACK
+    task automatic run_readback_test();
+        logic [ELEMENTS-1:0] matched;
+        logic [7:0] status;
+        logic [127:0] held_soc_out;
+        int edges;
+        int advances;
+
+        start_case(case_name, 1'b0);
+        wait_case_edge(case_cycles / 2);
+        stop_case(edges);
+        held_soc_out = soc_out;
+        advances = advance_count;
+
+        capture_and_compare(edges, matched);
+        if (matched !== '1) begin
+            fail($sformatf("captured state differs from the model at %0d elements", ELEMENTS - $countones(matched)));
+        end
+        foreach (readback_image[k]) first_readback[k] = readback_image[k];
+
+        ring_readback(status);
+        expect_status(status, STOPPED, STOPPED, "second READBACK end");
+        foreach (readback_image[k]) begin
+            if (readback_image[k] !== first_readback[k]) begin
+                fail($sformatf("second readback byte %0d is %h, first %h", k, readback_image[k], first_readback[k]));
+                break;
+            end
+        end
+
+        if (soc_out !== held_soc_out || advance_count != advances || case_edge != edges) begin
+            fail("the fabric moved while stopped for readback");
+        end
+
+        ring_run();
+        finish_case();
+    endtask
+
+    // BLOCK RAM CHECKS THROUGH THE IMAGE
+    task automatic bram_fill(int round);
+        int reads_before;
+        for (int a = 0; a < BRAM_WORDS; a++) begin
+            bram_write(a, 8'hFF, round);
+        end
+        for (int a = 0; a < BRAM_WORDS; a++) begin
+            bram_read(a);
+        end
+        reads_before = bram_reads_checked;
+        bram_drain();
+        check(bram_reads_checked - reads_before == BRAM_WORDS,
+              $sformatf("%0d of %0d block RAM reads were fully checked", bram_reads_checked - reads_before, BRAM_WORDS));
+    endtask
+
+    task automatic bram_read_all(string what);
+        int reads_before;
+        reads_before = bram_reads_checked;
+        for (int a = 0; a < BRAM_WORDS; a++) begin
+            bram_read(a);
+        end
+        bram_drain();
+        check(bram_reads_checked - reads_before == BRAM_WORDS,
+              $sformatf("%s: %0d of %0d block RAM reads were fully checked", what, bram_reads_checked - reads_before, BRAM_WORDS));
+    endtask
+
+    // byte masks, same-address and different-address read with write, read after write
+    task automatic bram_semantics();
+        int reads_before;
+        reads_before = bram_reads_checked;
+
+        bram_write(5, 8'h05, 2);
+        bram_read(5);
+        bram_write(6, 8'h50, 2);
+        bram_read(6);
+        bram_write(7, 8'hA3, 3);
+        bram_read(7);
+
+        script_push(bram_word(1'b1, 1'b1, 7'd9, 7'd9, 8'hFF, low_pattern(9, 4), high_pattern(9, 4)));
+        bram_read(9);
+        script_push(bram_word(1'b1, 1'b1, 7'd10, 7'd11, 8'hFF, low_pattern(10, 4), high_pattern(10, 4)));
+        bram_read(10);
+        bram_read(11);
+        script_push(bram_word(1'b1, 1'b1, 7'd12, 7'd12, 8'h0F, low_pattern(12, 5), high_pattern(12, 5)));
+        bram_read(12);
+
+        bram_drain();
+        check(bram_reads_checked - reads_before == 10,
+              $sformatf("%0d of 10 block RAM semantic reads were fully checked", bram_reads_checked - reads_before));
+    endtask
+
+    task automatic start_bram_image(bit with_fabric_reset);
+        build_bram_image();
+        if (with_fabric_reset) begin
+            // fabric_rst_n during a load: the load goes on
+            fork
+                ring_load(RING_BYTES);
+                begin
+                    while (load_bytes_sent < 2000) begin
+                        @(negedge cfg_clk);
+                    end
+                    pulse_fabric_reset(10);
+                end
+            join
+        end else begin
+            ring_load(RING_BYTES);
+        end
+        bram_model_reset();
+        traffic = TRAFFIC_BRAM;
+        ring_run();
+    endtask
+
+    // FABRIC RESET
+    // soc_out_advance falls one edge ahead of the reset reaching the user logic
+    task automatic assert_fabric_reset();
+        @(negedge fabric_clk);
+        #(fabric_period_ns / 4.0);
+        fabric_rst_n = 1'b0;
+        wait_fabric_cycles(1);
+        advance_forbidden = 1'b1;
+        wait_fabric_cycles(4);
+        soc_out_zero_required = 1'b1;
+    endtask
+
+    task automatic release_fabric_reset();
+        wait_fabric_cycles(5);
+        #(fabric_period_ns / 4.0);
+        fabric_rst_n = 1'b1;
+        advance_forbidden = 1'b0;
+        soc_out_zero_required = 1'b0;
+    endtask
+
+    task automatic run_fabric_reset_test();
+        int reads_before;
+
+        start_bram_image(1'b1);
+        bram_fill(1);
+        bram_semantics();
+
+        // in mid-traffic; the first word after the reset is a read
+        for (int i = 0; i < 200; i++) begin
+            bram_read($urandom_range(BRAM_WORDS - 1));
+        end
+        wait_advances(60);
+        assert_fabric_reset();
+        script_clear();
+        bram_model_reset();
+        bram_read(77);
+        bram_read(3);
+        for (int a = 0; a < BRAM_WORDS; a++) begin
+            bram_read(a);
+        end
+        reads_before = bram_reads_checked;
+        release_fabric_reset();
+        bram_drain();
+        check(bram_reads_checked - reads_before == BRAM_WORDS + 2,
+              $sformatf("%0d of %0d reads after fabric_rst_n were fully checked", bram_reads_checked - reads_before, BRAM_WORDS + 2));
+        bram_semantics();
+
+        // The latency case restarts from edge 0 after the reset, because the only
+        // RAM word that it reads is rewritten with the same data at its first edges.
+        start_case("latency", 1'b0);
+        wait_case_edge(case_cycles / 2);
+        assert_fabric_reset();
+        case_edge = 0;
+        case_change_edges = 0;
+        case_changes_seen = 0;
+        release_fabric_reset();
+        finish_case();
+    endtask
+
+    // CFG RESET
+    task automatic run_cfg_reset_test();
+        logic [7:0] status;
+
+        start_bram_image(1'b0);
+        bram_fill(1);
+        bram_semantics();
+
+        // cfg_rst_n alone in mid-traffic
+        for (int i = 0; i < 400; i++) begin
+            bram_read($urandom_range(BRAM_WORDS - 1));
+        end
+        wait_advances(50);
+        pulse_cfg_reset(status);
+        script_clear();
+        bram_model_reset();
+        ring_refused(COMMAND_RUN, "RUN after cfg_rst_n");
+        ring_status(status);
+        expect_status(status, LOADED | HELD | STOPPED, HELD, "STATUS after cfg_rst_n");
+
+        // cfg_rst_n in mid-load, with bytes that reach the selects of every RAM
+        build_aggressor_image(6000);
+        ring_load(6000);
+        pulse_cfg_reset(status);
+        ring_refused(COMMAND_RUN, "RUN after cfg_rst_n in mid-load");
+        wait_cfg_cycles(40);
+
+        // only a complete load releases the fabric; the RAMs still hold the first words
+        build_bram_image();
+        ring_load(RING_BYTES);
+        bram_model_reset();
+        ring_run();
+        bram_read_all("after cfg_rst_n and reload");
+        traffic = TRAFFIC_IDLE;
+    endtask
+
+    // TAP
+    task automatic run_tap_test();
+        logic [31:0] value;
+        logic [3:0]  captured;
+        longint      cycles_before;
+        int          advances_before;
+        logic [3:0]  other_codes [3];
+
+        // after trst_n, IDCODE with tms acted on at the first edge
+        tap_reset_by_pin();
+        expect_idcode("IDCODE after trst_n");
+
+        tap_shift_ir(INSTRUCTION_BYPASS, captured);
+        if (captured !== 4'b0001) begin
+            fail($sformatf("instruction register captured %b", captured));
+        end
+        tap_shift_dr(9, 32'h1B5, value);
+        if (value[8:0] !== {8'hB5, 1'b0}) begin
+            fail($sformatf("BYPASS returned %b for 110110101", value[8:0]));
+        end
+
+        other_codes[0] = 4'b0000;
+        other_codes[1] = 4'b0110;
+        other_codes[2] = 4'b1010;
+        foreach (other_codes[i]) begin
+            tap_instruction(other_codes[i]);
+            tap_shift_dr(5, 32'h0D, value);
+            if (value[4:0] !== 5'b11010) begin
+                fail($sformatf("instruction %b does not act as BYPASS: %b", other_codes[i], value[4:0]));
+            end
+        end
+
+        // SCAN_SEL write, read back, clear; the configuration is garbage afterwards
+        tap_instruction(INSTRUCTION_SCAN_SEL);
+        tap_shift_dr(1, 32'h1, value);
+        check(value[0] === 1'b0, "SCAN_SEL did not read 0 after reset");
+        tap_shift_dr(1, 32'h0, value);
+        check(value[0] === 1'b1, "SCAN_SEL did not read back 1");
+        tap_shift_dr(1, 32'h0, value);
+        check(value[0] === 1'b0, "SCAN_SEL did not clear");
+
+        tap_instruction(INSTRUCTION_IDCODE);
+        expect_idcode("IDCODE by instruction");
+        tap_instruction(INSTRUCTION_BYPASS);
+        tap_reset_by_mode();
+        expect_idcode("IDCODE after Test-Logic-Reset by tms");
+
+        // TAP resets in mid-traffic leave the fabric running
+        start_case(case_name, 1'b0);
+        wait_case_edge(case_cycles / 3);
+        cycles_before = fabric_cycles;
+        advances_before = advance_count;
+        tap_reset_by_pin();
+        expect_idcode("IDCODE after trst_n in mid-traffic");
+        tap_instruction(INSTRUCTION_BYPASS);
+        tap_reset_by_mode();
+        expect_idcode("IDCODE after Test-Logic-Reset in mid-traffic");
+        if (fabric_cycles - cycles_before - longint'(advance_count - advances_before) > 2) begin
+            fail("the fabric stopped advancing during a TAP reset");
+        end
+        finish_case();
+    endtask
+
+    // BIST
+    task automatic run_bist_test();
+        logic [24:0] prior_register;
+        logic [24:0] result;
+        logic [7:0]  status;
+        longint      start_cycle;
+        longint      done_cycles;
+        longint      running_cycles;
+        longint      second_done;
+        longint      run_answer_cycle;
+        longint      release_cycle;
+        longint      refused_start;
+        longint      poll_cycles;
+        bit          busy_seen;
+
+        // first test: the fabric held since power-up, not loaded
+        tap_instruction(INSTRUCTION_BIST);
+        bist_request(prior_register, start_cycle);
+        if (prior_register !== '0) begin
+            fail($sformatf("BIST register %h after power-up", prior_register));
+        end
+        busy_seen = 1'b0;
+        for (int i = 0; i < 3 && !busy_seen; i++) begin
+            ring_status(status);
+            expect_status(status, LOADED | HELD | REFUSED, HELD, "STATUS during BIST");
+            busy_seen = status[3];
+            wait_cfg_cycles(5);
+        end
+        check(busy_seen, "bist_busy never read 1 during the test");
+        bist_wait(start_cycle, result, done_cycles, running_cycles);
+        if (result !== BIST_ALL_PASSED) begin
+            fail($sformatf("first BIST: register %h", result));
+        end
+        bist_reference_done = done_cycles;
+        bist_reference_running = running_cycles;
+
+        // second test, phase-shifted polls for a tighter bound
+        bist_request(prior_register, start_cycle);
+        if (prior_register !== BIST_ALL_PASSED) begin
+            fail($sformatf("BIST register %h before the second start", prior_register));
+        end
+        repeat (14) @(posedge tck);
+        bist_wait(start_cycle, result, second_done, running_cycles);
+        if (result !== BIST_ALL_PASSED) begin
+            fail($sformatf("second BIST: register %h", result));
+        end
+        if (second_done < done_cycles) begin
+            done_cycles = second_done;
+        end
+        $display("FIGURE bist_cycles %0d", done_cycles);
+        $display("bist_cycles is an upper bound: fabric_clk cycles from Update-DR to the first capture with done");
+        poll_cycles = longint'(30 * 20.0 / fabric_period_ns);
+
+        wait_cfg_cycles(6);
+        ring_status(status);
+        expect_status(status, BIST_BUSY | BIST_DONE | BIST_PASS, BIST_DONE | BIST_PASS, "STATUS after BIST");
+
+        // after cfg_rst_n: accepted, done reads 0 until the new test ends, a second start refused
+        pulse_cfg_reset(status);
+        bist_request(prior_register, start_cycle);
+        bist_read(result);
+        if (result[7:0] !== 8'h00) begin
+            fail($sformatf("done bits %b right after an accepted start", result[7:0]));
+        end
+        bist_request(prior_register, refused_start);
+        bist_wait(start_cycle, result, second_done, running_cycles);
+        if (result !== {1'b1, BIST_ALL_PASSED[23:0]}) begin
+            fail($sformatf("BIST with a refused second start: register %h", result));
+        end
+        if (second_done < bist_reference_running - SYNC_MARGIN || second_done > bist_reference_done + poll_cycles + SYNC_MARGIN) begin
+            fail($sformatf("BIST with a refused second start took %0d cycles, first test %0d", second_done, bist_reference_done));
+        end
+
+        // TAP resets in mid-test stop nothing and clear nothing
+        bist_request(prior_register, start_cycle);
+        bist_read(result);
+        if (result[7:0] !== 8'h00) begin
+            fail("done bits set right after an accepted start");
+        end
+        tap_reset_by_pin();
+        expect_idcode("IDCODE after trst_n in mid-test");
+        tap_instruction(INSTRUCTION_BIST);
+        tap_reset_by_mode();
+        tap_instruction(INSTRUCTION_BIST);
+        bist_wait(start_cycle, result, second_done, running_cycles);
+        if (result !== BIST_ALL_PASSED) begin
+            fail($sformatf("BIST across TAP resets: register %h", result));
+        end
+        if (second_done > bist_reference_done + poll_cycles + SYNC_MARGIN) begin
+            fail($sformatf("BIST across TAP resets took %0d cycles, first test %0d", second_done, bist_reference_done));
+        end
+
+        // RUN while BIST runs is answered after the test; the fabric stays held till then
+        build_bram_image();
+        ring_load(RING_BYTES);
+        bram_model_reset();
+        traffic = TRAFFIC_BRAM;
+        bist_request(prior_register, start_cycle);
+        bist_read(result);
+        if (result[7:0] !== 8'h00) begin
+            fail("done bits set right after an accepted start");
+        end
+        fork
+            begin
+                ring_run();
+                run_answer_cycle = fabric_cycles;
+            end
+            bist_wait(start_cycle, result, second_done, running_cycles);
+        join
+        release_cycle = first_advance_cycle;
+        if (result !== BIST_ALL_PASSED) begin
+            fail($sformatf("BIST under a RUN: register %h", result));
+        end
+        if (run_answer_cycle - start_cycle < bist_reference_running - SYNC_MARGIN) begin
+            fail($sformatf("RUN answered %0d cycles after the BIST start, the test takes over %0d",
+                           run_answer_cycle - start_cycle, bist_reference_running));
+        end
+        if (release_cycle < 0 || release_cycle - start_cycle < bist_reference_running - SYNC_MARGIN) begin
+            fail($sformatf("fabric released %0d cycles after the BIST start, the test takes over %0d",
+                           release_cycle - start_cycle, bist_reference_running));
+        end
+
+        // BIST leaves every word zero
+        bram_model_zero();
+        bram_read_all("after BIST");
+
+        // refused while the fabric runs, and while only stopped
+        bist_expect_refusal(BIST_ALL_PASSED, "BIST start while running");
+        bram_read_all("after a refused BIST start");
+        ring_stop();
+        bist_expect_refusal({1'b1, BIST_ALL_PASSED[23:0]}, "BIST start while stopped without hold");
+        ring_run();
+        bram_read_all("after a refused BIST start while stopped");
+        traffic = TRAFFIC_IDLE;
+    endtask
+
+    // SOC PORTS
+    task automatic run_soc_test();
+        logic [7:0] status;
+
+        // ring commands before any load
+        ring_status(status);
+        expect_status(status, LOADED | HELD | STOPPED | REFUSED | BIST_BUSY, HELD, "STATUS after power-up");
+        ring_refused(COMMAND_RUN, "RUN before a load");
+        ring_refused(COMMAND_CAPTURE, "CAPTURE while held");
+        ring_refused(8'h07, "command 07");
+        ring_refused(8'h80, "command 80");
+        ring_refused(8'hFF, "command FF");
+        ring_status(status);
+        expect_status(status, REFUSED, 8'h00, "STATUS after refusals");
+
+        start_case(case_name, 1'b0);
+        ring_status(status);
+        expect_status(status, LOADED | HELD | STOPPED | REFUSED, LOADED, "STATUS while running");
+
+        // refusals in mid-traffic leave the fabric running
+        wait_case_edge(case_cycles / 5);
+        ring_refused(COMMAND_CAPTURE, "CAPTURE while running");
+        ring_refused(COMMAND_READBACK, "READBACK while running");
+        ring_refused(8'h1F, "command 1F while running");
+
+        // a command byte sent while STOP is carried out is dropped
+        wait_case_edge(2 * case_cycles / 5);
+        ring_send(COMMAND_STOP);
+        ring_send(COMMAND_STATUS);
+        ring_receive_status(status, COMMAND_TIMEOUT, "STOP");
+        expect_status(status, STOPPED | HELD | REFUSED, STOPPED, "STOP");
+        advance_forbidden = 1'b1;
+        soc_out_hold_required = 1'b1;
+        ring_expect_silence(40, "STATUS sent during STOP");
+        wait_fabric_cycles(50);
+        ring_status(status);
+        expect_status(status, STOPPED | HELD | REFUSED, STOPPED, "STATUS while stopped");
+        ring_run();
+
+        // hold, clear the RAMs, restart from reset
+        wait_case_edge(3 * case_cycles / 5);
+        ring_hold();
+        wait_fabric_cycles(50);
+        bist_run_for_case();
+        wait_cfg_cycles(6);
+        ring_status(status);
+        expect_status(status, HELD | BIST_BUSY | BIST_DONE | BIST_PASS, HELD | BIST_DONE | BIST_PASS, "STATUS after BIST");
+        case_edge = 0;
+        case_change_edges = 0;
+        case_changes_seen = 0;
+        ring_run();
+        finish_case();
+    endtask
+
+    // MAIN
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        case (test_name)
+            "random":    case_name = "random1";
+            "readback":  case_name = "random1";
+            "collision": case_name = "collision";
+            default:     case_name = "random2";
+        endcase
+        void'($value$plusargs("case=%s", case_name));
+        $display("test %s, case %s, fabric_clk period %0.3f ns", test_name, case_name, fabric_period_ns);
+
+        power_up();
+
+        case (test_name)
+            "workload":     run_workload_test();
+            "latency":      run_latency_test();
+            "random":       run_case_test();
+            "collision":    run_case_test();
+            "readback":     run_readback_test();
+            "fabric_reset": run_fabric_reset_test();
+            "cfg_reset":    run_cfg_reset_test();
+            "tap":          run_tap_test();
+            "bist":         run_bist_test();
+            "soc":          run_soc_test();
+            default:        fatal({"unknown test ", test_name});
+        endcase
+
+        finish_run();
+    end
+
+    // WATCHDOG
+    initial begin
+        #300_000;
+        fatal("watchdog: the run did not end within 300 us");
+    end
+
+endmodule
