@@ -66,6 +66,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=latency",
       "+test=random +case=random1",
       "+test=random +case=random2",
       "+test=readback",
