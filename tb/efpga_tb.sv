@@ -820,6 +820,8 @@ module efpga_tb;
     bit         tap_checks = 1'b0;
     longint     update_dr_cycle = 0;
     longint     capture_dr_cycle = 0;
+    logic       tdo_after_rise = 1'b0;
+    bit         tdo_after_rise_valid = 1'b0;
 
     function automatic tap_state_t tap_next(tap_state_t state, logic mode);
         case (state)
@@ -842,15 +844,20 @@ module efpga_tb;
         endcase
     endfunction
 
-    // tdo is launched on the rising edge, so it is read in the low half of the cycle
+    // tdo is launched on the rising edge: it is read in the low half of the cycle and
+    // must not have moved since just after the rising edge.
     task automatic tap_step(logic mode, logic data, output logic out);
         @(negedge tck);
+        #1;
         out = tdo;
         if (tap_checks) begin
             if ($isunknown(tdo)) begin
                 fail($sformatf("tdo is unknown in TAP state %s", tap_state.name()));
             end else if (tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0) begin
                 fail($sformatf("tdo is 1 in TAP state %s", tap_state.name()));
+            end
+            if (tdo_after_rise_valid && tdo !== tdo_after_rise) begin
+                fail($sformatf("tdo changed after the rising edge of tck in TAP state %s", tap_state.name()));
             end
         end
         tms = mode;
@@ -863,6 +870,9 @@ module efpga_tb;
         if (tap_state == UPDATE_DR) begin
             update_dr_cycle = fabric_cycles;
         end
+        #1;
+        tdo_after_rise = tdo;
+        tdo_after_rise_valid = 1'b1;
     endtask
 
     // trst_n rises with tck low, and the first rising edge after it must already act on tms
@@ -873,6 +883,7 @@ module efpga_tb;
         #1.3;
         trst_n = 1'b0;
         tap_state = TEST_LOGIC_RESET;
+        tdo_after_rise_valid = 1'b0;
         repeat (2) @(negedge tck);
         #2.9;
         trst_n = 1'b1;
