@@ -16,10 +16,12 @@ def main():
     parser.add_argument("folder", help="where the copies and their file list go")
     arguments = parser.parse_args()
 
+    # The cells' functions, and empty modules for taps, fill and decap.
     sources = sorted(name for name in os.listdir(KIT_MODELS) if re.match(r"asap7sc7p5t_\w+_RVT_TT_\d+\.v$", name))
-    if not sources:
+    if not sources or not os.path.isfile(os.path.join(KIT_MODELS, "empty.v")):
         print(f"FAIL models: no cell models in {KIT_MODELS}")
         return 2
+    sources.append("empty.v")
     os.makedirs(arguments.folder, exist_ok=True)
 
     written = []
@@ -30,14 +32,15 @@ def main():
 
             # The kit models only RVT. The other flavours are the same cells
             # under their own names.
-            text = text.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{threshold} ")
+            text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", text)
 
             # Registers and latches change their output 10 ps after the edge.
             # In a zero-delay netlist the clock tree's buffers would otherwise
             # race the data, and a flop could take its neighbour's new value.
             text = REGISTER_OUTPUT.sub(rf"\1buf {OUTPUT_DELAY} (\2, \3);", text)
 
-            path = os.path.join(arguments.folder, source.replace("_RVT_", f"_{threshold}VT_"))
+            name = source.replace("_RVT_", f"_{threshold}VT_") if source != "empty.v" else f"empty_{threshold}VT.v"
+            path = os.path.join(arguments.folder, name)
             with open(path, "w") as handle:
                 handle.write(text)
             written.append(os.path.abspath(path))
