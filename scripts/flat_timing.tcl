@@ -69,6 +69,8 @@ proc time_scene {mode corner} {
     # PARASITICS
     if {$top_spef ne ""} {
         read_spef $top_spef
+    }
+    if {$tile_spef ne ""} {
         foreach tile $tiles {
             read_spef -path [get_full_name $tile] $tile_spef
         }
@@ -155,18 +157,21 @@ foreach name {TOP_NETLIST TILE_NETLIST} {
         fail_and_exit "input: $name is unset or unreadable"
     }
 }
-set parasitics "no parasitics"
-if {[env_or TOP_SPEF ""] ne ""} {
+set parasitics {}
+foreach name {TOP_SPEF TILE_SPEF} {
+    if {[env_or $name ""] eq ""} {
+        lappend parasitics "no [string tolower [lindex [split $name _] 0]] parasitics"
+        continue
+    }
     foreach corner $corners {
-        foreach name {TOP_SPEF TILE_SPEF} {
-            set path [string map [list "{corner}" $corner] [env_or $name ""]]
-            if {![file readable $path]} {
-                fail_and_exit "input: $name for $corner ($path) is unreadable"
-            }
+        set path [string map [list "{corner}" $corner] [env_or $name ""]]
+        if {![file readable $path]} {
+            fail_and_exit "input: $name for $corner ($path) is unreadable"
         }
     }
-    set parasitics "parasitics [env_or TOP_SPEF ""] and [env_or TILE_SPEF ""]"
+    lappend parasitics "parasitics [env_or $name {}]"
 }
+set parasitics [join $parasitics ", "]
 set clocks [expr {[env_or CLOCK_TREE 0] ? "propagated clocks" : "ideal clocks, no clock tree"}]
 puts "NOTE netlists $::env(TOP_NETLIST) and $::env(TILE_NETLIST), $parasitics, $clocks"
 
