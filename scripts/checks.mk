@@ -8,19 +8,19 @@ CHECKS := build/checks
 CHECK_THREADS ?= 4
 
 # INPUTS
-# The placed layouts stand in until the final ones exist. Those are given on
-# the command line, with parasitics for each corner ({corner} is slow or fast)
-# and the built clock trees, for example:
-#   make own-checks TILE_DEF=build/efpga_tile/final.def TOP_DEF=build/efpga_top/final.def \
-#       TILE_SPEF=build/efpga_tile/final_{corner}.spef TOP_SPEF=build/efpga_top/final_{corner}.spef CLOCK_TREE=1
+# A level's final netlist and parasitics once its layout is finished, else a
+# netlist written from its placed DEF. Clocks count as built when both levels
+# are final. Each can be named on the command line instead, with {corner}
+# standing for slow or fast in a parasitics file.
 TILE_DEF ?= build/efpga_tile/3_2_detail_place.def
 TOP_DEF ?= build/efpga_top/3_2_detail_place.def
 TILE_LEF ?= build/efpga_tile/efpga_tile.lef
-TILE_NETLIST ?= $(CHECKS)/efpga_tile/netlist.v
-TOP_NETLIST ?= $(CHECKS)/efpga_top/netlist.v
-TILE_SPEF ?=
-TOP_SPEF ?=
-CLOCK_TREE ?= 0
+final_or_placed = $(or $(wildcard build/$(1)/final.v),$(CHECKS)/$(1)/netlist.v)
+TILE_NETLIST ?= $(call final_or_placed,efpga_tile)
+TOP_NETLIST ?= $(call final_or_placed,efpga_top)
+TILE_SPEF ?= $(wildcard build/efpga_tile/final.spef)
+TOP_SPEF ?= $(wildcard build/efpga_top/final.spef)
+CLOCK_TREE ?= $(if $(and $(wildcard build/efpga_tile/final.v),$(wildcard build/efpga_top/final.v)),1,0)
 TILE_REPORT ?= build/signoff/efpga_tile/report.json
 TOP_REPORT ?= build/signoff/efpga_top/report.json
 CELL_MODELS := $(CHECKS)/models/cells.f
