@@ -17,10 +17,32 @@ clock_tree_synthesis -root_buf $CLOCK_ROOT_BUFFER -buf_list $CLOCK_BUFFERS \
     -sink_clustering_size $CLOCK_CLUSTER_SIZE -sink_clustering_max_diameter $CLOCK_CLUSTER_DIAMETER \
     -max_skew $CLOCK_MAX_SKEW
 
+# TREE BALANCE
+# Where two clock pins carry one test clock, the earlier tree is delayed at
+# its root until both reach their registers together, so that the paths
+# between them see only the skew at the pins.
+set ::clock_tree_built 1
+if {[llength $BALANCED_CLOCKS]} {
+    lassign $BALANCED_CLOCKS first second
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival $second slow] - [mean_clock_arrival $first slow]}]
+    set early [expr {$gap > 0 ? $first : $second}]
+    set root [get_nets -of_objects [get_ports $early]]
+    while {abs($gap) > $BALANCE_TOLERANCE} {
+        insert_buffer -net $root -buffer_cell $CLOCK_DELAY_CELL -buffer_name ${early}_delay -net_name ${early}_delay
+        estimate_parasitics -placement
+        set last $gap
+        set gap [expr {[mean_clock_arrival $second slow] - [mean_clock_arrival $first slow]}]
+        puts [format "Tree balance: %s delayed, %s arrives %.1f ps after %s" $early $second $gap $first]
+        if {abs($gap) >= abs($last)} {
+            error "the delay at the root of $early does not close the gap between the trees"
+        }
+    }
+}
+
 # PORT BUDGETS
 # Port delays count from the mean clock arrival once the tree stands, so
 # every mode is read again.
-set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 

@@ -33,6 +33,9 @@ set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CLOCK_CLUSTER_SIZE 24
 set CLOCK_CLUSTER_DIAMETER 20
 set CLOCK_MAX_SKEW 20
+set BALANCED_CLOCKS {fabric_clk cfg_clk}   ;# both carry cfg_clk in shift and capture
+set BALANCE_TOLERANCE 12
+set CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L
 set HOLD_MARGIN 5                ;# flat timing at the top moves hold by a few ps
 set HOLD_CELLS {HB*xp67_ASAP7_75t_*}
 set HOLD_BUFFER_PERCENT 40
