@@ -243,12 +243,12 @@ module efpga_tb;
         return tile < 4 ? TILE_POSITIONS * tile : ROW_1_BASE + TILE_POSITIONS * (tile - 4);
     endfunction
 
-    // Byte B[k] of a load ends at ring position RING_BYTES - 1 - k.
+    // load byte to ring position
     function automatic int stream_index(int position);
         return RING_BYTES - 1 - position;
     endfunction
 
-    // status byte of a cluster: field 36 of its 8 elements, cluster position 36
+    // cluster status byte
     function automatic int status_index(int tile, int cluster);
         return stream_index(tile_base(tile) + 37 * cluster + 36);
     endfunction
@@ -261,7 +261,7 @@ module efpga_tb;
         end
     endfunction
 
-    // spine segment: per column 3 to 0, 64 down-link selects then 6 field selects; then 64 soc_out selects
+    // spine segment select order
     function automatic int field_select(int column, int field);
         return 70 * (3 - column) + 64 + field;
     endfunction
@@ -384,7 +384,7 @@ module efpga_tb;
         bram_read_fresh = 1'b0;
     endfunction
 
-    // BIST leaves every word and the read data zero
+    // state after BIST
     function automatic void bram_model_zero();
         foreach (bram_memory[b, a]) begin
             bram_memory[b][a] = '0;
@@ -406,7 +406,7 @@ module efpga_tb;
         bit           write;
         bit           read;
 
-        // soc_out register takes the read data of the edge before
+        // soc_out from earlier read data
         expected = {bram_read_data[3][63:32], bram_read_data[1][31:0], bram_read_data[2][63:32], bram_read_data[0][31:0]};
         known = {byte_bits(bram_read_known[3][7:4]), byte_bits(bram_read_known[1][3:0]),
                  byte_bits(bram_read_known[2][7:4]), byte_bits(bram_read_known[0][3:0])};
@@ -417,7 +417,7 @@ module efpga_tb;
             bram_reads_checked++;
         end
 
-        // memory port, from the SoC input register of the edge before
+        // memory port
         write = bram_soc_register[16];
         read = bram_soc_register[17];
         write_address = bram_soc_register[6:0];
@@ -519,7 +519,7 @@ module efpga_tb;
             fail("soc_out_advance is high while the fabric must be held or stopped");
         end
 
-        // soc_in carries a word only before an advancing edge, junk before the others
+        // Junk goes on soc_in before every edge that does not advance.
         if (pending_advance && traffic == TRAFFIC_CASE && case_edge < case_cycles) begin
             pending_word = soc_in_vectors[case_edge][127:0];
         end else if (pending_advance && traffic == TRAFFIC_BRAM && script_head < script_tail) begin
@@ -735,7 +735,7 @@ module efpga_tb;
         ring_expect_silence(40, what);
     endtask
 
-    // Sends load_image[0 .. byte_count-1]; a short count leaves the load unfinished.
+    // A short byte count leaves the load unfinished.
     task automatic ring_load(int byte_count);
         logic [7:0] status;
         soc_out_hold_required = 1'b0;
@@ -795,7 +795,7 @@ module efpga_tb;
         wait_cfg_cycles(2);
         advance_forbidden = 1'b1;
 
-        // bytes during the reset are ignored
+        // ignored bytes during reset
         ring_in = COMMAND_STATUS;
         ring_in_valid = 1'b1;
         wait_cfg_cycles(4);
@@ -961,7 +961,7 @@ module efpga_tb;
         start_cycle = update_dr_cycle;
     endtask
 
-    // Polls until all eight done bits read 1; times are fabric_clk cycles from the start.
+    // poll until done
     task automatic bist_wait(longint start_cycle, output logic [24:0] result,
                              output longint done_cycles, output longint running_cycles);
         running_cycles = 0;
@@ -1050,8 +1050,7 @@ module efpga_tb;
         end
     endtask
 
-    // Compares a readback with the bitstream, status bytes replaced by the model's state
-    // after edge state_edge; returns which elements matched.
+    // readback against bitstream and model
     function automatic logic [ELEMENTS-1:0] compare_readback(int state_edge);
         logic [ELEMENTS-1:0] matched;
         logic [7:0] expected;
@@ -1086,7 +1085,6 @@ module efpga_tb;
         return matched;
     endfunction
 
-    // Stops the fabric; returns the number of edges taken so far.
     task automatic stop_case(output int edges);
         ring_stop();
         edges = case_edge;
@@ -1315,7 +1313,7 @@ module efpga_tb;
               $sformatf("%s: %0d of %0d block RAM reads were fully checked", what, bram_reads_checked - reads_before, BRAM_WORDS));
     endtask
 
-    // byte masks, same-address and different-address read with write, read after write
+    // masks, collisions, read after write
     task automatic bram_semantics();
         int reads_before;
         reads_before = bram_reads_checked;
@@ -1343,7 +1341,7 @@ module efpga_tb;
     task automatic start_bram_image(bit with_fabric_reset);
         build_bram_image();
         if (with_fabric_reset) begin
-            // fabric_rst_n during a load: the load goes on
+            // fabric_rst_n in mid-load
             fork
                 ring_load(RING_BYTES);
                 begin
@@ -1388,7 +1386,7 @@ module efpga_tb;
         bram_fill(1);
         bram_semantics();
 
-        // in mid-traffic; the first word after the reset is a read
+        // fabric_rst_n in mid-traffic
         for (int i = 0; i < 200; i++) begin
             bram_read($urandom_range(BRAM_WORDS - 1));
         end
@@ -1396,6 +1394,8 @@ module efpga_tb;
         assert_fabric_reset();
         script_clear();
         bram_model_reset();
+
+        // first access after the reset
         bram_read(77);
         bram_read(3);
         for (int a = 0; a < BRAM_WORDS; a++) begin
@@ -1440,14 +1440,14 @@ module efpga_tb;
         ring_status(status);
         expect_status(status, LOADED | HELD | STOPPED, HELD, "STATUS after cfg_rst_n");
 
-        // cfg_rst_n in mid-load, with bytes that reach the selects of every RAM
+        // cfg_rst_n in mid-load
         build_aggressor_image(6000);
         ring_load(6000);
         pulse_cfg_reset(status);
         ring_refused(COMMAND_RUN, "RUN after cfg_rst_n in mid-load");
         wait_cfg_cycles(40);
 
-        // only a complete load releases the fabric; the RAMs still hold the first words
+        // reload, RAM words kept
         build_bram_image();
         ring_load(RING_BYTES);
         bram_model_reset();
@@ -1464,7 +1464,7 @@ module efpga_tb;
         int          advances_before;
         logic [3:0]  other_codes [3];
 
-        // after trst_n, IDCODE with tms acted on at the first edge
+        // IDCODE after trst_n
         tap_reset_by_pin();
         expect_idcode("IDCODE after trst_n");
 
@@ -1488,7 +1488,8 @@ module efpga_tb;
             end
         end
 
-        // SCAN_SEL write, read back, clear; the configuration is garbage afterwards
+        // SCAN_SEL comes before any load, because test mode opens the ring gates and
+        // leaves the configuration shifted.
         tap_instruction(INSTRUCTION_SCAN_SEL);
         tap_shift_dr(1, 32'h1, value);
         check(value[0] === 1'b0, "SCAN_SEL did not read 0 after reset");
@@ -1503,7 +1504,7 @@ module efpga_tb;
         tap_reset_by_mode();
         expect_idcode("IDCODE after Test-Logic-Reset by tms");
 
-        // TAP resets in mid-traffic leave the fabric running
+        // TAP resets in mid-traffic
         start_case(case_name, 1'b0);
         wait_case_edge(case_cycles / 3);
         cycles_before = fabric_cycles;
@@ -1534,7 +1535,7 @@ module efpga_tb;
         longint      poll_cycles;
         bit          busy_seen;
 
-        // first test: the fabric held since power-up, not loaded
+        // first test, never loaded
         tap_instruction(INSTRUCTION_BIST);
         bist_request(prior_register, start_cycle);
         if (prior_register !== '0) begin
@@ -1555,7 +1556,7 @@ module efpga_tb;
         bist_reference_done = done_cycles;
         bist_reference_running = running_cycles;
 
-        // second test, phase-shifted polls for a tighter bound
+        // The second test polls 14 tck later, and the smaller bound is reported.
         bist_request(prior_register, start_cycle);
         if (prior_register !== BIST_ALL_PASSED) begin
             fail($sformatf("BIST register %h before the second start", prior_register));
@@ -1576,13 +1577,15 @@ module efpga_tb;
         ring_status(status);
         expect_status(status, BIST_BUSY | BIST_DONE | BIST_PASS, BIST_DONE | BIST_PASS, "STATUS after BIST");
 
-        // after cfg_rst_n: accepted, done reads 0 until the new test ends, a second start refused
+        // start after cfg_rst_n
         pulse_cfg_reset(status);
         bist_request(prior_register, start_cycle);
         bist_read(result);
         if (result[7:0] !== 8'h00) begin
             fail($sformatf("done bits %b right after an accepted start", result[7:0]));
         end
+
+        // second start refused
         bist_request(prior_register, refused_start);
         bist_wait(start_cycle, result, second_done, running_cycles);
         if (result !== {1'b1, BIST_ALL_PASSED[23:0]}) begin
@@ -1592,7 +1595,7 @@ module efpga_tb;
             fail($sformatf("BIST with a refused second start took %0d cycles, first test %0d", second_done, bist_reference_done));
         end
 
-        // TAP resets in mid-test stop nothing and clear nothing
+        // TAP resets in mid-test
         bist_request(prior_register, start_cycle);
         bist_read(result);
         if (result[7:0] !== 8'h00) begin
@@ -1611,7 +1614,7 @@ module efpga_tb;
             fail($sformatf("BIST across TAP resets took %0d cycles, first test %0d", second_done, bist_reference_done));
         end
 
-        // RUN while BIST runs is answered after the test; the fabric stays held till then
+        // RUN during BIST
         build_bram_image();
         ring_load(RING_BYTES);
         bram_model_reset();
@@ -1645,7 +1648,7 @@ module efpga_tb;
         bram_model_zero();
         bram_read_all("after BIST");
 
-        // refused while the fabric runs, and while only stopped
+        // refused starts
         bist_expect_refusal(BIST_ALL_PASSED, "BIST start while running");
         bram_read_all("after a refused BIST start");
         ring_stop();
@@ -1674,13 +1677,13 @@ module efpga_tb;
         ring_status(status);
         expect_status(status, LOADED | HELD | STOPPED | REFUSED, LOADED, "STATUS while running");
 
-        // refusals in mid-traffic leave the fabric running
+        // refusals in mid-traffic
         wait_case_edge(case_cycles / 5);
         ring_refused(COMMAND_CAPTURE, "CAPTURE while running");
         ring_refused(COMMAND_READBACK, "READBACK while running");
         ring_refused(8'h1F, "command 1F while running");
 
-        // a command byte sent while STOP is carried out is dropped
+        // byte dropped during STOP
         wait_case_edge(2 * case_cycles / 5);
         ring_send(COMMAND_STOP);
         ring_send(COMMAND_STATUS);
@@ -1694,7 +1697,7 @@ module efpga_tb;
         expect_status(status, STOPPED | HELD | REFUSED, STOPPED, "STATUS while stopped");
         ring_run();
 
-        // hold, clear the RAMs, restart from reset
+        // hold, BIST, restart
         wait_case_edge(3 * case_cycles / 5);
         ring_hold();
         wait_fabric_cycles(50);
