@@ -1,0 +1,67 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup WNS and TNS at the
+slow corner (SS, 0.63 V, 100 C) and hold WNS at the fast corner, in ps,
+from the flow's own reports unless the row says sign-off. Placed figures
+use ideal clocks and estimated wires. A dash means not measured in that
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - a28ec9e
+     - tile
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,610
+     - ``first_synthesis.rst``
+   * - synth-1
+     - be97067
+     - top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 37,573 with macros
+     - ``first_synthesis.rst``
+   * - place-1
+     - 2512ddc
+     - tile
+     - detailed placement
+     - +55
+     - 0
+     - -
+     - none over 100%
+     - -
+     - 4,190 (46.4%)
+     - ``placement_1.rst``
+   * - place-1
+     - 7d7df1f
+     - top
+     - detailed placement
+     - +299
+     - 0
+     - -
+     - none over 100%
+     - -
+     - 438.48 x 267.84 die
+     - ``placement_1.rst``
