@@ -324,6 +324,95 @@ holds each tile's pin skew in test mode within 30 ps.
      - ``test_mode`` = 0, ``scan_en`` = 0, BIST owns the SRAM ports, fabric
        hold asserted
 
+Floorplan and budgets
+---------------------
+
+Tile
+~~~~
+
+The tile is square at 52% utilization, measured on the routed database as
+standard cells and taps over the core, fill excluded. The scan swap (about
+11% more flop area), the clock trees, the scan-enable tree and hold repair
+add about a quarter to the synthesized area, so the side is the square root
+of 1.25 times the synthesized area over 0.52. The first synthesis gave
+3,610 um2, hence 93.2 um, which the floorplan rounds up to the 2.16 um grid
+of 8 rows and 40 sites: a 95.04 um core in a 99.36 um die. The outline is
+computed from the netlist until RTL freeze and then joins the limits.
+
+Level-link pins, clocks and controls are on the south edge, 134 pins over
+about 95 um, so one pin per 0.7 um on M4 and M5. Ring and scan inputs are
+on the west edge and their outputs on the east edge at the same heights,
+so that neighbours meet straight across a channel. The level-link
+registers sit in a five-row band along the south edge. The tile routes on
+M1 to M6 and has its supply pins on M6.
+
+The level-link budgets leave 1,176 - 765 = 411 ps inside the tile for a
+port flop's clock-to-output or setup and its wire to the pin. The spine's
+register and its wire across the macro take the 765 ps outside.
+
+Top
+~~~
+
+Four tiles and three channels of 10.8 um make 4 x 99.36 + 3 x 10.8 =
+429.8 um, and two rows and the spine 2 x 99.36 + 60.48 = 259.2 um. With a
+4.32 um margin for the outer ring and scan wires the die is 438.48 x
+267.84 um.
+
+Every horizontal top net runs inside the spine on M2, M4 or M6, since the
+tiles block M1 to M6 and M7 runs vertically. The candidate lists keep most
+nets local. These are the nets that cross each vertical cut between tile
+columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - up-links
+     - ``soc_in``
+     - RAM read data to ``soc_out``
+     - BIST and control
+     - total
+   * - column 0 to 1
+     - 384 (all of columns 0 and 1, bits 0 to 31 of columns 2 and 3)
+     - 128
+     - 128 (RAMs 2 and 3)
+     - about 60
+     - about 700
+   * - column 1 to 2
+     - 256 (bits 0 to 31 of every tile)
+     - 128
+     - 0
+     - about 60
+     - about 444
+   * - column 2 to 3
+     - 384 (all of columns 2 and 3, bits 0 to 31 of columns 0 and 1)
+     - 128
+     - 0
+     - about 60
+     - about 572
+
+The BIST compares read data beside each macro, so only one mismatch bit
+per macro crosses the spine. Each um of spine carries about 25.9 M2, 20.8
+M4 and 15.6 M6 tracks, but beside a register file (33.6 um tall, M1 to M4
+blocked) only M6 and the M2 and M4 tracks above and below it are free.
+Taking a quarter of every layer for the router's derating and the power
+grid, and holding the worst cut to 70% of the rest, the spine needs
+33.6 + (700 / 0.7 / 0.75 - 33.6 x 15.6) / 62.3 = 46.6 um. We take 60.48 um
+(28 rows of the grid), which leaves room for the clock and scan-enable trees
+and for repair buffers.
+
+Power
+~~~~~
+
+The static drop limit is 3% per rail at 1.25 times the peak workload, which
+is 2.4% at the peak workload itself, since static drop scales with current.
+The two levels add, so it is split as 0.4% inside the tile, which is fed
+over its whole area from M6, and 2.0% at the top, which has half the bumps
+of the 50 um array on each rail. The peak workload toggles every switch,
+input mux and LUT node; we estimate about 15 mW a tile and 150 to 180 mW
+for the macro at the typical corner, about 1.5 W/mm2, with 1.2 mW for each
+SRAM.
+
 Test
 ----
 
