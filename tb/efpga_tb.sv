@@ -1102,8 +1102,21 @@ module efpga_tb;
         $display("readback after edge %0d: %0d of %0d elements match the model", edges - 1, $countones(matched), ELEMENTS);
     endtask
 
+    // The random runs also compare every element's state once, a third of the way in.
     task automatic run_case_test();
+        logic [ELEMENTS-1:0] matched;
+        int edges;
+
         start_case(case_name, 1'b0);
+        if (test_name == "random") begin
+            wait_case_edge(case_cycles / 3);
+            stop_case(edges);
+            capture_and_compare(edges, matched);
+            if (matched !== '1) begin
+                fail($sformatf("captured state differs from the model at %0d elements", ELEMENTS - $countones(matched)));
+            end
+            ring_run();
+        end
         finish_case();
     endtask
 
