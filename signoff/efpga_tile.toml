@@ -1,10 +1,14 @@
 include = "signoff/efpga_tile.limits.toml"
 design = "designs/efpga_tile.json"
 
+# A run on a copy of the build names its folder with -D build=FOLDER.
+[vars]
+build = "build/efpga_tile"
+
 [files]
-synth = "build/efpga_tile/1_synth.v"
-def = "build/efpga_tile/final.def"
-gds = "build/efpga_tile/final.gds"
+synth = "$build/1_synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

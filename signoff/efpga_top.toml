@@ -2,10 +2,14 @@ include = "signoff/efpga_top.limits.toml"
 design = "designs/efpga_top.json"
 patience = 3
 
+# A run on a copy of the build names its folder with -D build=FOLDER.
+[vars]
+build = "build/efpga_top"
+
 [files]
-synth = "build/efpga_top/1_synth.v"
-def = "build/efpga_top/final.def"
-gds = "build/efpga_top/final.gds"
+synth = "$build/1_synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

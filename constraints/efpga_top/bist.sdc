@@ -28,7 +28,8 @@ set_case_analysis 0 [get_pins {u_bist_sequencer.busy*/QN}]
 # BIST mode: the fabric hold is in force, so the spine's user reset,
 # the tiles' reset inputs and the block RAM user enable stand at their
 # held values. Each register stores its value and drives QN.
-set_case_analysis 0 [get_pins {u_fabric_control.user_reset*/QN}]
+set_case_analysis 0 [get_pins {u_fabric_control.hold_stage*/QN}]
+set_case_analysis 0 [get_pins {u_fabric_control.tile_hold*/QN}]
 set_case_analysis 1 [get_pins {u_fabric_control.tile_reset_n*/QN}]
 set_case_analysis 1 [get_pins {u_fabric_control.bram_user_enable*/QN}]
 
