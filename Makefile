@@ -171,3 +171,15 @@ $(TILE_VIEWS) &: $(TILE)/views.stamp
 
 clean:
 	rm -rf $(TILE) $(TOP)
+
+# SIGN-OFF
+# A whole run of each level, the tile first since the top needs its verdict,
+# then the project's own checks on the final netlists.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff
+signoff: final
+	signoff run signoff/efpga_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/efpga_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks
+
+include scripts/checks.mk
