@@ -65,3 +65,14 @@ run.
      - -
      - 438.48 x 267.84 die
      - ``placement_1.rst``
+   * - route-1
+     - d761ef4
+     - tile
+     - routed, extracted
+     - +62.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - none
+     - 0 router markers
+     - -
+     - ``tile_route_1.rst``
