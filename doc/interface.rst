@@ -457,8 +457,9 @@ JTAG TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``tdi`` and
 ``tms`` are sampled, and ``tdo`` is launched, on the rising edge of ``tck``.
-``tdo`` is driven at all times: it shows the first stage of the selected
-register in the Shift states and 0 otherwise. An SoC that drives a package
+``tdo`` is driven at all times: in every cycle of a Shift state it shows
+the first stage of the selected register, launched on the rising edge that
+entered that cycle, and it is 0 otherwise. An SoC that drives a package
 TDO pin must retime it on the falling edge of ``tck`` and tri-state it
 outside the Shift states, as the standard requires at a pin.
 
