@@ -1,13 +1,14 @@
-# The flow constraints time the functional paths. Shift and capture add the
-# paths between the two trees and the scan hops, which they time with
-# cfg_clk on both trees and the test-mode skew in their hold uncertainty,
-# so hold is repaired in those modes too.
 proc read_modes {} {
     global design corner_libraries
 
+    # FUNCTIONAL PATHS
     set_mode func
     read_sdc -mode func constraints/$design/flow.sdc
 
+    # TEST MODES
+    # Shift and capture time the paths between the two trees and the scan
+    # hops with cfg_clk on both trees and the test-mode skew in their hold
+    # uncertainty, so hold is repaired in those modes too.
     foreach mode {shift capture} {
         set_mode $mode
         if {![llength [get_scenes -modes $mode]]} {

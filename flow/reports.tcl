@@ -1,8 +1,7 @@
-# Worst and total slack of every mode and corner, the worst paths, and the
-# clock trees, in the log and in STAGE.timing.txt.
 proc report_stage {stage} {
     global results
 
+    # SLACK BY MODE AND CORNER
     puts [format "%-14s %10s %12s %10s %12s" scene setup_wns setup_tns hold_wns hold_tns]
     foreach scene [get_scenes] {
         set name [get_name $scene]
@@ -12,12 +11,15 @@ proc report_stage {stage} {
     }
     report_design_area
 
+    # PATHS AND CLOCK TREES
     set report $results/$stage.timing.txt
     report_checks -path_delay max -group_path_count 1 -format end > $report
     report_checks -path_delay min -group_path_count 1 -format end >> $report
     report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} >> $report
     report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} >> $report
-    report_clock_skew >> $report
-    report_clock_skew -hold >> $report
-    report_clock_latency >> $report
+    foreach corner {slow fast} {
+        report_clock_skew -scenes $corner >> $report
+        report_clock_skew -hold -scenes $corner >> $report
+        report_clock_latency -scenes $corner >> $report
+    }
 }

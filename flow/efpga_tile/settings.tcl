@@ -33,12 +33,20 @@ set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CLOCK_CLUSTER_SIZE 24
 set CLOCK_CLUSTER_DIAMETER 20
 set CLOCK_MAX_SKEW 20
+set CLOCK_NDR half
 set BALANCED_CLOCKS {fabric_clk cfg_clk}   ;# both carry cfg_clk in shift and capture
-set BALANCE_TOLERANCE 12
+set BALANCE_TOLERANCE 15          ;# over half the delay of one delay buffer
 set CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L
+set DETACHED_CLOCK_PINS {}
 set HOLD_MARGIN 5                ;# flat timing at the top moves hold by a few ps
 set HOLD_CELLS {HB*xp67_ASAP7_75t_*}
 set HOLD_BUFFER_PERCENT 40
+
+# ROUTING
+set ROUTING_LAYER_ADJUSTMENTS {}
+set GLOBAL_ROUTE_ITERATIONS 50
+set PIN_ACCESS_MASTERS {}
+set PIN_ACCESS_MARGIN 0.012      ;# half an M5 track each side of a pin column
 
 # FINISH
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -19,12 +19,41 @@ set M5_STRAP_PITCH 5.4
 set M7_STRAP_WIDTH 0.544
 set M7_STRAP_SPACING 0.48
 set M7_STRAP_PITCH 10.8
-set UPPER_STRAP_WIDTH 1.6       ;# M8 and M9, each rail 40% of the layer
-set UPPER_STRAP_SPACING 0.4
-set UPPER_STRAP_PITCH 4.0
+set UPPER_STRAP_WIDTH 0.48      ;# M8 and M9, each rail 43% of the layer
+set UPPER_STRAP_SPACING 0.08    ;# straps from 0.5 um wide need 0.5 to 1.0 um apart
+set UPPER_STRAP_PITCH 1.12
 
 # PLACEMENT
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7
-set PLACE_DENSITY 0.35             ;# the spine is bound by its horizontal tracks, not its area
+set PLACE_DENSITY 0.28             ;# the spine is bound by its horizontal tracks, not its area
 set ROUTING_LAYER_ADJUSTMENT 0.25
+
+# CLOCK TREE
+set CLOCK_LAYER M5
+set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CLOCK_CLUSTER_SIZE 24
+set CLOCK_CLUSTER_DIAMETER 20
+set CLOCK_MAX_SKEW 20
+set CLOCK_NDR root_only          ;# wide leaves overflowed the M5 entry to the tile clock pins
+set BALANCED_CLOCKS {fabric_clk cfg_clk}   ;# the fabric tree runs from cfg_clk in shift and capture
+set BALANCE_TOLERANCE 15          ;# over half the delay of one delay buffer
+set CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L
+set DETACHED_CLOCK_PINS {fakeregfile_128x64 {rclk wclk}}   ;# hung on the register tree after it is built
+set HOLD_MARGIN 5                ;# flat timing and the router move hold by a few ps
+set HOLD_CELLS {HB*xp67_ASAP7_75t_*}
+set HOLD_BUFFER_PERCENT 40
+
+# ROUTING
+# Across each register-file pair M6 is the one horizontal layer, with no
+# pins or cells under it, and M6 overflowed there by a track at the
+# uniform derating. M6, and M2 and M4 that feed it at the pair's edges, keep
+# less in reserve.
+set ROUTING_LAYER_ADJUSTMENTS {M2 0.20 M4 0.20 M6 0.10}
+set GLOBAL_ROUTE_ITERATIONS 150  ;# the last overflow at the pairs took more than the usual 50
+set PIN_ACCESS_MASTERS {fakeregfile_128x64}
+set PIN_ACCESS_MARGIN 0.012      ;# half an M5 track each side of a pin column
+
+# FINISH
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
