@@ -108,7 +108,7 @@ $(2)/3_2_detail_place.png: $(2)/3_2_detail_place.png.stamp
 
 $(2)/4_cts.stamp: $(2)/3_2_detail_place.odb $(4) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(CLOSING_SCRIPTS) \
-	    flow/$(1)/settings.tcl flow/clock_tree.tcl $$(MODE_SDCS:%=constraints/$(1)/%.sdc)
+	    flow/$(1)/settings.tcl flow/clock_tree.tcl tools/layout_options.tcl $$(MODE_SDCS:%=constraints/$(1)/%.sdc)
 
 $(2)/4_cts.odb $(2)/4_cts.def &: $(2)/4_cts.stamp
 	@mkdir -p $(2)/logs
