@@ -69,6 +69,11 @@ to = ["*status_q*"]
 modes = ["func", "config"]
 reason = "The ring controller captures status only with the fabric root clock gated, so the element flops are still (Cesme-EFPGA interface, CAPTURE)."
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches of the scan chains, one at each change of clock tree and at each chain's end, so that shift holds across trees and partitions."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -81,6 +81,11 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches of the scan chains, one at each change of clock tree and at each chain's end, so that shift holds across trees and partitions."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
