@@ -25,6 +25,7 @@ from efpga_model import (
 BUFFER = 0xAAAA
 INVERTER = 0x5555
 CONSTANT_ONE = 0xFFFF
+PARITY = 0x6996
 
 
 class RoutingError(Exception):

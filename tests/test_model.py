@@ -11,6 +11,7 @@ from efpga_model import (  # noqa: E402
     RING_BYTES,
     element_index,
     from_bitstream,
+    resolve,
     ring_image,
     run,
     to_bitstream,
@@ -183,6 +184,20 @@ def test_every_element_reaches_every_cluster():
         for e in range(8):
             for cluster in range(16):
                 assert router.tile_route(0, ("element", source_cluster, e), cluster, 0, 0) is not None
+
+
+def test_permuted_switches_reach_every_source_once():
+    # Every switch passing its four inputs to its four outputs in some order gives each element
+    # output and each down-link exactly one of the tile's 192 network inputs.
+    generator = random.Random(15)
+    config = Config()
+    for s in range(128):
+        order = list(range(4))
+        generator.shuffle(order)
+        config.tiles[0].switches[s] = order
+    reached = [resolve(config, 0, net) for nets in NETWORK_INPUT_NETS for net in nets]
+    sources = [("element", c, e) for c in range(16) for e in range(8)] + [("down", j) for j in range(64)]
+    assert sorted(reached) == sorted(sources)
 
 
 # SPINE SELECTS
