@@ -67,15 +67,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +case=random1",
-      "+test=random +case=random2",
+      "+test=random +case=random1,observe1",
+      "+test=random +case=random2,observe2",
       "+test=readback",
       "+test=fabric_reset",
       "+test=cfg_reset",
       "+test=tap",
       "+test=bist",
-      "+test=collision",
-      "+test=soc"
+      "+test=collision +case=collision,collisions",
+      "+test=soc",
+      "+test=fault +stuck_sram=g_bram[2],g_bram[5]"
     ]
   },
   "spec": "doc/plan.rst",

@@ -109,12 +109,18 @@ module efpga_tb;
     localparam real FABRIC_START_NS = 0.313;
 
     real fabric_period_ns = 1.176;
+    bit  fabric_clock_running = 1'b1;   // cleared, fabric_clk stops low and keeps its phase
 
     // The three clocks start at unrelated offsets, so no edges line up.
     initial begin
         void'($value$plusargs("period_ns=%f", fabric_period_ns));
         #(FABRIC_START_NS);
-        forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
+        forever begin
+            #(fabric_period_ns / 2.0);
+            if (fabric_clock_running || fabric_clk) begin
+                fabric_clk = ~fabric_clk;
+            end
+        end
     end
 
     initial begin
@@ -130,6 +136,7 @@ module efpga_tb;
     // REPORTING
     string test_name = "workload";
     string case_name = "";
+    string case_list [$];
     int    error_count = 0;
 
     function automatic void fail(string message);
@@ -1030,15 +1037,37 @@ module efpga_tb;
     endtask
 
     // CASE RUNS
-    task automatic start_case(string name, bit with_paths);
+    task automatic load_case(string name, bit with_paths);
         read_case(name, with_paths);
         foreach (load_image[k]) load_image[k] = bitstream[k];
         ring_load(RING_BYTES);
+    endtask
+
+    task automatic begin_case();
         bist_run_for_case();
         case_edge = 0;
+        case_mismatches = 0;
+        case_change_edges = 0;
+        case_changes_seen = 0;
         traffic = TRAFFIC_CASE;
         ring_run();
     endtask
+
+    task automatic start_case(string name, bit with_paths);
+        load_case(name, with_paths);
+        begin_case();
+    endtask
+
+    function automatic void split_case_list(string text);
+        int first;
+        first = 0;
+        for (int i = 0; i <= text.len(); i++) begin
+            if (i == text.len() || text[i] == ",") begin
+                case_list.push_back(text.substr(first, i - 1));
+                first = i + 1;
+            end
+        end
+    endfunction
 
     task automatic finish_case();
         wait_case_edge(case_cycles);
@@ -1102,22 +1131,25 @@ module efpga_tb;
         $display("readback after edge %0d: %0d of %0d elements match the model", edges - 1, $countones(matched), ELEMENTS);
     endtask
 
-    // The random runs also compare every element's state once, a third of the way in.
+    // Cases run in the order listed. The random runs also compare every element's state
+    // once per case, a third of the way in.
     task automatic run_case_test();
         logic [ELEMENTS-1:0] matched;
         int edges;
 
-        start_case(case_name, 1'b0);
-        if (test_name == "random") begin
-            wait_case_edge(case_cycles / 3);
-            stop_case(edges);
-            capture_and_compare(edges, matched);
-            if (matched !== '1) begin
-                fail($sformatf("captured state differs from the model at %0d elements", ELEMENTS - $countones(matched)));
+        foreach (case_list[i]) begin
+            start_case(case_list[i], 1'b0);
+            if (test_name == "random") begin
+                wait_case_edge(case_cycles / 3);
+                stop_case(edges);
+                capture_and_compare(edges, matched);
+                if (matched !== '1) begin
+                    fail($sformatf("captured state differs from the model at %0d elements", ELEMENTS - $countones(matched)));
+                end
+                ring_run();
             end
-            ring_run();
+            finish_case();
         end
-        finish_case();
     endtask
 
     // WORKLOAD
@@ -1270,8 +1302,23 @@ module efpga_tb;
         logic [127:0] held_soc_out;
         int edges;
         int advances;
+        int differences;
 
-        start_case(case_name, 1'b0);
+        // held after the load: every bit comes back as loaded, status bits included
+        load_case(case_name, 1'b0);
+        ring_readback(status);
+        expect_status(status, LOADED | HELD | STOPPED, LOADED | HELD, "READBACK while held");
+        differences = 0;
+        foreach (readback_image[k]) begin
+            if (readback_image[k] !== bitstream[k]) begin
+                differences++;
+            end
+        end
+        if (differences > 0) begin
+            fail($sformatf("readback while held differs from the load in %0d bytes", differences));
+        end
+        begin_case();
+
         wait_case_edge(case_cycles / 2);
         stop_case(edges);
         held_soc_out = soc_out;
@@ -1569,6 +1616,14 @@ module efpga_tb;
         bist_reference_done = done_cycles;
         bist_reference_running = running_cycles;
 
+        // results kept across a TAP reset after the test
+        tap_reset_by_pin();
+        tap_instruction(INSTRUCTION_BIST);
+        bist_read(result);
+        if (result !== BIST_ALL_PASSED) begin
+            fail($sformatf("BIST register %h after trst_n with the test done", result));
+        end
+
         // The second test polls 14 tck later, and the smaller bound is reported.
         bist_request(prior_register, start_cycle);
         if (prior_register !== BIST_ALL_PASSED) begin
@@ -1671,6 +1726,79 @@ module efpga_tb;
         traffic = TRAFFIC_IDLE;
     endtask
 
+    // TEST MODE AND BIST FAILURES
+    // With fabric_clk stopped, the fabric domain answers STOP and HOLD only if test_mode
+    // feeds it from cfg_clk. The SRAM model plants a stuck read data bit in the macros that
+    // +stuck_sram names, and BIST must fail exactly those.
+    function automatic logic [7:0] planted_macros();
+        string names;
+        logic [7:0] macros;
+        macros = '0;
+        if ($value$plusargs("stuck_sram=%s", names)) begin
+            for (int i = 0; i + 2 < names.len(); i++) begin
+                if (names[i] == "[" && names[i + 2] == "]" && names[i + 1] >= "0" && names[i + 1] <= "7") begin
+                    macros[names[i + 1] - "0"] = 1'b1;
+                end
+            end
+        end
+        return macros;
+    endfunction
+
+    task automatic run_fault_test();
+        logic [31:0] value;
+        logic [24:0] prior_register;
+        logic [24:0] result;
+        logic [24:0] expected;
+        logic [7:0]  status;
+        logic [7:0]  failing;
+        longint      start_cycle;
+        longint      done_cycles;
+        longint      running_cycles;
+        int          advances_before;
+
+        // test mode with fabric_clk stopped
+        ring_status(status);
+        expect_status(status, LOADED | HELD | STOPPED, HELD, "STATUS before test mode");
+        fabric_clock_running = 1'b0;
+        wait_cfg_cycles(2);
+        advances_before = advance_count;
+        tap_instruction(INSTRUCTION_SCAN_SEL);
+        tap_shift_dr(1, 32'h1, value);
+        ring_command(COMMAND_STOP, status, "STOP in test mode");
+        expect_status(status, HELD | STOPPED | REFUSED, HELD | STOPPED, "STOP in test mode");
+        ring_command(COMMAND_HOLD, status, "HOLD in test mode");
+        expect_status(status, HELD | STOPPED | REFUSED, HELD, "HOLD in test mode");
+        check(soc_out_advance === 1'b0 && soc_out === '0, "soc_out_advance or soc_out set while held in test mode");
+        tap_shift_dr(1, 32'h0, value);
+        check(value[0] === 1'b1, "SCAN_SEL did not read back 1");
+        wait_cfg_cycles(4);
+        fabric_clock_running = 1'b1;
+        wait_fabric_cycles(8);
+        check(advance_count == advances_before, "the fabric advanced while held in test mode");
+
+        // fabric_clk again
+        tap_shift_dr(1, 32'h0, value);
+        check(value[0] === 1'b0, "SCAN_SEL did not clear");
+        ring_command(COMMAND_STOP, status, "STOP after test mode");
+        expect_status(status, HELD | STOPPED | REFUSED, HELD | STOPPED, "STOP after test mode");
+        ring_command(COMMAND_HOLD, status, "HOLD after test mode");
+        expect_status(status, HELD | STOPPED | REFUSED, HELD, "HOLD after test mode");
+
+        // BIST with planted faults
+        failing = planted_macros();
+        tap_instruction(INSTRUCTION_BIST);
+        bist_request(prior_register, start_cycle);
+        bist_wait(start_cycle, result, done_cycles, running_cycles);
+        expected = {1'b0, failing, ~failing, 8'hFF};
+        $display("BIST with stuck bits planted in macros %b: register %h, expected %h", failing, result, expected);
+        if (result !== expected) begin
+            fail($sformatf("BIST register %h, expected %h", result, expected));
+        end
+        wait_cfg_cycles(6);
+        ring_status(status);
+        expect_status(status, BIST_BUSY | BIST_DONE | BIST_PASS, BIST_DONE | (failing == '0 ? BIST_PASS : 8'h00), "STATUS after BIST");
+    endtask
+
     // SOC PORTS
     task automatic run_soc_test();
         logic [7:0] status;
@@ -1710,14 +1838,20 @@ module efpga_tb;
         expect_status(status, STOPPED | HELD | REFUSED, STOPPED, "STATUS while stopped");
         ring_run();
 
-        // hold, BIST, restart
+        // hold, stop while held, BIST with the clock stopped, restart
         wait_case_edge(3 * case_cycles / 5);
         ring_hold();
         wait_fabric_cycles(50);
+        ring_command(COMMAND_STOP, status, "STOP while held");
+        expect_status(status, HELD | STOPPED | REFUSED, HELD | STOPPED, "STOP while held");
+        wait_fabric_cycles(50);
+        ring_capture();
+        ring_status(status);
+        expect_status(status, HELD | STOPPED | REFUSED, HELD | STOPPED, "STATUS while held and stopped");
         bist_run_for_case();
         wait_cfg_cycles(6);
         ring_status(status);
-        expect_status(status, HELD | BIST_BUSY | BIST_DONE | BIST_PASS, HELD | BIST_DONE | BIST_PASS, "STATUS after BIST");
+        expect_status(status, HELD | STOPPED | BIST_BUSY | BIST_DONE | BIST_PASS, HELD | STOPPED | BIST_DONE | BIST_PASS, "STATUS after BIST");
         case_edge = 0;
         case_change_edges = 0;
         case_changes_seen = 0;
@@ -1736,6 +1870,8 @@ module efpga_tb;
         endcase
         void'($value$plusargs("case=%s", case_name));
         $display("test %s, case %s, fabric_clk period %0.3f ns", test_name, case_name, fabric_period_ns);
+        split_case_list(case_name);
+        case_name = case_list[0];
 
         power_up();
 
@@ -1750,6 +1886,7 @@ module efpga_tb;
             "tap":          run_tap_test();
             "bist":         run_bist_test();
             "soc":          run_soc_test();
+            "fault":        run_fault_test();
             default:        fatal({"unknown test ", test_name});
         endcase
 
