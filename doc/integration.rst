@@ -14,10 +14,13 @@ Clocks
   each other, and the macro has its own synchronizers for every crossing.
 * ``fabric_clk`` must run whenever ``fabric_rst_n`` or ``cfg_rst_n`` is
   asserted or a command is sent on the ring, because the hold and its
-  acknowledge pass through the fabric domain.
+  acknowledge pass through the fabric domain. In test mode the fabric
+  domain runs from ``cfg_clk`` instead, and ``fabric_clk`` may be stopped.
 * In scan test the SoC drives ``cfg_clk`` as the test clock, sets
   ``test_mode`` through the TAP (SCAN_SEL) and drives ``scan_en``. The
-  macro's own clock mux then feeds the fabric tree from ``cfg_clk``.
+  macro's own clock mux then feeds the fabric tree from ``cfg_clk``. The
+  mux is a plain select, so ``fabric_clk`` must be held low while
+  SCAN_SEL changes ``test_mode``, in either direction.
 
 Resets and power-up
 -------------------

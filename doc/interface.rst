@@ -578,7 +578,8 @@ SCAN_SEL data register
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One bit, ``test_mode``. Capture-DR loads its current value and Update-DR
-sets it. In test mode the fabric clock tree is driven from ``cfg_clk``, the
+sets it. ``fabric_clk`` must be held low while ``test_mode`` changes, since
+the fabric clock then switches between ``fabric_clk`` and ``cfg_clk``. In test mode the fabric clock tree is driven from ``cfg_clk``, the
 root clock gate and every ring clock gate are open, and ``scan_en`` selects
 shift. The TAP's own flops are not scanned, so ``test_mode`` holds through
 the scan patterns.
