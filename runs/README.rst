@@ -76,3 +76,14 @@ run.
      - 0 router markers
      - -
      - ``tile_route_1.rst``
+   * - signoff-1
+     - 313a8e3
+     - tile
+     - routed, whole sign-off less the function group
+     - +62.2
+     - 0
+     - +3.7
+     - none
+     - 0
+     - 4,750 cells (53.0%)
+     - ``tile_signoff_1.rst``
