@@ -69,6 +69,54 @@ report_stage 5_1_global_route
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+
+# TEST-MODE PIN SKEW
+# In the test modes both clock pins of a hardened block carry one clock
+# through different trees, and the block is signed off for a given skew
+# between them. Each block's earlier pin gets delay cells in front of it
+# until both arrive within the aim at every corner.
+proc pin_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] in $scene"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc pin_skew {first second scenes} {
+    set worst 0.0
+    foreach scene $scenes {
+        set skew [expr {[pin_arrival $second $scene] - [pin_arrival $first $scene]}]
+        if {abs($skew) > abs($worst)} {
+            set worst $skew
+        }
+    }
+    return $worst
+}
+
+if {[llength $ALIGNED_CLOCK_PINS]} {
+    lassign $ALIGNED_CLOCK_PINS master first_pin second_pin mode
+    set_mode $mode
+    set scenes [lmap scene [get_scenes -modes $mode] {get_name $scene}]
+    foreach cell [get_cells -filter "ref_name == $master"] {
+        set first [get_pins -of_objects $cell -filter "name == $first_pin"]
+        set second [get_pins -of_objects $cell -filter "name == $second_pin"]
+        set skew [pin_skew $first $second $scenes]
+        while {abs($skew) > $PIN_SKEW_AIM} {
+            set early [expr {$skew > 0 ? $first : $second}]
+            insert_buffer -buffer_cell $CLOCK_DELAY_CELL -load_pins $early \
+                -buffer_name [get_name $cell]_skew -net_name [get_name $cell]_skew
+            estimate_parasitics -global_routing
+            set last $skew
+            set skew [pin_skew $first $second $scenes]
+            if {abs($skew) >= abs($last)} {
+                error "a delay cell at [get_full_name $early] does not close its skew"
+            }
+        }
+        puts [format "%s: %s %.1f ps after %s" [get_full_name $cell] $second_pin $skew $first_pin]
+    }
+    set_mode func
+}
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT

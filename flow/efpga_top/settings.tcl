@@ -53,6 +53,8 @@ set HOLD_BUFFER_PERCENT 40
 set ROUTING_LAYER_ADJUSTMENTS {M2 0.20 M4 0.20 M6 0.10}
 set GLOBAL_ROUTE_ITERATIONS 150  ;# the last overflow at the pairs took more than the usual 50
 set PIN_ACCESS_MASTERS {fakeregfile_128x64}
+set ALIGNED_CLOCK_PINS {efpga_tile fabric_clk cfg_clk capture}
+set PIN_SKEW_AIM 15               ;# half the tile's 30 ps test-mode budget, for extraction
 set PIN_ACCESS_MARGIN 0.012      ;# half an M5 track each side of a pin column
 
 # FINISH
