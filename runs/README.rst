@@ -87,3 +87,14 @@ run.
      - 0
      - 4,750 cells (53.0%)
      - ``tile_signoff_1.rst``
+   * - function-1
+     - 6ff99c5
+     - top
+     - lock, design, bench, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``function_1.rst``
