@@ -98,3 +98,14 @@ run.
      - -
      - -
      - ``function_1.rst``
+   * - top-signoff-1
+     - 313a8e3
+     - top
+     - routed, sign-off less the function group (partial)
+     - met (105 of 105 slack items)
+     - 0
+     - met
+     - none
+     - 0 router markers
+     - 438.48 x 267.84 die
+     - ``top_signoff_1.rst``

@@ -19,8 +19,10 @@ review is `doc/design_review.rst`, the integration notes
 designed floorplans, with no router DRC marker. The tile has passed every
 logic, timing, layout and deck check of the sign-off command (run
 signoff-1); its function group runs at the top, where the bench and
-mutants pass. The top's whole sign-off and the project's own flat-timing
-and IR-split checks are still open; `signoff/pending` lists what is known
+mutants pass. The top meets setup and hold at sign-off in every mode, and fails its
+crossing list, a buffer at the `fabric_clk` port and its IR drop (run
+top-signoff-1). The project's own flat-timing and IR-split checks have not
+been run on the routed top; `signoff/pending` lists what is known
 to fail, and `runs/` records each run.
 
 ## Targets
@@ -38,9 +40,9 @@ to fail, and `runs/` records each run.
 | tile hold at FF, every mode | >= 0 | +3.7 ps at sign-off, beyond a 30 ps test-mode pin-skew budget | signoff-1, commit 313a8e3 |
 | tile utilization | 52% routed | 53.0% | signoff-1, commit 313a8e3 |
 | tile static IR drop | 0.4% per rail | 0.066% | signoff-1, commit 313a8e3 |
-| top static IR drop | 2.0% per rail | not yet measured | |
+| top static IR drop | 2.0% per rail | 210% at block RAM 7, which points to its supply pins being cut off from the grid | top-signoff-1, commit 313a8e3 |
 | total static IR drop at 1.25 x peak | at most 3% | not yet measured | |
-| top setup and hold, every mode | >= 0 | met in the flow's own reports; sign-off open | route-1 top, commit 313a8e3 |
+| top setup and hold, every mode | >= 0 | met at sign-off in all five modes and three corners, tiles by their views | top-signoff-1, commit 313a8e3 |
 | SLVT share | at most 35% | 0% (RVT and LVT only; LVT 5.1% of tile cells) | own check `check-vt-share`, commit 326a63b |
 | scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,598 to 1,603 (0.3%) | own check `check-scan-shift`, commit 326a63b |
 | scan shift through every chain | all chains | passes on the routed tile and the placed top | own check `check-scan-shift`, commit 326a63b |
