@@ -81,6 +81,45 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_controller.hold_request", "u_ring_controller.stop_request", "u_fabric_control.hold_ack", "u_fabric_control.stop_ack", "u_jtag_tap.bist_start_request", "u_bist_sequencer.start_ack", "u_bist_sequencer.done", "u_bist_sequencer.refused", "u_bist_sequencer.all_pass"]
+reason = "Level handshakes between the ring controller, the fabric control, the BIST and the TAP, each taken through a two-flop synchronizer in the receiving domain."
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n", "cfg_rst_n"]
+reason = "Asserted asynchronously and released through the reset synchronizer of its own domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_sequencer.pass", "u_bist_sequencer.fail"]
+to = ["u_jtag_tap.pass_held", "u_jtag_tap.fail_held"]
+reason = "The TAP samples the results only while the synchronized done is high, and they settle a cycle before done rises."
+
+[[crossing]]
+scheme = "static"
+from = ["u_spine.u_segment_a.config_q", "u_spine.u_segment_b.config_q"]
+reason = "Configuration bits change only while the fabric is held in reset or its root clock is gated, and no fabric flop or register-file pin captures within 4 cfg_clk cycles of a shift (Cesme-EFPGA plan, Configuration bitstream)."
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 has the TAP follow TMS from the first tck edge after reset, so trst_n is released directly, with tck idle at the release (Cesme-EFPGA interface, Resets)."
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in", "g_tile[*].u_tile.scan_out"]
+to = ["g_tile[*].u_tile.scan_in"]
+reason = "Scan chain wires carry data only with scan_en high in shift mode, where cfg_clk drives every flop."
+
+[[crossing]]
+scheme = "other"
+from = ["u_fabric_control.hold_ack", "u_fabric_control.stop_ack"]
+modes = ["config", "bist"]
+reason = "These modes hold the fabric hold by case analysis, so the acknowledges stand still at the ring controller's synchronizers."
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
