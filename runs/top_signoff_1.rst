@@ -50,3 +50,9 @@ Diagnosis of the three failures:
 Not run: the function group at the top in this run (bench and mutants pass
 in function-1; coverage and gate simulation have not been run), and the
 project group.
+
+After this run the configuration gained the top's crossing list, each
+entry with its reason. ``--only crossings`` on the same database then
+passed 15 of 15 items. The static and ``other`` entries (configuration
+bits, scan wires, ``trst_n`` and the held acknowledges in ``config`` and
+``bist``) are taken on their reasons and not verified by the command.
