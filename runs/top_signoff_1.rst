@@ -41,11 +41,19 @@ Diagnosis of the three failures:
   Each entry needs its reason, and the checker then verifies the
   structure.
 * Port buffer. ``fabric_clk`` goes straight into the test-mode clock mux.
-  The flow must put a buffer between the port and the mux.
-* IR drop. A drop of 1.47 V at block RAM 7, more than the supply, points
-  to supply pins that reach the grid through almost nothing or not at
-  all. We have not yet looked at the grid around the register files; the
-  likely fix is a macro grid over each pair down to its M4 supply pins.
+  The top constraints find the mux as the port's only load, so a buffer
+  there needs the constraints to walk from the port through buffers to
+  the first other cell; the tree builder can then buffer the port net.
+* IR drop. A drop of 1.47 V at block RAM 7, more than the supply, means
+  that the spine's supply reaches the upper grid through almost nothing.
+  Reading the grid shows why: M5 and M7 both run vertically, and their
+  straps (offsets 2.7 and 5.4 um) never cross, so the spine's rails, its
+  M5 straps and all eight register files meet the M7 to M9 grid through a
+  single via stack per net at about x = 107 um. A macro grid over the
+  register files would not mend that. The grid needs a real M5-to-M7
+  connection, for example short M6 straps over the spine. The same stack
+  blocks M6 across the spine at that x. IR was not run again after the
+  later change of the M8 and M9 strap widths.
 
 Not run: the function group at the top in this run (bench and mutants pass
 in function-1; coverage and gate simulation have not been run), and the
@@ -56,3 +64,15 @@ entry with its reason. ``--only crossings`` on the same database then
 passed 15 of 15 items. The static and ``other`` entries (configuration
 bits, scan wires, ``trst_n`` and the held acknowledges in ``config`` and
 ``bist``) are taken on their reasons and not verified by the command.
+
+Weaknesses seen in this pass and not yet mended:
+
+* The floorplan check reports wires on M1 in the routed DEFs, where the
+  DEF writes each via as starting on M1 and there is no M1 wire. CI runs
+  the check on placed DEFs only, where it passes.
+* The tile's shift and capture constraints add the 30 ps pin-skew budget
+  to every hold path, not only to those between the two trees. That cost
+  about 8,100 delay cells (23% of the tile's cells) and took the routed
+  cell area to 1.33 times the synthesized area, against the 1.25 that the
+  outline assumes. A clock on each pin in the test modes, with the extra
+  uncertainty only between them, would be the better constraint.

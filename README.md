@@ -40,7 +40,7 @@ to fail, and `runs/` records each run.
 | tile hold at FF, every mode | >= 0 | +3.7 ps at sign-off, beyond a 30 ps test-mode pin-skew budget | signoff-1, commit 313a8e3 |
 | tile utilization | 52% routed | 53.0% | signoff-1, commit 313a8e3 |
 | tile static IR drop | 0.4% per rail | 0.066% | signoff-1, commit 313a8e3 |
-| top static IR drop | 2.0% per rail | 210% at block RAM 7, which points to its supply pins being cut off from the grid | top-signoff-1, commit 313a8e3 |
+| top static IR drop | 2.0% per rail | 210% at block RAM 7: the spine's M5 and M7 straps never cross, so the spine reaches the upper grid through one via stack per net | top-signoff-1, commit 313a8e3 |
 | total static IR drop at 1.25 x peak | at most 3% | not yet measured | |
 | top setup and hold, every mode | >= 0 | met at sign-off in all five modes and three corners, tiles by their views | top-signoff-1, commit 313a8e3 |
 | SLVT share | at most 35% | 0% (RVT and LVT only; LVT 5.1% of tile cells) | own check `check-vt-share`, commit 326a63b |
