@@ -29,11 +29,11 @@ to fail, and `runs/` records each run.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| element evaluations per cycle | 1,024 | 1,024 | bench `workload`, commit 6ff99c5 |
-| element to element inside a tile | 1 cycle | 1 | bench `latency`, commit 6ff99c5 |
-| element to element across tiles | at most 5 cycles | 4 | bench `latency`, commit 6ff99c5 |
-| BIST, all 8 macros, both ports and masks | under 3,000 cycles | 1,684 (upper bound seen from the TAP) | bench `bist`, commit 6ff99c5 |
-| mutants caught | 85% of 30, 70% of 20 in control | see `runs/README.rst` | function run, commit 6ff99c5 |
+| element evaluations per cycle | 1,024 | 1,024 | function-1 (bench `workload`), commit 6ff99c5 |
+| element to element inside a tile | 1 cycle | 1 | function-1 (bench `latency`), commit 6ff99c5 |
+| element to element across tiles | at most 5 cycles | 4 | function-1 (bench `latency`), commit 6ff99c5 |
+| BIST, all 8 macros, both ports and masks | under 3,000 cycles | 1,684 (upper bound seen from the TAP) | function-1 (bench `bist`), commit 6ff99c5 |
+| mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 85% (17 of 20) | function-1, commit 6ff99c5 |
 | tile cells | planned 25,000 | 24,815 at 8 elements per cluster | synth-1, commit a28ec9e |
 | spine cells | planned 17,000 | 15,213 | synth-1, commit be97067 |
 | tile setup at SS, 1.176 ns, every mode | >= 0 | +62.2 ps at sign-off | signoff-1, commit 313a8e3 |
