@@ -111,6 +111,7 @@ class Design:
         self.components = {}
         self.pins = {}
         self.nets = {}
+        self.routed = False
         self.routed_layers = set()
         self.blockages = []
 
@@ -204,9 +205,10 @@ def read_def(path):
         while index < len(words) and words[index] == "(":
             connections.append((words[index + 1], words[index + 2]))
             index += 4
-        for position, word in enumerate(words[index:], index):
-            if word in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(words):
-                design.routed_layers.add(words[position + 1])
+        for layer, segment in wire_segments(words[index:]):
+            design.routed = True
+            if wire_points(segment) >= 2:
+                design.routed_layers.add(layer)
         design.nets[name] = connections
 
     for words in statements(text, "BLOCKAGES"):
@@ -217,6 +219,40 @@ def read_def(path):
         for first, second in zip(points(words)[0::2], points(words)[1::2]):
             design.blockages.append(tuple(int(value) / scale for value in (*first, *second)))
     return design
+
+
+# A routed segment names its layer and then points. A segment of one point
+# places a via, whose layer is the bottom of the cut, and draws no wire.
+def wire_segments(words):
+    layer = None
+    segment = []
+    for position, word in enumerate(words):
+        if word in ("ROUTED", "NEW", "FIXED", "COVER") and position + 1 < len(words):
+            if layer is not None:
+                yield layer, segment
+            layer = words[position + 1]
+            segment = []
+        elif word == "+" and layer is not None:
+            yield layer, segment
+            layer = None
+        elif layer is not None:
+            segment.append(word)
+    if layer is not None:
+        yield layer, segment
+
+
+def wire_points(segment):
+    count = 0
+    group = None
+    for word in segment[1:]:
+        if word == "(":
+            group = []
+        elif word == ")" and group is not None:
+            count += len(group) in (2, 3)
+            group = None
+        elif group is not None:
+            group.append(word)
+    return count
 
 
 def orient_point(x, y, orient):
@@ -842,7 +878,7 @@ def main():
         read_lef(kit + arguments.lef, macros, layers, sites)
         settings = read_settings(arguments.settings)
         design = read_def(arguments.def_file)
-        stage = "routed" if design.routed_layers else "placed"
+        stage = "routed" if design.routed else "placed"
         tile_lengths = None
         if arguments.level == "efpga_top":
             if not arguments.tile_def:

@@ -27,6 +27,20 @@ def test_bad_tile_fails():
     assert "PASS pin heights: ring and scan inputs and outputs at equal heights" in lines, lines
 
 
+def test_routed_layers():
+    # a via that stands on an M1 pin draws no M1 wire
+    code, lines = run_check("efpga_tile", os.path.join(CASES, "routed_via_tile.def"),
+                            "--settings", os.path.join(CASES, "settings.tcl"))
+    assert code == 1, lines
+    assert "FAIL routing layers: M2 to M7 (routed wires checked): top layer M7, expected M6" in lines, lines
+
+    # a segment of two points on M1 is a wire below the lowest routing layer
+    code, lines = run_check("efpga_tile", os.path.join(CASES, "routed_wire_tile.def"),
+                            "--settings", os.path.join(CASES, "settings.tcl"))
+    assert code == 1, lines
+    assert "FAIL routing layers: M2 to M7 (routed wires checked): top layer M7, expected M6; wires on M1" in lines, lines
+
+
 def test_unreadable_input_fails():
     code, lines = run_check("efpga_tile", os.path.join(CASES, "settings.tcl"))
     assert code == 2, lines
@@ -34,7 +48,7 @@ def test_unreadable_input_fails():
 
 
 if __name__ == "__main__":
-    tests = [test_bad_tile_fails, test_unreadable_input_fails]
+    tests = [test_bad_tile_fails, test_routed_layers, test_unreadable_input_fails]
     for test in tests:
         test()
         print(f"ok {test.__name__}")
