@@ -84,7 +84,7 @@ proc clock_nets {net kind} {
 
 # The tree builder stops at clock logic other than buffers and clock gates,
 # such as the top's clock mux. A port that feeds clock logic alone keeps its
-# bare net, since the constraints find the mux as the port's one load.
+# bare net through the trees and gets one buffer after them.
 set clock_ports {}
 set logic_roots {}
 set logic_gated {}
@@ -238,6 +238,16 @@ if {[llength $BALANCED_CLOCKS]} {
 
 foreach {iterm net} $logic_inputs {
     $iterm connect $net
+}
+
+# PORT BUFFERS
+# A clock port must meet a buffer before any logic. One buffer stands
+# between such a port and its clock logic; the constraints find the mux
+# behind it.
+foreach net_name $logic_feeds {
+    insert_buffer -net [get_nets $net_name] -buffer_cell $CLOCK_PORT_BUFFER \
+        -buffer_name ${net_name}_port_buffer -net_name ${net_name}_port_buffered
+    puts "$net_name meets ${net_name}_port_buffer before its clock logic"
 }
 
 # PORT BUDGETS

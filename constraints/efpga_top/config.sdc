@@ -34,10 +34,15 @@ set_case_analysis 1 [get_pins {u_fabric_control.tile_reset_n*/QN}]
 set_case_analysis 1 [get_pins {u_fabric_control.bram_user_enable*/QN}]
 
 # CLOCK MUX
-# The mux is the one load of the fabric_clk pin. Its gates keep a redundant
-# term through which cfg_clk would still pass the held select, so cfg_clk is
-# stopped at its output.
+# The mux is the first cell past the fabric_clk pin that is not a buffer:
+# the layout puts one buffer at the port after the clock trees. Its gates
+# keep a redundant term through which cfg_clk would still pass the held
+# select, so cfg_clk is stopped at its output.
 set clock_mux [get_cells -of_objects [get_pins -of_objects [get_nets fabric_clk] -filter "direction == input"]]
+while {[get_property [get_lib_cells -of_objects $clock_mux] is_buffer]} {
+    set buffer_output [get_nets -of_objects [get_pins -of_objects $clock_mux -filter "direction == output"]]
+    set clock_mux [get_cells -of_objects [get_pins -of_objects $buffer_output -filter "direction == input"]]
+}
 set_sense -type clock -stop_propagation -clocks [get_clocks cfg_clk] [get_pins -of_objects $clock_mux -filter "direction == output"]
 
 # PORT ELECTRICAL

@@ -37,6 +37,7 @@ set CLOCK_NDR half
 set BALANCED_CLOCKS {fabric_clk cfg_clk}   ;# both carry cfg_clk in shift and capture
 set BALANCE_TOLERANCE 15          ;# over half the delay of one delay buffer
 set CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L
+set CLOCK_PORT_BUFFER BUFx4_ASAP7_75t_L  ;# between a clock port and clock logic
 set DETACHED_CLOCK_PINS {}
 set HOLD_MARGIN 5                ;# flat timing at the top moves hold by a few ps
 set HOLD_CELLS {HB*xp67_ASAP7_75t_*}

@@ -16,6 +16,10 @@ set RAIL_WIDTH 0.018
 set M5_STRAP_WIDTH 0.12
 set M5_STRAP_SPACING 0.072
 set M5_STRAP_PITCH 5.4
+set M6_STRAP_WIDTH 0.16         ;# the narrowest wide M6, about five of the spine's M6 tracks
+set M6_STRAP_SPACING 0.072
+set M6_STRAP_PITCH 21.6         ;# three pairs in the spine, about 3% of its M6 tracks
+set M6_STRAP_OFFSET 10.8
 set M7_STRAP_WIDTH 0.544
 set M7_STRAP_SPACING 0.48
 set M7_STRAP_PITCH 10.8
@@ -40,6 +44,7 @@ set CLOCK_NDR root_only          ;# wide leaves overflowed the M5 entry to the t
 set BALANCED_CLOCKS {fabric_clk cfg_clk}   ;# the fabric tree runs from cfg_clk in shift and capture
 set BALANCE_TOLERANCE 15          ;# over half the delay of one delay buffer
 set CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L
+set CLOCK_PORT_BUFFER BUFx4_ASAP7_75t_L  ;# between a clock port and clock logic
 set DETACHED_CLOCK_PINS {fakeregfile_128x64 {rclk wclk}}   ;# hung on the register tree after it is built
 set HOLD_MARGIN 5                ;# flat timing and the router move hold by a few ps
 set HOLD_CELLS {HB*xp67_ASAP7_75t_*}
