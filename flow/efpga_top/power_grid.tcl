@@ -13,12 +13,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails under the rows and M5 straps feed the spine's cells. M7 runs over
 # the whole macro and lands on the tiles' M6 pins; dense M8 and M9 straps
 # carry the current from the bumps, which sit over the whole macro, and M9
-# holds the supply pins.
+# holds the supply pins. M5 and M7 both run upright and never cross, so
+# sparse M6 straps join them; the grid cuts every strap round the tiles,
+# whose M6 is their own, so that M6 straps stand in the spine, the channels
+# and the margin alone.
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width $M5_STRAP_WIDTH -spacing $M5_STRAP_SPACING \
     -pitch $M5_STRAP_PITCH -offset [expr {$M5_STRAP_PITCH / 2}]
+add_pdn_stripe -grid top_grid -layer M6 -width $M6_STRAP_WIDTH -spacing $M6_STRAP_SPACING \
+    -pitch $M6_STRAP_PITCH -offset $M6_STRAP_OFFSET
 add_pdn_stripe -grid top_grid -layer M7 -width $M7_STRAP_WIDTH -spacing $M7_STRAP_SPACING \
     -pitch $M7_STRAP_PITCH -offset [expr {$M7_STRAP_PITCH / 2}]
 add_pdn_stripe -grid top_grid -layer M8 -width $UPPER_STRAP_WIDTH -spacing $UPPER_STRAP_SPACING \
@@ -27,7 +32,9 @@ add_pdn_stripe -grid top_grid -layer M9 -width $UPPER_STRAP_WIDTH -spacing $UPPE
     -pitch $UPPER_STRAP_PITCH -offset [expr {$UPPER_STRAP_PITCH / 2}]
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
-add_pdn_connect -grid top_grid -layers {M5 M7}
+add_pdn_connect -grid top_grid -layers {M5 M6}
+# Default M6 to M7 vias break the V6 spacing rule, so their cuts are spread.
+add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top_grid -layers {M7 M8}
 
 # Default M8 to M9 vias break the cut spacing rule, so their cuts are spread.
