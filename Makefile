@@ -23,7 +23,7 @@ CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
 SRAM_LEF := $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-.PHONY: all synth floorplan place cts route final pictures ci-flow clean FORCE
+.PHONY: all synth floorplan place cts route eco final pictures ci-flow clean FORCE
 all: final pictures
 
 synth: efpga_tile-synth efpga_top-synth
@@ -31,6 +31,7 @@ floorplan: efpga_tile-floorplan efpga_top-floorplan
 place: efpga_tile-place efpga_top-place
 cts: efpga_tile-cts efpga_top-cts
 route: efpga_tile-route efpga_top-route
+eco: efpga_tile-eco efpga_top-eco
 final: efpga_tile-final efpga_top-final
 pictures: $(TILE)/3_2_detail_place.png $(TOP)/3_2_detail_place.png $(TILE)/final.png $(TOP)/final.png
 
@@ -47,12 +48,13 @@ FORCE:
 # $(5) LEF and GDS of the level's macros, $(6) macros without a layout
 define stages
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final
 $(1)-synth: $(2)/1_synth.v
 $(1)-floorplan: $(2)/2_2_power_grid.odb
 $(1)-place: $(2)/3_2_detail_place.odb
 $(1)-cts: $(2)/4_cts.odb
 $(1)-route: $(2)/5_2_route.odb
+$(1)-eco: $(2)/5_3_eco.odb
 $(1)-final: $(2)/final.gds $(2)/final.png
 
 $(2)/1_synth.stamp: $(4) FORCE
@@ -124,7 +126,16 @@ $(2)/5_2_route.odb $(2)/5_2_route.def &: $(2)/5_2_route.stamp
 	DESIGN_NAME=$(1) RESULTS_DIR=$(2) TILE_DIR=$(TILE) \
 	    $$(LAYOUT) flow/route.tcl 2>&1 | tee $(2)/logs/5_route.log
 
-$(2)/final.stamp: $(2)/5_2_route.odb $(4) FORCE
+$(2)/5_3_eco.stamp: $(2)/5_2_route.odb $(4) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(CLOSING_SCRIPTS) \
+	    flow/$(1)/settings.tcl flow/eco.tcl $$(MODE_SDCS:%=constraints/$(1)/%.sdc)
+
+$(2)/5_3_eco.odb $(2)/5_3_eco.def &: $(2)/5_3_eco.stamp
+	@mkdir -p $(2)/logs
+	DESIGN_NAME=$(1) RESULTS_DIR=$(2) TILE_DIR=$(TILE) \
+	    $$(LAYOUT) flow/eco.tcl 2>&1 | tee $(2)/logs/5_3_eco.log
+
+$(2)/final.stamp: $(2)/5_3_eco.odb $(4) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(CLOSING_SCRIPTS) \
 	    flow/$(1)/settings.tcl flow/finish.tcl $$(MODE_SDCS:%=constraints/$(1)/%.sdc)
 

@@ -1,6 +1,6 @@
 set design $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
-read_db $results/5_2_route.odb
+read_db $results/5_3_eco.odb
 source flow/corners.tcl
 source flow/modes.tcl
 source flow/reports.tcl

@@ -1,0 +1,112 @@
+set design $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+read_db $results/5_2_route.odb
+source flow/corners.tcl
+source flow/modes.tcl
+source flow/reports.tcl
+source flow/$design/settings.tcl
+set ::clock_tree_built 1
+read_modes
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+unset_dont_use $HOLD_CELLS
+set block [ord::get_db_block]
+
+proc marker_count {name} {
+    set category [[ord::get_db_block] findMarkerCategory $name]
+    if {$category eq "NULL"} {
+        return 0
+    }
+    return [$category getMarkerCount]
+}
+
+proc worst_scene_slacks {} {
+    set setup 1e9
+    set hold 1e9
+    foreach scene [get_scenes] {
+        set setup [expr {min($setup, [worst_slack -max -scene [get_name $scene]])}]
+        set hold [expr {min($hold, [worst_slack -min -scene [get_name $scene]])}]
+    }
+    return [list $setup $hold]
+}
+
+# ROUTED TIMING
+# The routed wires are extracted as at the final stage, so the ECO sees the
+# slack that sign-off will.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+lassign [worst_scene_slacks] setup hold
+puts [format "Routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+if {$setup >= 0 && $hold >= 0} {
+    puts "ECO: no setup or hold miss, the routed layout passes unchanged"
+    report_stage 5_3_eco
+    write_db $results/5_3_eco.odb
+    write_def $results/5_3_eco.def
+    exit
+}
+
+# CHANGES
+# Every placed cell is locked, so that only the cells that the repair adds
+# or resizes move, and the wires of each net whose pins change are removed
+# for the router.
+set masters {}
+set pins {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+foreach net [$block getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
+detailed_placement
+
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend moved $name
+    }
+}
+set changed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set now [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    set touched [expr {![dict exists $pins $name] || [dict get $pins $name] ne $now}]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] in $moved} {
+            set touched 1
+        }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+    }
+}
+puts "ECO: [llength $moved] cells added or resized, wires of $changed nets removed"
+global_route -end_incremental
+global_connect
+
+# DETAILED ROUTE
+detailed_route -top_routing_layer $MAX_ROUTING_LAYER -output_drc $results/5_3_eco.drc.rpt -verbose 1
+drt::check_drc -output_file $results/5_3_eco.check.rpt
+set violations [marker_count DRC]
+puts "Router DRC markers after the ECO: $violations"
+if {$violations > 0} {
+    write_db $results/5_3_eco_markers.odb
+    error "the ECO's routing left $violations DRC markers, see $results/5_3_eco.check.rpt"
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+lassign [worst_scene_slacks] setup hold
+puts [format "After the ECO: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+report_stage 5_3_eco
+
+write_db $results/5_3_eco.odb
+write_def $results/5_3_eco.def
