@@ -31,8 +31,16 @@ proc worst_scene_slacks {} {
 
 # ROUTED TIMING
 # The routed wires are extracted as at the final stage, so the ECO sees the
-# slack that sign-off will.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# slack that sign-off will. The timer takes the extraction only through a
+# parasitics file.
+proc extract_routed {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+extract_routed $results/5_3_eco_routed.spef
 lassign [worst_scene_slacks] setup hold
 puts [format "Routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 if {$setup >= 0 && $hold >= 0} {
@@ -103,7 +111,7 @@ if {$violations > 0} {
     error "the ECO's routing left $violations DRC markers, see $results/5_3_eco.check.rpt"
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $results/5_3_eco.spef
 lassign [worst_scene_slacks] setup hold
 puts [format "After the ECO: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 report_stage 5_3_eco
