@@ -27,10 +27,14 @@ set_case_analysis 1 [get_pins {u_jtag_tap.test_mode*/QN}]
 # the layout puts one buffer at the port after the clock trees. Its gates
 # keep a redundant term through which cfg_clk would still pass the held
 # select, so cfg_clk is stopped at its output.
-set clock_mux [get_cells -of_objects [get_nets fabric_clk]]
+proc net_loads {net driver} {
+    set names [lmap cell [get_cells -of_objects $net] {get_full_name $cell}]
+    get_cells [lsearch -all -inline -not -exact [lsort -unique $names] $driver]
+}
+set clock_mux [net_loads [get_nets fabric_clk] ""]
 while {[get_property [get_lib_cells -of_objects $clock_mux] is_buffer]} {
     set buffer_output [get_nets -of_objects [get_pins -of_objects $clock_mux -filter "direction == output"]]
-    set clock_mux [get_cells -of_objects $buffer_output -filter "full_name != [get_full_name $clock_mux]"]
+    set clock_mux [net_loads $buffer_output [get_full_name $clock_mux]]
 }
 set_sense -type clock -stop_propagation -clocks [get_clocks cfg_clk] [get_pins -of_objects $clock_mux -filter "direction == output"]
 
