@@ -180,6 +180,13 @@ $(TILE_VIEWS) &: $(TILE)/views.stamp
 	        $(LAYOUT) flow/efpga_tile/timing_view.tcl 2>&1 | tee $(TILE)/logs/timing_view_$$corner.log; \
 	done
 
+# BUMP SOURCES
+# Sign-off feeds the top's IR drop from the bump array over its M9 straps.
+# The committed list is regenerated whenever the top's grid changes.
+.PHONY: bump-sources
+bump-sources: $(TOP)/2_2_power_grid.def
+	$(PYTHON) scripts/bump_sources.py $< --output signoff/efpga_top.sources.toml
+
 clean:
 	rm -rf $(TILE) $(TOP)
 

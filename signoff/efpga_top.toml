@@ -1,4 +1,4 @@
-include = "signoff/efpga_top.limits.toml"
+include = ["signoff/efpga_top.limits.toml", "signoff/efpga_top.sources.toml"]
 design = "designs/efpga_top.json"
 patience = 3
 
