@@ -11,14 +11,6 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 unset_dont_use $HOLD_CELLS
 set block [ord::get_db_block]
 
-proc marker_count {name} {
-    set category [[ord::get_db_block] findMarkerCategory $name]
-    if {$category eq "NULL"} {
-        return 0
-    }
-    return [$category getMarkerCount]
-}
-
 proc worst_scene_slacks {} {
     set setup 1e9
     set hold 1e9

@@ -23,3 +23,12 @@ proc report_stage {stage} {
         report_clock_latency -scenes $corner >> $report
     }
 }
+
+# MARKERS
+proc marker_count {name} {
+    set category [[ord::get_db_block] findMarkerCategory $name]
+    if {$category eq "NULL"} {
+        return 0
+    }
+    return [$category getMarkerCount]
+}

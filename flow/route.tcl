@@ -45,14 +45,6 @@ foreach inst [$block getInsts] {
 # GLOBAL ROUTE
 # The router marks each gcell edge that keeps more wires than tracks, and
 # the stage stops on any.
-proc marker_count {name} {
-    set category [[ord::get_db_block] findMarkerCategory $name]
-    if {$category eq "NULL"} {
-        return 0
-    }
-    return [$category getMarkerCount]
-}
-
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
 foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -102,10 +94,11 @@ if {[llength $ALIGNED_CLOCK_PINS]} {
         set first [get_pins -of_objects $cell -filter "name == $first_pin"]
         set second [get_pins -of_objects $cell -filter "name == $second_pin"]
         set skew [pin_skew $first $second $scenes]
+        set tag [string trim [regsub -all {[^A-Za-z0-9]+} [get_name $cell] _] _]
         while {abs($skew) > $PIN_SKEW_AIM} {
             set early [expr {$skew > 0 ? $first : $second}]
             insert_buffer -buffer_cell $CLOCK_DELAY_CELL -load_pins $early \
-                -buffer_name [get_name $cell]_skew -net_name [get_name $cell]_skew
+                -buffer_name ${tag}_skew -net_name ${tag}_skew
             estimate_parasitics -global_routing
             set last $skew
             set skew [pin_skew $first $second $scenes]
