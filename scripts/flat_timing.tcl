@@ -10,6 +10,7 @@ set corners [split [env_or CORNERS slow,fast] ,]
 set constraints [env_or SDC_DIR constraints/efpga_top]
 set tile_count 8
 set skew_limit_ps 30.0
+set path_limit 5000
 set script [file normalize [info script]]
 set output $::env(OUTPUT)
 file mkdir $output
@@ -35,7 +36,7 @@ proc ns {value} {
 
 # SESSION OF ONE MODE AND CORNER
 proc time_scene {mode corner} {
-    global output constraints tile_count skew_limit_ps
+    global output constraints tile_count skew_limit_ps path_limit
 
     set top_netlist $::env(TOP_NETLIST)
     set tile_netlist $::env(TILE_NETLIST)
@@ -85,16 +86,53 @@ proc time_scene {mode corner} {
     }
 
     # SLACK
+    file delete $output/${mode}_${corner}_internal.rpt
+    # Port budgets count from the mean clock arrival at the level's own
+    # registers. The flat netlist adds the tiles' registers to that mean and
+    # moves every budget, so paths that start or end at a top port are
+    # judged by sign-off at the top and only noted here.
     foreach {check side} {setup max hold min} {
-        set worst [worst_slack -$side]
-        set total [total_negative_slack -$side]
-        set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+        set ends [find_timing_paths -path_delay $side -group_path_count $path_limit -endpoint_path_count 1 -sort_by_slack]
+        set worst ""
+        set total 0.0
         set endpoint none
-        if {$ends ne ""} {
-            set endpoint [get_full_name [[lindex $ends 0] pin]]
+        set port_worst ""
+        set port_endpoint none
+        foreach end $ends {
+            set slack [get_property $end slack]
+            set start [get_property $end startpoint]
+            set finish [get_property $end endpoint]
+            if {[get_property $start is_port] || [get_property $finish is_port]} {
+                if {$port_worst eq "" || $slack < $port_worst} {
+                    set port_worst $slack
+                    set port_endpoint [get_full_name $finish]
+                }
+                continue
+            }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+            }
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set endpoint [get_full_name $finish]
+                set worst_pin $finish
+            }
+        }
+        if {$worst eq ""} {
+            puts "FAIL $check $mode $corner: the $path_limit worst endpoints all lie on ports"
+            continue
+        }
+        if {[llength $ends] >= $path_limit && $worst < 0} {
+            set total "below [ns $total]"
+        } else {
+            set total [ns $total]
         }
         set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
-        puts "$verdict $check $mode $corner: worst slack [ns $worst] ns, TNS [ns $total] ns, worst endpoint $endpoint"
+        puts "$verdict $check $mode $corner: worst slack [ns $worst] ns, TNS $total ns, worst endpoint $endpoint"
+        report_checks -path_delay $side -to $worst_pin -fields {slew capacitance fanout} >> $output/${mode}_${corner}_internal.rpt
+        if {$port_worst ne ""} {
+            puts "NOTE $check $mode $corner: worst port path [ns $port_worst] ns at $port_endpoint, against a mean arrival that the tiles' registers move"
+        }
     }
     report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $output/${mode}_$corner.rpt
     report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout} >> $output/${mode}_$corner.rpt
@@ -103,7 +141,9 @@ proc time_scene {mode corner} {
     # Both tile clock pins carry cfg_clk in capture mode. OpenSTA times no
     # hierarchical pin, so a pin's arrival is read at the earliest of the
     # cells that it drives inside the tile. Without a tree the clocks still
-    # propagate here, since ideal arrivals would always agree.
+    # propagate here, since ideal arrivals would always agree. A hold check
+    # between the trees sets one pin's late arrival against the other's
+    # early one, so the skew is taken that way, in both directions.
     if {$mode ne "capture"} {
         return
     }
@@ -136,7 +176,7 @@ proc time_scene {mode corner} {
             continue
         }
         lassign $arrivals fabric_early fabric_late ring_early ring_late
-        set skew [expr {max(abs($fabric_early - $ring_early), abs($fabric_late - $ring_late))}]
+        set skew [expr {max($fabric_late - $ring_early, $ring_late - $fabric_early)}]
         set verdict [expr {$skew > $skew_limit_ps ? "FAIL" : "PASS"}]
         puts "$verdict skew $name $corner: cfg_clk at fabric_clk pin [ps $fabric_early]:[ps $fabric_late] ps,\
             at cfg_clk pin [ps $ring_early]:[ps $ring_late] ps, skew [ps $skew] ps, limit [ps $skew_limit_ps] ps"
@@ -221,7 +261,7 @@ proc read_scene {channel} {
     lassign $running($channel) scene log lines done
     while {[gets $channel line] >= 0} {
         puts $log $line
-        if {[regexp {^(PASS|FAIL) } $line]} {
+        if {[regexp {^(PASS|FAIL|NOTE) } $line]} {
             lappend lines $line
         }
         if {[string match "DONE *" $line]} {
@@ -264,6 +304,9 @@ foreach mode $modes {
     foreach corner $corners {
         foreach line [dict get $results $mode/$corner] {
             puts $line
+            if {[string match "NOTE *" $line]} {
+                continue
+            }
             incr checks
             if {[string match "FAIL *" $line]} {
                 incr failed
