@@ -55,7 +55,7 @@ $(CELL_MODELS): scripts/cell_models.py
 check-flat-timing: $(TOP_NETLIST) $(TILE_NETLIST)
 	OUTPUT=$(CHECKS)/flat_timing TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
 	    TOP_SPEF='$(TOP_SPEF)' TILE_SPEF='$(TILE_SPEF)' CLOCK_TREE=$(CLOCK_TREE) JOBS=$(CHECK_THREADS) \
-	    sta -no_splash -exit scripts/flat_timing.tcl | tee $(CHECKS)/flat_timing.txt
+	    $(FLAT_TIMING) scripts/flat_timing.tcl | tee $(CHECKS)/flat_timing.txt
 
 check-scan-shift: $(TOP_NETLIST) $(TILE_NETLIST) $(CELL_MODELS)
 	$(PYTHON) scripts/scan_shift.py --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) \
