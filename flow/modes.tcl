@@ -6,9 +6,9 @@ proc read_modes {} {
     read_sdc -mode func constraints/$design/flow.sdc
 
     # TEST MODES
-    # Shift and capture time the paths between the two trees and the scan
-    # hops with cfg_clk on both trees and the test-mode skew in their hold
-    # uncertainty, so hold is repaired in those modes too.
+    # In shift and capture cfg_clk drives every tree, so the scan hops and
+    # the paths between trees are timed as single-clock paths, and their hold
+    # is repaired in those modes too.
     foreach mode {shift capture} {
         set_mode $mode
         if {![llength [get_scenes -modes $mode]]} {

@@ -26,6 +26,14 @@ sdc = ["constraints/efpga_tile/shift.sdc"]
 name = "capture"
 sdc = ["constraints/efpga_tile/capture.sdc"]
 
+# In shift and capture the fabric_clk pin carries the top's cfg_clk, which
+# the constraints name cfg_clk_fabric, so it takes the limits of cfg_clk.
+[[timing.clock]]
+name = "cfg_clk_fabric"
+modes = ["shift", "capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.035]
+
 # Level links leave 411 ps inside the tile; the spine's wire across the macro takes the rest.
 [[timing.port]]
 name = ["down_link*", "up_link*", "fabric_rst_n"]
