@@ -1,6 +1,6 @@
 # FLOORPLAN
 set CORE_UTILIZATION 0.52
-set AREA_GROWTH 1.25            ;# scan flops, clock trees, scan-enable buffers, hold repair
+set AREA_GROWTH 1.18            ;# scan flops, trees, hold repair: 1.19 measured, the grid rounds up
 set OUTLINE_GRID 2.16           ;# 8 rows, 40 sites, and whole pitches of M2 to M5
 set CORE_MARGIN 2.16
 set PLACE_SITE asap7sc7p5t
