@@ -81,7 +81,7 @@ by their ``+test`` argument.
      - Tile sized from the synthesized area gives 62 to 71% utilization
        after scan, trees and hold repair.
      - serious
-     - Side from 1.25 times the synthesized area over 0.52; 52% measured on
+     - Side from 1.18 times the synthesized area over 0.52; 52% measured on
        the routed tile.
      - utilization in ``scripts/check_floorplan.py`` on the placed and
        routed tile
@@ -167,8 +167,9 @@ by their ``+test`` argument.
      - In ``capture`` the tile's two clock pins come from different top
        trees, and their skew has no budget.
      - serious
-     - A 30 ps test-mode skew budget between the pins, added to the tile's
-       hold uncertainty in ``shift`` and ``capture``, and held at the top.
+     - A 45 ps test-mode skew budget between the pins, added to the tile's
+       hold uncertainty in ``shift`` and ``capture`` on paths between its two
+       trees, and held at the top as early-to-late skew.
      - tile sign-off hold in ``capture`` at FF; top pin-skew check in the
        flat timing script
    * - S6

@@ -295,11 +295,15 @@ stops the user fabric for readback and status capture. Each clock has its
 own tree. The top's trees balance the spine's registers and the SRAM clock
 pins against the tiles' insertion delay.
 
-In ``capture``, both tile clock pins carry ``cfg_clk``, through different
-trees at the top. The tile is signed off with a test-mode skew budget of
-30 ps between its ``fabric_clk`` and ``cfg_clk`` pins, which its constraints
-add to the hold uncertainty of paths between the two trees, and the top
-holds each tile's pin skew in test mode within 30 ps.
+In ``shift`` and ``capture``, both tile clock pins carry ``cfg_clk``,
+through different trees at the top. The tile is signed off with a test-mode
+skew budget of 45 ps between its ``fabric_clk`` and ``cfg_clk`` pins, which
+its constraints add to the hold uncertainty of paths between the two trees
+only. A hold check between the trees sets the late arrival at one pin
+against the early arrival at the other. The top's two trees are about
+200 ps long at FF, and the 5% derates part their early and late arrivals by
+about 30 ps, so the top aligns each tile's two pins within 15 ps on average
+and the flat timing check holds the early-to-late skew within 45 ps.
 
 .. list-table::
    :header-rows: 1
@@ -333,11 +337,13 @@ Tile
 The tile is square at 52% utilization, measured on the routed database as
 standard cells and taps over the core, fill excluded. The scan swap (about
 11% more flop area), the clock trees, the scan-enable tree and hold repair
-add about a quarter to the synthesized area, so the side is the square root
-of 1.25 times the synthesized area over 0.52. The first synthesis gave
-3,610 um2, hence 93.2 um, which the floorplan rounds up to the 2.16 um grid
-of 8 rows and 40 sites: a 95.04 um core in a 99.36 um die. The outline is
-computed from the netlist until RTL freeze and then joins the limits.
+add about a fifth to the synthesized area (1.19 on the routed tile, once
+the test-mode skew budget was confined to paths between the trees), so the
+side is the square root of 1.18 times the synthesized area over 0.52. The
+synthesis gives 3,610 um2, hence 90.5 um, which the floorplan rounds up to
+the 2.16 um grid of 8 rows and 40 sites: a 90.72 um core in a 95.04 um die.
+The outline is computed from the netlist until RTL freeze and then joins
+the limits.
 
 Level-link pins, clocks and controls are on the south edge, 134 pins over
 about 95 um, so one pin per 0.7 um on M4 and M5. Ring and scan inputs are
@@ -353,10 +359,10 @@ register and its wire across the macro take the 765 ps outside.
 Top
 ~~~
 
-Four tiles and three channels of 10.8 um make 4 x 99.36 + 3 x 10.8 =
-429.8 um, and two rows and the spine 2 x 99.36 + 60.48 = 259.2 um. With a
-4.32 um margin for the outer ring and scan wires the die is 438.48 x
-267.84 um.
+Four tiles and three channels of 10.8 um make 4 x 95.04 + 3 x 10.8 =
+412.56 um, and two rows and the spine 2 x 95.04 + 60.48 = 250.56 um. With a
+4.32 um margin for the outer ring and scan wires the die is 421.2 x
+259.2 um.
 
 Every horizontal top net runs inside the spine on M2, M4 or M6, since the
 tiles block M1 to M6 and M7 runs vertically. The candidate lists keep most
