@@ -260,8 +260,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
-# Every scan hop needs the test-mode hold uncertainty, so the delay cells,
-# which give about twice the delay of a buffer for their area, are freed.
+# Paths between a tile's two trees carry the test-mode skew budget in their
+# hold uncertainty, so the delay cells, which give about twice the delay of
+# a buffer for their area, are freed.
 unset_dont_use $HOLD_CELLS
 repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
 
