@@ -54,9 +54,8 @@ set HOLD_BUFFER_PERCENT 40
 # Across each register-file pair M6 is the one horizontal layer, with no
 # pins or cells under it, and M6 overflowed there by a track at the
 # uniform derating. M6, and M2 and M4 that feed it at the pair's edges, keep
-# less in reserve. The M6 power straps already stand in the router's map as
-# blockages, so M6 keeps only 5%.
-set ROUTING_LAYER_ADJUSTMENTS {M2 0.20 M4 0.20 M6 0.05}
+# less in reserve.
+set ROUTING_LAYER_ADJUSTMENTS {M2 0.20 M4 0.20 M6 0.10}
 set GLOBAL_ROUTE_ITERATIONS 150  ;# the last overflow at the pairs took more than the usual 50
 set PIN_ACCESS_MASTERS {fakeregfile_128x64}
 set ALIGNED_CLOCK_PINS {efpga_tile fabric_clk cfg_clk capture}
