@@ -16,14 +16,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # holds the supply pins. M5 and M7 both run upright and never cross, so
 # sparse M6 straps join them; the grid cuts every strap round the tiles,
 # whose M6 is their own, so that M6 straps stand in the spine, the channels
-# and the margin alone.
+# and the margin alone. The spine's horizontal nets crowd its middle, where
+# a strap overflowed M6, so its two pairs stand a quarter of its height
+# either side of the middle, across the register files.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tile_height [expr {double([[[ord::get_db] findMaster efpga_tile] getHeight]) / $dbu}]
+set spine_middle [expr {$tile_height + $SPINE_HEIGHT / 2}]
+set m6_pitch [expr {$SPINE_HEIGHT / 2}]
+set m6_offset [expr {fmod($spine_middle - $SPINE_HEIGHT / 4, $m6_pitch)}]
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid top_grid -layer M5 -width $M5_STRAP_WIDTH -spacing $M5_STRAP_SPACING \
     -pitch $M5_STRAP_PITCH -offset [expr {$M5_STRAP_PITCH / 2}]
 add_pdn_stripe -grid top_grid -layer M6 -width $M6_STRAP_WIDTH -spacing $M6_STRAP_SPACING \
-    -pitch $M6_STRAP_PITCH -offset $M6_STRAP_OFFSET
+    -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top_grid -layer M7 -width $M7_STRAP_WIDTH -spacing $M7_STRAP_SPACING \
     -pitch $M7_STRAP_PITCH -offset [expr {$M7_STRAP_PITCH / 2}]
 add_pdn_stripe -grid top_grid -layer M8 -width $UPPER_STRAP_WIDTH -spacing $UPPER_STRAP_SPACING \

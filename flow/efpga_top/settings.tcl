@@ -18,8 +18,6 @@ set M5_STRAP_SPACING 0.072
 set M5_STRAP_PITCH 5.4
 set M6_STRAP_WIDTH 0.16         ;# the narrowest wide M6, about five of the spine's M6 tracks
 set M6_STRAP_SPACING 0.072
-set M6_STRAP_PITCH 21.6         ;# three pairs in the spine, about 3% of its M6 tracks
-set M6_STRAP_OFFSET 10.8
 set M7_STRAP_WIDTH 0.544
 set M7_STRAP_SPACING 0.48
 set M7_STRAP_PITCH 10.8
