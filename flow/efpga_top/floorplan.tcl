@@ -29,8 +29,9 @@ set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 # 33.6 um of a register file only M6 is free. With a quarter of every layer
 # lost to the router's derating and the power grid, and the cut held to 70%
 # of what is left, the spine needs 33.6 + (880 / 0.7 / 0.75 - 33.6 x 15.6)
-# / 64.2 = 51.5 um. We take 60.48 um (28 grid steps) for the clock and
-# scan-enable trees and the buffers of repair.
+# / 64.2 = 51.5 um. We take 62.64 um (29 grid steps) for the clock and
+# scan-enable trees, the buffers of repair and the M6 power straps, since
+# at 60.48 um global routing left two pairs one M6 track short.
 
 # OUTLINE
 set column_pitch [expr {$tile_width + $TILE_CHANNEL}]

@@ -2,7 +2,7 @@
 set PLACE_SITE asap7sc7p5t
 set CORE_MARGIN 4.32            ;# room for the ring and scan wires round the outer tiles
 set TILE_CHANNEL 10.8           ;# at most 12 um between tiles in a row
-set SPINE_HEIGHT 60.48          ;# from the worst vertical cut, see floorplan.tcl
+set SPINE_HEIGHT 62.64          ;# from the worst vertical cut, see floorplan.tcl
 set SRAM_GAP 2.16               ;# between the two register files of a pair
 set MACRO_HALO 1.08
 set REGISTER_BAND_DENSITY 0.25   ;# link and SoC registers, with room for scan and buffers
@@ -18,6 +18,11 @@ set M5_STRAP_SPACING 0.072
 set M5_STRAP_PITCH 5.4
 set M6_STRAP_WIDTH 0.16         ;# the narrowest wide M6, about five of the spine's M6 tracks
 set M6_STRAP_SPACING 0.072
+set SRAM_M5_WIDTH 0.312          ;# M5 widths come from the kit's width table
+set SRAM_M5_SPACING 0.096
+set SRAM_M5_PITCH 2.16          ;# four pairs over a register file
+set SRAM_M6_PITCH 10.8          ;# three pairs over a register file, 6% of its M6 tracks
+set SRAM_M7_PITCH 4.32          ;# two pairs over a register file
 set M7_STRAP_WIDTH 0.544
 set M7_STRAP_SPACING 0.48
 set M7_STRAP_PITCH 10.8
