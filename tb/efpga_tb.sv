@@ -470,12 +470,15 @@ module efpga_tb;
     int           case_changes_seen = 0;
     int           edges_beyond_case = 0;
     longint       first_advance_cycle = -1;
+    realtime      first_advance_time = 0.0;
+    realtime      fabric_edge_time = 0.0;       // last rising edge of fabric_clk
     longint       last_advance_cycle = 0;       // fabric_clk edge number of the last advancing edge
     longint       edge_offset = 0;              // edge number less case edge while a case runs
     logic [127:0] observed_soc_out [MAX_CYCLES];
 
     always @(posedge fabric_clk) begin
         fabric_cycles++;
+        fabric_edge_time = $realtime;
     end
 
     // Results are judged and inputs driven mid-cycle, so no edge race arises.
@@ -495,6 +498,7 @@ module efpga_tb;
             advance_count++;
             if (first_advance_cycle < 0) begin
                 first_advance_cycle = fabric_cycles;
+                first_advance_time = fabric_edge_time;
             end
             last_advance_cycle = fabric_cycles;
             case (traffic)
@@ -631,6 +635,7 @@ module efpga_tb;
     realtime    command_time = 0.0;             // cfg_clk edge that takes the last command
     bit         ring_checks = 1'b0;
     int         load_bytes_sent = 0;
+    realtime    last_byte_time = 0.0;           // cfg_clk edge that takes the last load byte
 
     always @(negedge cfg_clk) begin
         if (ring_checks) begin
@@ -742,8 +747,7 @@ module efpga_tb;
         ring_expect_silence(40, what);
     endtask
 
-    // A short byte count leaves the load unfinished.
-    task automatic ring_load(int byte_count);
+    task automatic ring_load_data(int byte_count);
         logic [7:0] status;
         soc_out_hold_required = 1'b0;
         ring_command(COMMAND_LOAD, status, "LOAD");
@@ -763,12 +767,54 @@ module efpga_tb;
             end
         end
         @(negedge cfg_clk);
+        last_byte_time = $realtime - 2.5;
         ring_in_valid = 1'b0;
+    endtask
 
+    // A short byte count leaves the load unfinished.
+    task automatic ring_load(int byte_count);
+        logic [7:0] status;
+        ring_load_data(byte_count);
         if (byte_count == RING_BYTES) begin
             ring_receive_status(status, BYTE_TIMEOUT, "the last byte of a load");
             expect_status(status, LOADED | HELD | REFUSED, LOADED | HELD, "LOAD end");
         end
+    endtask
+
+    // RUN goes out on the first cfg_clk edge after the LOAD answer, while the ring has
+    // only just stopped shifting. The release must still wait 4 cycles from the last shift,
+    // which cannot come before the last data byte is taken.
+    task automatic ring_load_and_run();
+        logic [7:0] status;
+        int waited;
+
+        ring_load_data(RING_BYTES);
+        waited = 0;
+        while (ring_out_valid !== 1'b1) begin
+            @(negedge cfg_clk);
+            waited++;
+            if (waited > BYTE_TIMEOUT) begin
+                fatal("no answer to the last byte of a load");
+            end
+        end
+        advance_forbidden = 1'b0;
+        soc_out_zero_required = 1'b0;
+        first_advance_cycle = -1;
+        command_time = $realtime + 2.5;
+        ring_in = COMMAND_RUN;
+        ring_in_valid = 1'b1;
+        @(negedge cfg_clk);
+        ring_in = $urandom;
+        ring_in_valid = 1'b0;
+
+        ring_receive_status(status, BYTE_TIMEOUT, "the last byte of a load");
+        expect_status(status, LOADED | HELD | REFUSED, LOADED | HELD, "LOAD end");
+        ring_receive_status(status, COMMAND_TIMEOUT, "RUN right after the LOAD answer");
+        expect_status(status, LOADED | HELD | STOPPED | REFUSED, LOADED, "RUN right after the LOAD answer");
+        wait_advances(1);
+        check(first_advance_time - last_byte_time >= 20.0,
+              $sformatf("fabric released %0.1f ns after the last load byte, less than 4 cfg_clk cycles",
+                        first_advance_time - last_byte_time));
     endtask
 
     task automatic ring_readback(output logic [7:0] status);
@@ -939,6 +985,58 @@ module efpga_tb;
             tap_step(i == width - 1, data_in[i], out);
             data_out[i] = out;
         end
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+    endtask
+
+    // Scans that leave Shift for Pause once after split_after bits, and once more after the
+    // last bit when pause_at_end is set. Pause lasts pause_cycles, and the update is taken
+    // from Exit2 in the second case.
+    task automatic tap_pause(int pause_cycles, logic resume);
+        logic out;
+        tap_step(1'b0, 1'b0, out);
+        repeat (pause_cycles - 1) tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(~resume, 1'b0, out);
+    endtask
+
+    task automatic tap_shift_paused(bit instruction_scan, int width, int split_after, int pause_cycles,
+                                    bit pause_at_end, logic [31:0] data_in, output logic [31:0] data_out);
+        logic out;
+        check(tap_state == RUN_TEST_IDLE, "paused scan must start in Run-Test/Idle");
+        data_out = '0;
+        tap_step(1'b1, 1'b0, out);
+        if (instruction_scan) begin
+            tap_step(1'b1, 1'b0, out);
+        end
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+        for (int i = 0; i < width; i++) begin
+            tap_step(i == width - 1 || i == split_after - 1, data_in[i], out);
+            data_out[i] = out;
+            if (i == split_after - 1 && i != width - 1) begin
+                tap_pause(pause_cycles, 1'b1);
+            end
+        end
+        if (pause_at_end) begin
+            tap_pause(pause_cycles, 1'b0);
+        end else begin
+            tap_step(1'b1, 1'b0, out);
+        end
+        tap_step(1'b0, 1'b0, out);
+        check(tap_state == RUN_TEST_IDLE, "paused scan did not end in Run-Test/Idle");
+    endtask
+
+    // Capture, Exit1 and Update with no Shift between them
+    task automatic tap_empty_scan(bit instruction_scan);
+        logic out;
+        check(tap_state == RUN_TEST_IDLE, "empty scan must start in Run-Test/Idle");
+        tap_step(1'b1, 1'b0, out);
+        if (instruction_scan) begin
+            tap_step(1'b1, 1'b0, out);
+        end
+        tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
         tap_step(1'b1, 1'b0, out);
         tap_step(1'b0, 1'b0, out);
     endtask
@@ -1411,12 +1509,14 @@ module efpga_tb;
                     pulse_fabric_reset(10);
                 end
             join
+            bram_model_reset();
+            traffic = TRAFFIC_BRAM;
+            ring_run();
         end else begin
-            ring_load(RING_BYTES);
+            bram_model_reset();
+            traffic = TRAFFIC_BRAM;
+            ring_load_and_run();
         end
-        bram_model_reset();
-        traffic = TRAFFIC_BRAM;
-        ring_run();
     endtask
 
     // FABRIC RESET
@@ -1509,9 +1609,8 @@ module efpga_tb;
 
         // reload, RAM words kept
         build_bram_image();
-        ring_load(RING_BYTES);
         bram_model_reset();
-        ring_run();
+        ring_load_and_run();
         bram_read_all("after cfg_rst_n and reload");
         traffic = TRAFFIC_IDLE;
     endtask
@@ -1563,6 +1662,25 @@ module efpga_tb;
         tap_instruction(INSTRUCTION_BYPASS);
         tap_reset_by_mode();
         expect_idcode("IDCODE after Test-Logic-Reset by tms");
+
+        // Pause states, and scans with no Shift cycle. Every bit must survive the pause,
+        // and an empty instruction scan updates the captured 0001, which is IDCODE.
+        tap_shift_paused(1'b1, 4, 2, 3, 1'b0, {28'h0, INSTRUCTION_BYPASS}, value);
+        check(value[3:0] === 4'b0001, $sformatf("instruction register captured %b across Pause-IR", value[3:0]));
+        tap_shift_dr(9, 32'h0A7, value);
+        check(value[8:0] === {8'hA7, 1'b0}, $sformatf("BYPASS after a paused instruction scan returned %b", value[8:0]));
+        tap_empty_scan(1'b1);
+        expect_idcode("IDCODE after an empty instruction scan");
+        tap_shift_paused(1'b0, 32, 13, 4, 1'b1, 32'h0, value);
+        check(value === IDCODE_VALUE, $sformatf("IDCODE read across Pause-DR: %h", value));
+        tap_empty_scan(1'b0);
+        expect_idcode("IDCODE after an empty data scan");
+        tap_shift_paused(1'b1, 4, 4, 2, 1'b1, {28'h0, INSTRUCTION_SCAN_SEL}, value);
+        check(value[3:0] === 4'b0001, $sformatf("instruction register captured %b before Pause-IR", value[3:0]));
+        tap_empty_scan(1'b0);
+        tap_shift_dr(1, 32'h0, value);
+        check(value[0] === 1'b0, "test_mode set by an empty SCAN_SEL scan");
+        tap_instruction(INSTRUCTION_IDCODE);
 
         // TAP resets in mid-traffic
         start_case(case_name, 1'b0);
