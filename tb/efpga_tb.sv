@@ -49,6 +49,8 @@ module efpga_tb;
     localparam int BYTE_TIMEOUT    = 200;
     localparam int BIST_POLLS      = 12;
     localparam longint SYNC_MARGIN = 80;        // fabric_clk cycles of crossing delay allowed
+    localparam real    SLOW_FABRIC_PERIOD_NS = 30.0;
+    localparam int     STOPPED_RESET_POLLS = 40;
 
     typedef enum logic [3:0] {
         TEST_LOGIC_RESET, RUN_TEST_IDLE,
@@ -1613,6 +1615,54 @@ module efpga_tb;
         ring_load_and_run();
         bram_read_all("after cfg_rst_n and reload");
         traffic = TRAFFIC_IDLE;
+
+        stopped_cfg_reset();
+    endtask
+
+    // cfg_rst_n while stopped, with fabric_clk slower than cfg_clk so that every fabric
+    // cycle shows in the status. The fabric must end held with its clock running. Once an
+    // answer shows held, every later one must, and stopped must not come back once clear.
+    task automatic stopped_cfg_reset();
+        logic [7:0] status;
+        real        period_before;
+        bit         held_seen;
+        bit         running_seen;
+
+        ring_stop();
+        period_before = fabric_period_ns;
+        fabric_period_ns = SLOW_FABRIC_PERIOD_NS;
+        wait_fabric_cycles(2);
+
+        @(negedge cfg_clk);
+        #1.1;
+        cfg_rst_n = 1'b0;
+        ring_in_valid = 1'b0;
+        soc_out_hold_required = 1'b0;
+        wait_cfg_cycles(6);
+        cfg_rst_n = 1'b1;
+        ring_queue.delete();
+
+        held_seen = 1'b0;
+        running_seen = 1'b0;
+        for (int poll = 0; poll < STOPPED_RESET_POLLS; poll++) begin
+            ring_status(status);
+            expect_status(status, LOADED | BIST_BUSY | REFUSED, 8'h00, "STATUS after cfg_rst_n while stopped");
+            if (held_seen && !status[1]) begin
+                fail($sformatf("held bit fell at poll %0d after cfg_rst_n while stopped", poll));
+            end
+            if (running_seen && status[2]) begin
+                fail($sformatf("stopped bit came back at poll %0d after cfg_rst_n while stopped", poll));
+            end
+            held_seen |= status[1];
+            running_seen |= ~status[2];
+        end
+        expect_status(status, HELD | STOPPED, HELD, "last STATUS after cfg_rst_n while stopped");
+        check(held_seen && running_seen, "the fabric did not reach held with its clock running after cfg_rst_n while stopped");
+        wait_fabric_cycles(2);
+        check(soc_out === '0, $sformatf("soc_out is %h with the fabric held after cfg_rst_n", soc_out));
+
+        fabric_period_ns = period_before;
+        wait_fabric_cycles(4);
     endtask
 
     // TAP
