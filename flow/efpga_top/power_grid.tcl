@@ -58,15 +58,16 @@ add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch 0.078
 # spine's narrow M5 straps would carry it tens of um to an M6 strap, so each
 # register file gets its own wide M5, M6 and M7 straps up to the M8 mesh.
 # Its M6 straps are sparse, since across a register-file pair M6 is the
-# one horizontal routing layer.
+# one horizontal routing layer. The upright straps keep out of the halo,
+# where the signal wires turn into the pins.
 define_pdn_grid -name register_file_grid -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo [list $MACRO_HALO $MACRO_HALO $MACRO_HALO $MACRO_HALO]
 add_pdn_stripe -grid register_file_grid -layer M5 -width $SRAM_M5_WIDTH -spacing $SRAM_M5_SPACING \
-    -pitch $SRAM_M5_PITCH -offset [expr {$SRAM_M5_PITCH / 4}]
+    -pitch $SRAM_M5_PITCH -offset [expr {$MACRO_HALO + $SRAM_M5_PITCH / 4}]
 add_pdn_stripe -grid register_file_grid -layer M6 -width $M6_STRAP_WIDTH -spacing $M6_STRAP_SPACING \
     -pitch $SRAM_M6_PITCH -offset [expr {$SRAM_M6_PITCH / 2}]
 add_pdn_stripe -grid register_file_grid -layer M7 -width $M7_STRAP_WIDTH -spacing $M7_STRAP_SPACING \
-    -pitch $SRAM_M7_PITCH -offset [expr {$SRAM_M7_PITCH / 4}]
+    -pitch $SRAM_M7_PITCH -offset [expr {$MACRO_HALO + $SRAM_M7_PITCH / 4}]
 add_pdn_connect -grid register_file_grid -layers {M4 M5}
 add_pdn_connect -grid register_file_grid -layers {M5 M6}
 add_pdn_connect -grid register_file_grid -layers {M6 M7} -cut_pitch 0.078
