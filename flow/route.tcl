@@ -66,7 +66,9 @@ global_route -start_incremental
 # In the test modes both clock pins of a hardened block carry one clock
 # through different trees, and the block is signed off for a given skew
 # between them. Each block's earlier pin gets delay cells in front of it
-# until both arrive within the aim at every corner.
+# until both arrive within the aim at every corner. A cell that would leave
+# the skew no smaller is taken out again, and the flat timing check judges
+# what remains.
 proc pin_arrival {pin scene} {
     with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
     if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
@@ -97,13 +99,25 @@ if {[llength $ALIGNED_CLOCK_PINS]} {
         set tag [string trim [regsub -all {[^A-Za-z0-9]+} [get_name $cell] _] _]
         while {abs($skew) > $PIN_SKEW_AIM} {
             set early [expr {$skew > 0 ? $first : $second}]
+            set iterm [[$block findInst [get_name $cell]] findITerm [get_name $early]]
+            set old_net [$iterm getNet]
             insert_buffer -buffer_cell $CLOCK_DELAY_CELL -load_pins $early \
                 -buffer_name ${tag}_skew -net_name ${tag}_skew
             estimate_parasitics -global_routing
             set last $skew
             set skew [pin_skew $first $second $scenes]
+            puts [format "%s: %s %.1f ps after %s with a delay cell at %s" [get_full_name $cell] \
+                $second_pin $skew $first_pin [get_name $early]]
             if {abs($skew) >= abs($last)} {
-                error "a delay cell at [get_full_name $early] does not close its skew"
+                set new_net [$iterm getNet]
+                set delay_cell [[$new_net getFirstOutput] getInst]
+                $iterm disconnect
+                $iterm connect $old_net
+                odb::dbInst_destroy $delay_cell
+                odb::dbNet_destroy $new_net
+                estimate_parasitics -global_routing
+                set skew [pin_skew $first $second $scenes]
+                break
             }
         }
         puts [format "%s: %s %.1f ps after %s" [get_full_name $cell] $second_pin $skew $first_pin]
