@@ -53,6 +53,7 @@ $(CELL_MODELS): scripts/cell_models.py
 
 # CHECKS
 check-flat-timing: $(TOP_NETLIST) $(TILE_NETLIST)
+	@mkdir -p $(CHECKS)
 	OUTPUT=$(CHECKS)/flat_timing TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
 	    TOP_SPEF='$(TOP_SPEF)' TILE_SPEF='$(TILE_SPEF)' CLOCK_TREE=$(CLOCK_TREE) JOBS=$(CHECK_THREADS) \
 	    $(FLAT_TIMING) scripts/flat_timing.tcl | tee $(CHECKS)/flat_timing.txt
