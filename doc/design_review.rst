@@ -167,7 +167,7 @@ by their ``+test`` argument.
      - In ``capture`` the tile's two clock pins come from different top
        trees, and their skew has no budget.
      - serious
-     - A 45 ps test-mode skew budget between the pins, added to the tile's
+     - A 75 ps test-mode skew budget between the pins, added to the tile's
        hold uncertainty in ``shift`` and ``capture`` on paths between its two
        trees, and held at the top as early-to-late skew.
      - tile sign-off hold in ``capture`` at FF; top pin-skew check in the

@@ -297,13 +297,14 @@ pins against the tiles' insertion delay.
 
 In ``shift`` and ``capture``, both tile clock pins carry ``cfg_clk``,
 through different trees at the top. The tile is signed off with a test-mode
-skew budget of 45 ps between its ``fabric_clk`` and ``cfg_clk`` pins, which
+skew budget of 75 ps between its ``fabric_clk`` and ``cfg_clk`` pins, which
 its constraints add to the hold uncertainty of paths between the two trees
 only. A hold check between the trees sets the late arrival at one pin
 against the early arrival at the other. The top's two trees are about
-200 ps long at FF, and the 5% derates part their early and late arrivals by
-about 30 ps, so the top aligns each tile's two pins within 15 ps on average
-and the flat timing check holds the early-to-late skew within 45 ps.
+200 ps long at FF and 330 ps at SS, and the 5% derates part their early
+and late arrivals by about 35 ps at FF and 60 ps at SS, so the top aligns
+each tile's two pins within 15 ps on average and the flat timing check
+holds the early-to-late skew within 75 ps.
 
 .. list-table::
    :header-rows: 1

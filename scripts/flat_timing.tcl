@@ -9,7 +9,7 @@ set modes [split [env_or MODES func,config,shift,capture,bist] ,]
 set corners [split [env_or CORNERS slow,fast] ,]
 set constraints [env_or SDC_DIR constraints/efpga_top]
 set tile_count 8
-set skew_limit_ps 45.0
+set skew_limit_ps 75.0
 set path_limit 5000
 set script [file normalize [info script]]
 set output $::env(OUTPUT)

@@ -23,7 +23,7 @@ def test_slow_path_and_skewed_tile_clock_fail():
     assert any(line.startswith("PASS setup capture slow:") for line in lines), lines
     skew = [line for line in lines if line.startswith("FAIL skew g_tile[")]
     assert len(skew) == 8, lines
-    assert "skew 111.0 ps, limit 45.0 ps" in skew[0], skew
+    assert "skew 111.0 ps, limit 75.0 ps" in skew[0], skew
     assert lines[-1] == ("flat_timing: 12 checks, 9 failed (no top parasitics, no tile parasitics, "
                          "ideal clocks, no clock tree)"), lines
 

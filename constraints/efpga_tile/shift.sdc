@@ -12,16 +12,16 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # A path from the ring tree into the fabric tree also sees the skew between
-# the two clock pins, which the top keeps within 45 ps: its two trees differ
+# the two clock pins, which the top keeps within 75 ps: its two trees differ
 # by up to 15 ps on average, and the derates part their early and late
-# arrivals by about 30 ps more at the fast corner.
-set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks cfg_clk_fabric] -setup 80
-set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks cfg_clk_fabric] -hold 53
+# arrivals by up to 60 ps more at the slow corner.
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks cfg_clk_fabric] -setup 110
+set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks cfg_clk_fabric] -hold 83
 
 # A path from the fabric tree back into the ring tree sees the same pin
 # skew.
-set_clock_uncertainty -from [get_clocks cfg_clk_fabric] -to [get_clocks cfg_clk] -setup 80
-set_clock_uncertainty -from [get_clocks cfg_clk_fabric] -to [get_clocks cfg_clk] -hold 53
+set_clock_uncertainty -from [get_clocks cfg_clk_fabric] -to [get_clocks cfg_clk] -setup 110
+set_clock_uncertainty -from [get_clocks cfg_clk_fabric] -to [get_clocks cfg_clk] -hold 83
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
