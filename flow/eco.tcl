@@ -35,7 +35,30 @@ proc extract_routed {spef} {
 extract_routed $results/5_3_eco_routed.spef
 lassign [worst_scene_slacks] setup hold
 puts [format "Routed: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
-if {$setup >= 0 && $hold >= 0} {
+
+# TEST-MODE PIN SKEW
+# The route stage aligns each block's two clock pins on estimated wires,
+# which put them up to 30 ps off. Each pin still outside the aim on the
+# extracted wires gets as many delay cells as the skew holds steps.
+set skewed {}
+if {[llength $ALIGNED_CLOCK_PINS]} {
+    lassign $ALIGNED_CLOCK_PINS master first_pin second_pin mode
+    set_mode $mode
+    set scenes [lmap scene [get_scenes -modes $mode] {get_name $scene}]
+    foreach cell [get_cells -filter "ref_name == $master"] {
+        set first [get_pins -of_objects $cell -filter "name == $first_pin"]
+        set second [get_pins -of_objects $cell -filter "name == $second_pin"]
+        set skew [pin_skew $first $second $scenes]
+        set count [expr {int(round(abs($skew) / $CLOCK_DELAY_STEP))}]
+        puts [format "Routed: %s %s %.1f ps after %s" [get_full_name $cell] $second_pin $skew $first_pin]
+        if {abs($skew) > $PIN_SKEW_AIM && $count > 0} {
+            lappend skewed [get_name $cell] [expr {$skew > 0 ? $first : $second}] $count
+        }
+    }
+    set_mode func
+}
+
+if {$setup >= 0 && $hold >= 0 && ![llength $skewed]} {
     puts "ECO: no setup or hold miss, the routed layout passes unchanged"
     report_stage 5_3_eco
     write_db $results/5_3_eco.odb
@@ -60,6 +83,14 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+foreach {name pin count} $skewed {
+    set tag [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $CLOCK_DELAY_CELL -load_pins $pin \
+            -buffer_name ${tag}_eco_skew -net_name ${tag}_eco_skew
+    }
+    puts "ECO: $count delay cells ahead of [get_full_name $pin]"
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
 detailed_placement
@@ -106,6 +137,16 @@ if {$violations > 0} {
 extract_routed $results/5_3_eco.spef
 lassign [worst_scene_slacks] setup hold
 puts [format "After the ECO: worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+if {[llength $ALIGNED_CLOCK_PINS]} {
+    set_mode $mode
+    foreach cell [get_cells -filter "ref_name == $master"] {
+        set first [get_pins -of_objects $cell -filter "name == $first_pin"]
+        set second [get_pins -of_objects $cell -filter "name == $second_pin"]
+        puts [format "After the ECO: %s %s %.1f ps after %s" [get_full_name $cell] $second_pin \
+            [pin_skew $first $second $scenes] $first_pin]
+    }
+    set_mode func
+}
 report_stage 5_3_eco
 
 write_db $results/5_3_eco.odb

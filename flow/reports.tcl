@@ -32,3 +32,25 @@ proc marker_count {name} {
     }
     return [$category getMarkerCount]
 }
+
+# TEST-MODE PIN SKEW
+# Mean arrival of the rising clock at a pin, and the worst difference
+# between two pins over the scenes, second minus first.
+proc pin_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] in $scene"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc pin_skew {first second scenes} {
+    set worst 0.0
+    foreach scene $scenes {
+        set skew [expr {[pin_arrival $second $scene] - [pin_arrival $first $scene]}]
+        if {abs($skew) > abs($worst)} {
+            set worst $skew
+        }
+    }
+    return $worst
+}

@@ -69,25 +69,6 @@ global_route -start_incremental
 # until both arrive within the aim at every corner. A cell that would leave
 # the skew no smaller is taken out again, and the flat timing check judges
 # what remains.
-proc pin_arrival {pin scene} {
-    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-    if {![regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
-        error "no rising clock arrival at [get_full_name $pin] in $scene"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
-proc pin_skew {first second scenes} {
-    set worst 0.0
-    foreach scene $scenes {
-        set skew [expr {[pin_arrival $second $scene] - [pin_arrival $first $scene]}]
-        if {abs($skew) > abs($worst)} {
-            set worst $skew
-        }
-    }
-    return $worst
-}
-
 if {[llength $ALIGNED_CLOCK_PINS]} {
     lassign $ALIGNED_CLOCK_PINS master first_pin second_pin mode
     set_mode $mode

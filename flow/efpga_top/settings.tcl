@@ -49,7 +49,7 @@ set BALANCE_TOLERANCE 15          ;# over half the delay of one delay buffer
 set CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L
 set CLOCK_PORT_BUFFER BUFx4_ASAP7_75t_L  ;# between a clock port and clock logic
 set DETACHED_CLOCK_PINS {fakeregfile_128x64 {rclk wclk}}   ;# hung on the register tree after it is built
-set HOLD_MARGIN 5                ;# flat timing and the router move hold by a few ps
+set HOLD_MARGIN 15               ;# flat timing read a link into a tile 8 ps short of the tile's view
 set HOLD_CELLS {HB*xp67_ASAP7_75t_*}
 set HOLD_BUFFER_PERCENT 40
 
@@ -62,7 +62,8 @@ set ROUTING_LAYER_ADJUSTMENTS {M2 0.20 M4 0.20 M6 0.10}
 set GLOBAL_ROUTE_ITERATIONS 150  ;# the last overflow at the pairs took more than the usual 50
 set PIN_ACCESS_MASTERS {fakeregfile_128x64}
 set ALIGNED_CLOCK_PINS {efpga_tile fabric_clk cfg_clk capture}
-set PIN_SKEW_AIM 15               ;# half the tile's 30 ps test-mode budget, for extraction
+set PIN_SKEW_AIM 15               ;# the tile's 75 ps budget less the derates' 60 ps at SS
+set CLOCK_DELAY_STEP 30           ;# one delay cell ahead of a tile clock pin, from the route stage
 set PIN_ACCESS_MARGIN 0.012      ;# half an M5 track each side of a pin column
 
 # FINISH
