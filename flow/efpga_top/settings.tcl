@@ -21,7 +21,7 @@ set M6_STRAP_SPACING 0.072
 set SRAM_M5_WIDTH 0.312          ;# M5 widths come from the kit's width table
 set SRAM_M5_SPACING 0.096
 set SRAM_M5_PITCH 2.16          ;# four pairs over a register file
-set SRAM_M6_PITCH 10.8          ;# three pairs over a register file, 6% of its M6 tracks
+set SRAM_M6_PITCH 16.8          ;# two pairs over a register file, 4% of its M6 tracks
 set SRAM_M7_PITCH 4.32          ;# two pairs over a register file
 set M7_STRAP_WIDTH 0.544
 set M7_STRAP_SPACING 0.48
