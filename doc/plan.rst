@@ -361,9 +361,9 @@ Top
 ~~~
 
 Four tiles and three channels of 10.8 um make 4 x 95.04 + 3 x 10.8 =
-412.56 um, and two rows and the spine 2 x 95.04 + 60.48 = 250.56 um. With a
+412.56 um, and two rows and the spine 2 x 95.04 + 62.64 = 252.72 um. With a
 4.32 um margin for the outer ring and scan wires the die is 421.2 x
-259.2 um.
+261.36 um.
 
 Every horizontal top net runs inside the spine on M2, M4 or M6, since the
 tiles block M1 to M6 and M7 runs vertically. The candidate lists keep most
@@ -404,9 +404,19 @@ M4 and 15.6 M6 tracks, but beside a register file (33.6 um tall, M1 to M4
 blocked) only M6 and the M2 and M4 tracks above and below it are free.
 Taking a quarter of every layer for the router's derating and the power
 grid, and holding the worst cut to 70% of the rest, the spine needs
-33.6 + (700 / 0.7 / 0.75 - 33.6 x 15.6) / 62.3 = 46.6 um. We take 60.48 um
-(28 rows of the grid), which leaves room for the clock and scan-enable trees
-and for repair buffers.
+33.6 + (700 / 0.7 / 0.75 - 33.6 x 15.6) / 62.3 = 46.6 um. We take 62.64 um
+(29 steps of the 2.16 um grid), which leaves room for the clock and
+scan-enable trees, for repair buffers and for the M6 power straps. At
+60.48 um global routing left two register-file pairs one M6 track short.
+
+The spine's supply comes down from the M8 and M9 mesh through M7 straps at
+a 10.8 um pitch. M5 and M7 both run upright, so two pairs of M6 straps
+cross the spine a quarter of its height either side of its middle, away
+from the crowded middle. Each register file draws its current through
+45 M4 rails a net, which the spine's 0.12 um M5 straps cannot carry tens
+of um, so each has its own grid: four pairs of 0.312 um M5 straps, two
+pairs of M6 straps (4% of its M6 tracks, since M6 is the one horizontal
+layer across a pair) and two pairs of M7 straps, joined to the M8 mesh.
 
 Power
 ~~~~~
