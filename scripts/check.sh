@@ -27,8 +27,8 @@ for test in tests/test_*.py; do
     step "$(basename "$test" .py)" python3 "$test"
 done
 
-# SPECIFICATION, BENCH AND MUTANTS
-step function signoff run signoff/efpga_top.toml -j "$JOBS" --only lock,design,bench,mutants
+# SPECIFICATION, BENCH, COVERAGE AND MUTANTS
+step function signoff run signoff/efpga_top.toml -j "$JOBS" --only lock,design,bench,coverage,mutants
 
 # TILE THROUGH GLOBAL PLACEMENT
 step tile-flow make ci-flow
