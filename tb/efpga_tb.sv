@@ -1145,6 +1145,10 @@ module efpga_tb;
 
     task automatic begin_case();
         bist_run_for_case();
+        begin_case_traffic();
+    endtask
+
+    task automatic begin_case_traffic();
         case_edge = 0;
         case_mismatches = 0;
         case_change_edges = 0;
@@ -1267,6 +1271,7 @@ module efpga_tb;
         real stop_phase;
         real phase_gap;
         realtime send_time;
+        string select_cases [2] = '{"selects1", "selects2"};
 
         start_case("workload", 1'b0);
         if (case_cycles < 120) begin
@@ -1337,6 +1342,14 @@ module efpga_tb;
 
         ring_run();
         finish_case();
+
+        // The tile's own sign-off runs only this test, so the two tile 0 select cases
+        // follow the workload here. BIST has already passed once in this run.
+        foreach (select_cases[i]) begin
+            load_case(select_cases[i], 1'b0);
+            begin_case_traffic();
+            finish_case();
+        end
     endtask
 
     // LATENCY

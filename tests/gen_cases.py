@@ -7,12 +7,14 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from efpga_model import (  # noqa: E402
     ALL_ONES,
+    ALL_ZEROS,
     BRAMS,
     CLUSTERS,
     Config,
     ELEMENTS,
     ELEMENTS_PER_CLUSTER,
     ELEMENT_SELECT,
+    FIELDS,
     Fabric,
     LINKS,
     NETWORK_INPUT_NETS,
@@ -519,6 +521,133 @@ def collisions():
     return trace, {}, f"{min(shown)} or more collisions on every block RAM that zero a nonzero word; {activity(trace)}"
 
 
+# TILE 0 SELECTS
+
+def candidate_sources(config, cluster):
+    """Source behind each of the 32 input select values of a cluster in tile 0."""
+    return [resolve(config, 0, element_input_net(cluster, select)) if select < ZERO_SELECT else ("zero",)
+            for select in range(32)]
+
+
+def select_coverage(config_pair, source_pair, cluster):
+    """Stuck select bits of one cluster that a pair of configurations shows: bit b stuck at v is seen
+    when some configuration sets it to not v and the flipped select reads a different source."""
+    covered = 0
+    for e in range(ELEMENTS_PER_CLUSTER):
+        for k in range(4):
+            selects = [config.element(0, cluster, e).inputs[k] for config in config_pair]
+            for b in range(5):
+                for value in (0, 1):
+                    covered += any(
+                        (select >> b & 1) != value and sources[select] != sources[select ^ 1 << b]
+                        for select, sources in zip(selects, source_pair)
+                    )
+    return covered
+
+
+def distinct_sources(sources, selects):
+    return len({sources[s] for s in selects}) == 4
+
+
+def improve_selects(generator, config, other, cluster, rounds):
+    """Hill climb on one cluster's selects: swaps and changed repeats that keep every candidate used
+    and four different sources per element, toward selects whose bits differ from the other case."""
+    elements = [config.element(0, cluster, e) for e in range(ELEMENTS_PER_CLUSTER)]
+    slots = [(e, k) for e in range(ELEMENTS_PER_CLUSTER) for k in range(4)]
+    source_pair = (candidate_sources(config, cluster), candidate_sources(other, cluster))
+    score = select_coverage((config, other), source_pair, cluster)
+    for _ in range(rounds):
+        first, second = generator.sample(slots, 2)
+        a = elements[first[0]].inputs
+        b = elements[second[0]].inputs
+        saved = (a[first[1]], b[second[1]])
+        if generator.randrange(2):
+            a[first[1]], b[second[1]] = saved[1], saved[0]
+        else:
+            a[first[1]] = generator.randrange(ZERO_SELECT)
+        used = {s for element in elements for s in element.inputs}
+        valid = used >= set(range(ZERO_SELECT)) and all(distinct_sources(source_pair[0], element.inputs) for element in elements)
+        trial = select_coverage((config, other), source_pair, cluster) if valid else -1
+        if trial >= score:
+            score = trial
+        else:
+            a[first[1]], b[second[1]] = saved
+    return score
+
+
+def tile_select_configs():
+    """Two configurations of tile 0 that together set every switch select bit and truth-table bit to
+    both values, and most element input select bits. Every switch is a permutation in both, the second
+    selecting input s ^ 3 where the first selects s, so each element and down-link reaches exactly one
+    network input. Elements are parities of four different sources, inverted in the other case. The
+    down-links carry soc_in[63:0], both soc_out halves show the tile's up-links, and the other tiles
+    stay quiet."""
+    generator = random.Random(7)
+    configs = [Config(), Config()]
+    permutations = [permutation(generator) for _ in range(SWITCHES)]
+    for n, config in enumerate(configs):
+        config.tiles[0].switches = [[select ^ 3 * n for select in order] for order in permutations]
+        config.spine.down_link[0] = [5] * LINKS
+        config.spine.soc_out = [0] * 64 + [1] * 64
+        for b in range(BRAMS):
+            config.spine.bram[b] = [ALL_ZEROS] * len(FIELDS)
+
+    inverted = [[generator.randrange(2) for _ in range(ELEMENTS_PER_CLUSTER)] for _ in range(CLUSTERS)]
+    for c in range(CLUSTERS):
+        for n, config in enumerate(configs):
+            for e, inputs in enumerate(cluster_selects(generator, config, 0, c)):
+                element = config.element(0, c, e)
+                element.inputs = inputs
+                element.lut = PARITY ^ (0xFFFF if inverted[c][e] ^ n else 0)
+                element.status = generator.randrange(2)
+        for _ in range(3):
+            improve_selects(generator, configs[1], configs[0], c, 1500)
+            improve_selects(generator, configs[0], configs[1], c, 1500)
+    return configs
+
+
+def check_tile_selects(traces):
+    configs = [trace.config for trace in traces]
+    covered = 0
+    for c in range(CLUSTERS):
+        covered += select_coverage(configs, [candidate_sources(config, c) for config in configs], c)
+    total = CLUSTERS * ELEMENTS_PER_CLUSTER * 4 * 10
+    for s in range(SWITCHES):
+        for o in range(4):
+            assert configs[0].tiles[0].switches[s][o] ^ configs[1].tiles[0].switches[s][o] == 3
+    for c in range(CLUSTERS):
+        for e in range(ELEMENTS_PER_CLUSTER):
+            assert configs[0].element(0, c, e).lut ^ configs[1].element(0, c, e).lut == 0xFFFF
+    for trace in traces:
+        config = trace.config
+        reached = [resolve(config, 0, net) for cluster_nets in NETWORK_INPUT_NETS for net in cluster_nets]
+        assert len(set(reached)) == len(reached) == 192
+        for c in range(CLUSTERS):
+            elements = config.tiles[0].clusters[c]
+            assert {s for element in elements for s in element.inputs} >= set(range(ZERO_SELECT)), c
+            sources = candidate_sources(config, c)
+            assert all(distinct_sources(sources, element.inputs) for element in elements), c
+
+        # Every element of tile 0 and every up-link must move often, or a wrong source could match it
+        edges = len(trace.soc_in)
+        changing = [sum(a >> i & 1 != b >> i & 1 for a, b in zip(trace.state, trace.state[1:])) for i in range(128)]
+        assert min(changing) > edges // 8, min(changing)
+        out_changes = [sum(a >> i & 1 != b >> i & 1 for a, b in zip(trace.soc_out, trace.soc_out[1:])) for i in range(64)]
+        assert min(out_changes) > edges // 8, min(out_changes)
+    return covered, total
+
+
+def tile_selects():
+    generator = random.Random(8)
+    traces = []
+    for config in tile_select_configs():
+        words = [generator.getrandbits(SOC_BITS) for _ in range(256)]
+        traces.append(Trace(config, words))
+    covered, total = check_tile_selects(traces)
+    summary = f"tile 0 switch selects s and s ^ 3, {covered} of {total} stuck element select bits shown"
+    return [(trace, {}, summary) for trace in traces]
+
+
 def main():
     makers = [
         ("workload", workload),
@@ -530,8 +659,9 @@ def main():
         ("observe2", lambda: observe(2, 1, False)),
         ("collisions", collisions),
     ]
-    for name, maker in makers:
-        trace, extra, summary = maker()
+    results = [(name, maker()) for name, maker in makers]
+    results += [(f"selects{n + 1}", result) for n, result in enumerate(tile_selects())]
+    for name, (trace, extra, summary) in results:
         folder = write_case(name, trace)
         for file_name, lines in extra.items():
             write_hex(folder / file_name, lines)
