@@ -109,3 +109,36 @@ run.
      - 0 router markers
      - 438.48 x 267.84 die
      - ``top_signoff_1.rst``
+   * - signoff-2
+     - 67942b1
+     - tile
+     - routed, whole sign-off
+     - +31.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - none
+     - 0
+     - 4,330 cells (53.0%)
+     - ``signoff_2.rst``
+   * - signoff-2
+     - 67942b1
+     - top
+     - routed, whole sign-off
+     - 0 at latches, met (105 of 105 slack items)
+     - 0
+     - +16.6 (sign-off)
+     - none
+     - 0
+     - 421.2 x 261.36 die
+     - ``signoff_2.rst``
+   * - flat-2
+     - 67942b1
+     - both
+     - flat timing of the final netlists, 5 modes, SS and FF
+     - met
+     - 0
+     - +9
+     - -
+     - -
+     - -
+     - ``signoff_2.rst``
