@@ -49,7 +49,8 @@
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=selects"
     ]
   },
   "spec": "doc/plan.rst",

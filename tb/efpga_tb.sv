@@ -1271,7 +1271,6 @@ module efpga_tb;
         real stop_phase;
         real phase_gap;
         realtime send_time;
-        string select_cases [2] = '{"selects1", "selects2"};
 
         start_case("workload", 1'b0);
         if (case_cycles < 120) begin
@@ -1342,14 +1341,18 @@ module efpga_tb;
 
         ring_run();
         finish_case();
+    endtask
 
-        // The tile's own sign-off runs only this test, so the two tile 0 select cases
-        // follow the workload here. BIST has already passed once in this run.
-        foreach (select_cases[i]) begin
-            load_case(select_cases[i], 1'b0);
-            begin_case_traffic();
-            finish_case();
-        end
+    // SELECT CASES
+    // Tile 0 under two configurations whose switch selects are s and s ^ 3, each
+    // compared with the model at every edge. BIST runs once, ahead of the first.
+    task automatic run_selects_test();
+        string select_cases [2] = '{"selects1", "selects2"};
+        start_case(select_cases[0], 1'b0);
+        finish_case();
+        load_case(select_cases[1], 1'b0);
+        begin_case_traffic();
+        finish_case();
     endtask
 
     // LATENCY
@@ -2058,6 +2061,7 @@ module efpga_tb;
 
         case (test_name)
             "workload":     run_workload_test();
+            "selects":      run_selects_test();
             "latency":      run_latency_test();
             "random":       run_case_test();
             "collision":    run_case_test();
