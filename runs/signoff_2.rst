@@ -90,14 +90,21 @@ was run through every check: ``signoff run signoff/efpga_tile.toml -j 6
 The tile's configuration runs the bench's ``workload`` run alone, in which
 every element toggles in step and every input carries the same wave, so a
 wrong switch select, input select or configuration bit in tile 0 changed
-nothing that the run compares. The workload run now loads two more tile 0
-configurations after the peak case (commit 7396c43): every switch a
-permutation selecting ``s`` in one and ``s ^ 3`` in the other, every
-element a parity of four sources inverted between them, and ``soc_out``
-compared with the model at every edge. A mutants run on that bench caught
-29 of 30 and 20 of 20. The one survivor is a stuck input of one switch
-output that both configurations leave unselected. A whole tile run on that
-bench is recorded in the run table as signoff-3.
+nothing that the run compares. Two tile 0 configurations were added
+(commit 7396c43): every switch a permutation selecting ``s`` in one and
+``s ^ 3`` in the other, every element a parity of four sources inverted
+between them, and ``soc_out`` compared with the model at every edge. A
+mutants run with them in the workload run caught 29 of 30 and 20 of 20.
+The one survivor is a stuck input of one switch output that both
+configurations leave unselected.
+
+In the workload run they kept the tile's reset asserted for 60.5% of the
+run (two more configuration loads with the fabric held), and a whole tile
+run failed ``bench`` on it: some run must apply the reset for under half
+its time. They now form a run of their own (``+test=selects``), which the
+tile's configuration runs beside the workload, and the workload run is the
+peak case alone again, as sign-off's power window expects. The tile's
+bench then passes with the reset asserted for 35.6% of the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +182,6 @@ Not run or still open
 
 * A whole top run in which ``levels`` passes: the tile's run on the new
   bench and the top's ``--only levels`` after it are in the run table.
-* Sign-off's power window is the whole workload run. Since commit 7396c43
-  that run holds two quieter tile 0 configurations after the peak case, so
-  later power figures fall below the peak workload's (pending row
-  ``power-window``). The IR figures above come from the bench of 67942b1,
-  whose workload run was the peak case alone.
 * The bench's twelve runs take 31 to 40 s together depending on the
   machine's load, at the 40 s that sign-off allows.
 * Three top mutants survive: a LOAD code constant seen only by ``refuse``,
