@@ -142,3 +142,25 @@ run.
      - -
      - -
      - ``signoff_2.rst``
+   * - signoff-3
+     - 216788e
+     - tile
+     - routed (layout of 67942b1), whole sign-off, SIGNOFF PASS
+     - +31.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - none
+     - 0
+     - 4,330 cells (53.0%)
+     - ``signoff_2.rst``
+   * - levels-3
+     - 216788e
+     - top
+     - ``--only levels`` after signoff-3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``signoff_2.rst``

@@ -128,6 +128,21 @@ bench then passes with the reset asserted for 35.6% of the workload run.
      - 5.25 mW, 0.066%
      - 4.98 mW, 0.061%
 
+The tile was then run whole again on that bench (run signoff-3, commit
+216788e, the same layout): ``signoff run signoff/efpga_tile.toml -j 12
+--record``.
+
+::
+
+    PASS  mutants      2 of 2 items passed
+          note: survivor 29 (all): rtl/tile/switch_element.sv:10:
+          down1_quad[1].down1[4].u_switch.links_in[0] stuck at 0
+    PASS  bench        6 of 6 items passed
+    SIGNOFF PASS efpga_tile: 26 passed; not applicable: frozen, macros,
+          antenna, rebuilt, levels, goals, faults, record
+
+Mutants: 29 of 30 and 20 of 20. Every other figure equals signoff-2's.
+
 Top
 ---
 
@@ -180,8 +195,12 @@ check-vt-share`` and ``scripts/ir_split.py`` on the two reports above:
 Not run or still open
 ---------------------
 
-* A whole top run in which ``levels`` passes: the tile's run on the new
-  bench and the top's ``--only levels`` after it are in the run table.
+* A whole top run in which every check passes at once. After the tile's
+  pass (signoff-3), ``signoff run signoff/efpga_top.toml --only levels``
+  passed (``pass efpga_tile: build/signoff/efpga_tile/report.json says
+  PASS``), so each check of the top has passed on the layouts of 67942b1,
+  but in two runs. The top's bench, coverage and mutants of signoff-2 ran on
+  the bench of 67942b1, whose twelve runs are the same as today's.
 * The bench's twelve runs take 31 to 40 s together depending on the
   machine's load, at the 40 s that sign-off allows.
 * Three top mutants survive: a LOAD code constant seen only by ``refuse``,
