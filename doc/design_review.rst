@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it and reported only faults that they could show. A second
-reading of the plan against the requirements added cases S1 to S6. Each
+The plan was read against the requirements before design work, with only
+the requirements and the plan at hand. Concrete cases were worked through
+it, and only faults that a case could show are listed. A second reading of
+the plan against the requirements added cases S1 to S6. Each
 row gives the failing case, its severity, the fix now in the plan or the
 reason for none, and the test or run that covers it. Bench runs are named
 by their ``+test`` argument.

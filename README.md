@@ -43,8 +43,8 @@ failing test. The tile's outline is a 95.04 um square (90.72 um core) with
 | coverage of lines and branches | 90% | 100% and 100%, tile and top | signoff-2, commit 67942b1 |
 | mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20) | signoff-2 (top), commit 67942b1 |
 | mutants caught in the tile | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | signoff-3 (tile), commit 216788e |
-| tile cells | planned 25,000 | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | signoff-2 and signoff-3 (tile `size`, `placement`), commits 67942b1 and 216788e |
-| spine cells | planned 17,000 | 14,429 synthesized (30,826 placed with scan, trees and repair) | signoff-2 (top `size`, `placement`), commit 67942b1 |
+| tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | signoff-2 and signoff-3 (tile `size`, `placement`), commits 67942b1 and 216788e |
+| spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 14,429 synthesized (30,826 placed with scan, trees and repair) | signoff-2 (top `size`, `placement`), commit 67942b1 |
 | tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps at sign-off | signoff-2 (tile), commit 67942b1 |
 | router DRC and sign-off DRC, both levels | 0 | 0 markers, 0 violations | signoff-2 (top), signoff-3 (tile) |
 | tile hold at FF, every mode | >= 0 | +3.7 ps at sign-off, beyond a 75 ps test-mode pin-skew budget between its trees | signoff-2 (tile), commit 67942b1 |
