@@ -346,6 +346,14 @@ the 2.16 um grid of 8 rows and 40 sites: a 90.72 um core in a 95.04 um die.
 The outline is computed from the netlist until RTL freeze and then joins
 the limits.
 
+Global placement packs the tile's cells to a density of 0.62, so the
+logic sits as a disc in the core and its corners stay empty. Spread to
+0.55, the placed and globally routed slack were unchanged (+54 ps placed,
+-2 against -8 ps at global route), but the wire grew by 3.6%, hold repair
+after the trees needed 1,593 buffers instead of 782, and the routed setup
+slack fell from +19.6 to +5.9 ps. The corners hold no logic that needs
+them, so we keep 0.62.
+
 Level-link pins, clocks and controls are on the south edge, 134 pins over
 about 95 um, so one pin per 0.7 um on M4 and M5. Ring and scan inputs are
 on the west edge and their outputs on the east edge at the same heights,
