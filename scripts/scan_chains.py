@@ -1,0 +1,226 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import shlex
+import sys
+
+try:
+    from netlist import ParseError, next_stop, read_netlist, resolve_pins
+except ImportError:
+    from scan_shift import ParseError, next_stop, read_netlist, resolve_pins
+
+TILE = "efpga_tile"
+TOP = "efpga_top"
+CHAINS = {TILE: 16, TOP: 32}
+
+# The flush pattern holds only what the shift needs, so that the capture
+# patterns of the same level can take every other input.
+HELD = {
+    TILE: {
+        "test_mode": ("1", "opens the ring clock gates"),
+        "scan_en": ("0", "low for a capture pulse, high while shifting"),
+    },
+    TOP: {
+        "fabric_clk": ("0", "the clock mux passes cfg_clk alone"),
+        "tck": ("0", "the TAP holds test_mode"),
+        "trst_n": ("1", "the TAP holds test_mode"),
+        "tms": ("0", "the TAP stays in Run-Test/Idle"),
+        "tdi": ("0", "the TAP stays in Run-Test/Idle"),
+        "fabric_rst_n": ("1", "reset inactive"),
+        "cfg_rst_n": ("1", "reset inactive"),
+        "scan_en": ("0", "low for a capture pulse, high while shifting"),
+    },
+}
+
+
+# CHAIN TRACE
+def load_level(tile_netlist, top_netlist=None):
+    """The tile module, and the top module with the tile as its block, pins resolved."""
+    modules = read_netlist(tile_netlist)
+    if TILE not in modules:
+        raise ParseError(f"{tile_netlist} has no module {TILE}")
+    resolve_pins(modules[TILE], modules)
+    levels = {TILE: (modules[TILE], {TILE: modules[TILE]})}
+    if top_netlist:
+        top_modules = read_netlist(top_netlist)
+        if TOP not in top_modules:
+            raise ParseError(f"{top_netlist} has no module {TOP}")
+        both = {TILE: modules[TILE], TOP: top_modules[TOP]}
+        resolve_pins(both[TOP], both)
+        levels[TOP] = (both[TOP], both)
+    return levels
+
+
+def trace_chain(module, modules, index, tile_chains):
+    """Elements of one chain from scan_in to scan_out, each with the inversion parity at its data input."""
+    elements = []
+    parity = 0
+    net = f"scan_in[{index}]"
+    for _ in range(100000):
+        kind, element, inversions = next_stop(module, modules, net)[:3]
+        parity ^= inversions & 1
+        if kind == "port":
+            if element != f"scan_out[{index}]":
+                raise ParseError(f"{module.name}: chain from scan_in[{index}] ends at {element}")
+            return {"index": index, "elements": elements, "parity": parity}
+        if kind == "block":
+            instance, pin = element
+            cell, bits = module.instances[instance]
+            inner = tile_chains.get(cell, {}).get(int(pin[len("scan_in["):-1]))
+            if inner is None:
+                raise ParseError(f"{module.name}: chain {index} enters {instance}, a {cell} without traced chains")
+            elements.append({"kind": "block", "name": instance, "chain": inner["index"], "parity": parity})
+            parity ^= inner["parity"]
+            net = bits.get(pin.replace("scan_in", "scan_out"))
+        elif kind == "scan_flop":
+            cell, bits = module.instances[element]
+            elements.append({"kind": "flop", "name": element, "parity": parity})
+            parity ^= 1
+            net = bits.get("QN")
+        else:
+            cell, bits = module.instances[element]
+            elements.append({"kind": "latch", "name": element, "parity": parity})
+            net = bits.get("Q")
+        if net is None:
+            raise ParseError(f"{module.name}: chain {index} stops at an unconnected output of {element}")
+    raise ParseError(f"{module.name}: chain {index} does not end")
+
+
+def trace_levels(levels):
+    chains = {}
+    for level in (TILE, TOP):
+        if level not in levels:
+            continue
+        module, modules = levels[level]
+        inner = {TILE: chains[TILE]} if level == TOP else {}
+        chains[level] = {index: trace_chain(module, modules, index, inner) for index in range(CHAINS[level])}
+    return chains
+
+
+def flops(chain, chains):
+    """Number of flops of a chain, through the blocks it passes."""
+    count = 0
+    for element in chain["elements"]:
+        if element["kind"] == "flop":
+            count += 1
+        elif element["kind"] == "block":
+            count += flops(chains[TILE][element["chain"]], chains)
+    return count
+
+
+def cells(chain, chains, prefix=""):
+    """Flat list of (path, kind, parity at the data input) from scan_in to scan_out."""
+    flat = []
+    for element in chain["elements"]:
+        if element["kind"] == "block":
+            for path, kind, parity in cells(chains[TILE][element["chain"]], chains, f"{prefix}{element['name']}/"):
+                flat.append((path, kind, parity ^ element["parity"]))
+        else:
+            flat.append((prefix + element["name"], element["kind"], element["parity"]))
+    return flat
+
+
+# CHAIN LIST
+def chain_list(level, chains, command):
+    lines = [f"# Generated by {command}; do not edit.",
+             "# Columns: bit inversion cell. Load and unload bit 0 is the cell nearest scan_out.",
+             f"level {level}"]
+    for index, chain in sorted(chains[level].items()):
+        length = flops(chain, chains)
+        latches = sum(kind == "latch" for _, kind, _ in cells(chain, chains))
+        lines.append(f"chain {index} scan_in[{index}] scan_out[{index}] flops {length} latches {latches} "
+                     f"inversion {chain['parity']}")
+        position = length
+        for element in chain["elements"]:
+            if element["kind"] == "block":
+                inner = chains[TILE][element["chain"]]
+                size = flops(inner, chains)
+                position -= size
+                lines.append(f"  tile {element['name']} chain {element['chain']} bits {position + size - 1} to "
+                             f"{position} inversion {element['parity']}")
+            elif element["kind"] == "flop":
+                position -= 1
+                lines.append(f"  {position} {element['parity']} {element['name']}")
+            else:
+                lines.append(f"  latch {element['parity']} {element['name']}")
+    return "\n".join(lines) + "\n"
+
+
+# FLUSH PATTERN
+def flush_load(index, length):
+    marker = "1110" + format(index, "06b")
+    return (marker + "0011" * (length // 4 + 1))[:length]
+
+
+def flush_patterns(level, chains, netlist, command):
+    entries = []
+    load = {}
+    unload = {}
+    for index, chain in sorted(chains[level].items()):
+        flat = cells(chain, chains)
+        entries.append({"index": index, "scan_in": f"scan_in[{index}]", "scan_out": f"scan_out[{index}]",
+                        "cells": [path for path, _, _ in flat],
+                        "inverting": [bool(parity ^ (kind == "flop")) for _, kind, parity in flat]})
+        bits = flush_load(index, flops(chain, chains))
+        load[str(index)] = bits
+        unload[str(index)] = "".join(str(int(bit) ^ chain["parity"]) for bit in bits)
+    held = HELD[level]
+    return {"generated_by": command, "level": level, "netlist": netlist, "seed": 0, "chains": entries,
+            "held": {port: value for port, (value, _) in held.items()},
+            "held_reasons": {port: reason for port, (_, reason) in held.items()},
+            "patterns": [{"flush": True, "load": load, "inputs": {}, "unload": unload}]}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Chain lists and flush patterns of the final netlists.")
+    parser.add_argument("--tile-netlist", required=True)
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--lists", help="folder for the chain lists")
+    parser.add_argument("--flush", help="folder for the flush pattern files")
+    parser.add_argument("--check", help="folder of chain lists that must match the netlists")
+    arguments = parser.parse_args()
+    command = " ".join(["scripts/scan_chains.py"] + [shlex.quote(argument) for argument in sys.argv[1:]])
+
+    try:
+        levels = load_level(arguments.tile_netlist, arguments.top_netlist)
+        chains = trace_levels(levels)
+    except ParseError as error:
+        print(f"FAIL trace: {error}")
+        return 2
+
+    netlists = {TILE: arguments.tile_netlist, TOP: arguments.top_netlist}
+    stale = 0
+    for level in chains:
+        lengths = [flops(chain, chains) for chain in chains[level].values()]
+        latches = sum(kind == "latch" for chain in chains[level].values() for _, kind, _ in cells(chain, chains))
+        print(f"NOTE {level}: {len(lengths)} chains, {min(lengths)} to {max(lengths)} flops, {latches} lockup latches")
+        if arguments.lists:
+            os.makedirs(arguments.lists, exist_ok=True)
+            with open(os.path.join(arguments.lists, f"{level}.chains"), "w") as handle:
+                handle.write(chain_list(level, chains, command))
+        if arguments.check:
+            # The first line names the command, which may differ.
+            path = os.path.join(arguments.check, f"{level}.chains")
+            try:
+                with open(path) as handle:
+                    committed = handle.read().split("\n", 1)[1:]
+            except OSError as error:
+                committed = None
+                print(f"FAIL {level}: cannot read {path}: {error}")
+            fresh = chain_list(level, chains, command).split("\n", 1)[1:]
+            if committed is not None and committed != fresh:
+                print(f"FAIL {level}: {path} differs from the chains of {netlists[level]}; run make scan-chains")
+            if committed != fresh:
+                stale += 1
+            elif committed is not None:
+                print(f"PASS {level}: {path} matches the netlist")
+        if arguments.flush:
+            os.makedirs(arguments.flush, exist_ok=True)
+            with open(os.path.join(arguments.flush, f"{level}.flush.json"), "w") as handle:
+                json.dump(flush_patterns(level, chains, netlists[level], command), handle)
+    return 1 if stale else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
