@@ -124,7 +124,7 @@ def test_flipped_unload_bit_fails():
     with tempfile.TemporaryDirectory() as folder:
         code, lines = run_replay(folder, write_cases(folder, change=flip))
     assert code == 1, lines
-    assert "NOTE efpga_tile mismatch at cycle 17, unload of pattern 1, scan_out[5] bit 1: " in lines[0], lines
+    assert "NOTE efpga_tile mismatch at cycle 17, unload of pattern 1.1, scan_out[5] bit 1: " in lines[0], lines
     assert lines[1].startswith("FAIL efpga_tile replay: 24 cycles, 131 bits compared, 1 mismatches"), lines
 
 
@@ -136,7 +136,7 @@ def test_flipped_output_fails():
     with tempfile.TemporaryDirectory() as folder:
         code, lines = run_replay(folder, write_cases(folder, change=flip))
     assert code == 1, lines
-    assert "cycle 19, capture of pattern 2, up_link[0]" in lines[0], lines
+    assert "cycle 19, capture of pattern 1.2, up_link[0]" in lines[0], lines
 
 
 def test_missing_tester_file_fails():
