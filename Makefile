@@ -201,3 +201,4 @@ signoff: final
 	$(MAKE) own-checks
 
 include scripts/checks.mk
+include scripts/scan_replay.mk
