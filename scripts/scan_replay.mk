@@ -10,7 +10,7 @@ SCAN_TIMEOUT ?= 7200
 # patterns alone.
 SCAN_CAPTURE ?= $(SCAN_ENGINE)/{level}.patterns.json
 
-.PHONY: scan-chains scan-replay scan-replay-flip
+.PHONY: scan-chains scan-replay scan-replay-flip scan-fault-confirm
 
 # CHAIN LISTS
 scan-chains: $(TOP_NETLIST) $(TILE_NETLIST)
@@ -47,5 +47,15 @@ scan-replay-flip: $(SCAN_LEVELS:%=$(SCAN_REPLAY)/%.stil) $(CELL_MODELS)
 	    --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) --models $(CELL_MODELS) \
 	    --simulate '$(SIMULATE_CHECK)' --output $(SCAN_REPLAY)/flip --timeout $(SCAN_TIMEOUT) \
 	    --flip 'scan_out[3]' | tee $(SCAN_REPLAY)/flip.txt
+
+# FAULTS
+# Samples of the pattern generator's fault list, replayed with each fault
+# forced on its net.
+scan-fault-confirm: $(SCAN_LEVELS:%=$(SCAN_REPLAY)/%.stil) $(CELL_MODELS)
+	$(PYTHON) scripts/fault_confirm.py \
+	    $(foreach level,$(SCAN_LEVELS),--level $(level) $(SCAN_REPLAY)/$(level).stil $(SCAN_ENGINE)/$(level).fault_samples.json) \
+	    --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) --models $(CELL_MODELS) \
+	    --simulate '$(SIMULATE_CHECK)' --output $(SCAN_REPLAY)/faults --timeout $(SCAN_TIMEOUT) \
+	    | tee $(SCAN_REPLAY)/faults.txt
 
 .DEFAULT_GOAL := $(scan_replay_default_goal)

@@ -449,7 +449,7 @@ def write_bench(path, level, ports, compiler, forces):
     lines += ["", "    vector_player #(", f"        .INPUTS  ({len(compiler.inputs)}),",
               f"        .OUTPUTS ({len(compiler.outputs)}),", f"        .TIMINGS ({len(compiler.timing)})",
               "    ) u_player (", "        .drive    (drive),", "        .observed (observed)", "    );", ""]
-    lines += ["    string  vectors;", "    int     report_limit;", "    bit     stop_at_first;",
+    lines += ["    string  vectors;", "    int     report_limit;",
               "    longint cycles;", "    longint compared;", "    longint mismatches;", "    int     failures;", ""]
     if forces:
         lines.append("    // FAULTS")
@@ -463,8 +463,7 @@ def write_bench(path, level, ports, compiler, forces):
               "        end",
               '        report_limit = 20;',
               '        void\'($value$plusargs("report_limit=%d", report_limit));',
-              '        stop_at_first = $test$plusargs("stop_at_first");',
-              "        u_player.run(vectors, report_limit, stop_at_first, cycles, compared, mismatches, failures);",
+              "        u_player.run(vectors, report_limit, cycles, compared, mismatches, failures);",
               '        $display("REPLAY DONE: %0d cycles, %0d bits compared, %0d mismatches, %0d failures",',
               "                 cycles, compared, mismatches, failures);",
               "        $finish;",
@@ -479,7 +478,7 @@ def hierarchical(path, pin):
 
 
 def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output, timeout,
-           forces=(), stop_at_first=False, name=None):
+           forces=(), name=None, report_limit=REPORT_LIMIT):
     """Runs one replay and returns a summary with its result lines."""
     name = name or level
     summary = {"level": level, "name": name, "lines": [], "mismatches": [], "passed": False}
@@ -514,9 +513,7 @@ def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output
     with open(file_list, "w") as handle:
         handle.write("".join(f"{path}\n" for path in files))
     command = shlex.split(simulate.format(top="scan_replay_tb", files=file_list))
-    command += [f"+vectors={os.path.abspath(vectors)}", f"+report_limit={REPORT_LIMIT}"]
-    if stop_at_first:
-        command.append("+stop_at_first")
+    command += [f"+vectors={os.path.abspath(vectors)}", f"+report_limit={report_limit}"]
 
     log = os.path.join(output, f"{name}.log")
     start = time.monotonic()
@@ -560,8 +557,6 @@ def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output
         lines.append(f"NOTE {name} mismatch at cycle {mismatch['cycle']}, {where}, {mismatch['signal']}{bit}: "
                      f"expected {mismatch['expected']}, observed {mismatch['observed']}")
     complete = cycles == compiler.cycles and compared == compiler.compared
-    if stop_at_first and mismatches:
-        complete = True
     if failures or not complete:
         lines.append(f"FAIL {name} bench: {cycles} of {compiler.cycles} cycles applied, {compared} of "
                      f"{compiler.compared} bits compared, {failures} bench failures")

@@ -23,9 +23,8 @@ module vector_player #(
     // changes, the strobe, and the rise and fall of a pulse, in ps. A cycle
     // line gives the table, one character per input (0, 1, P for a pulse)
     // and one per output (L, H, X).
-    task automatic run(input string path, input int report_limit, input bit stop_at_first,
-                       output longint cycles, output longint compared, output longint mismatches,
-                       output int failures);
+    task automatic run(input string path, input int report_limit, output longint cycles,
+                       output longint compared, output longint mismatches, output int failures);
         int          file;
         string       line;
         string       inputs;
@@ -112,10 +111,6 @@ module vector_player #(
             end
             #(period[table_index] - fall_time[table_index]);
             cycles++;
-
-            if (stop_at_first && mismatches > 0) begin
-                break;
-            end
         end
         $fclose(file);
     endtask

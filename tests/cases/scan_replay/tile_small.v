@@ -27,6 +27,7 @@ module efpga_tile (cfg_capture,
 
  wire chain0_in;
  wire chain0_lockup;
+ wire unobserved;
  wire [15:0] first_qn;
  wire [15:0] second_d;
 
@@ -37,6 +38,9 @@ module efpga_tile (cfg_capture,
     .Q(chain0_lockup));
  BUFx2_ASAP7_75t_R up_link_buffer (.A(first_qn[1]),
     .Y(up_link[0]));
+ AND2x2_ASAP7_75t_R unobserved_gate (.A(down_link[40]),
+    .B(down_link[41]),
+    .Y(unobserved));
  SDFHx1_ASAP7_75t_R first_0 (.CLK(fabric_clk),
     .D(down_link[0]),
     .SE(scan_en),
