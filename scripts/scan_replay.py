@@ -294,6 +294,8 @@ class Compiler:
     def assign(self, assignments, parameters=None, step=0):
         for name, data in assignments:
             members = self.stil.members(name)
+            if len(data) != len(members):
+                raise StilError(f"{self.label}: {len(data)} characters for the {len(members)} signals of {name}")
             if "#" in data:
                 values = []
                 for member, character in zip(members, data):
@@ -307,8 +309,6 @@ class Compiler:
                     else:
                         values.append(character)
                 data = "".join(values)
-            if len(data) != len(members):
-                raise StilError(f"{self.label}: {len(data)} characters for the {len(members)} signals of {name}")
             for member, character in zip(members, data):
                 self.state[member] = character
 

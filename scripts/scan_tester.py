@@ -264,7 +264,7 @@ def write_stil(handle, level, chains, lengths, held, reasons, patterns, ports, s
         enter, leave = tap_cycles(quiet["tdi"])
         stil.line('W "tap";', 2)
         stil.vector(first, 2)
-        stil.line("V { }", 2)
+        stil.vector([("trst_n", "0")], 2)
         stil.vector([("trst_n", "1")], 2)
         for tms, tdi, tdo in enter:
             stil.vector([("tms", str(tms)), ("tdi", str(tdi)), ("tck", "P"), ("tdo", tdo)], 2)
@@ -272,7 +272,7 @@ def write_stil(handle, level, chains, lengths, held, reasons, patterns, ports, s
     else:
         stil.line('W "shift";', 2)
         stil.vector(first, 2)
-        stil.line("V { }", 2)
+        stil.vector([("scan_en", "0")], 2)
     stil.line("}", 1)
     stil.line('"test_end" {', 1)
     stil.line('W "shift";' if level == TILE else 'W "tap";', 2)
