@@ -451,4 +451,6 @@ lockup latch sits at that change and at the chain's end, since the next
 partition follows. At the top, chain j (0 to 31) enters on ``scan_in[j]``,
 passes chain j mod 16 of the four tiles of row j div 16 from west to east,
 then a segment of the spine's own flops, and leaves on ``scan_out[j]``. No
-chain ends on the first stage of a synchronizer.
+chain ends on the first stage of a synchronizer. The test protocol, the
+chain lists and the tester files are specified in "Cesme-EFPGA production
+test".
