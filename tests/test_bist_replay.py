@@ -1,0 +1,99 @@
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+VECTORS = os.path.join(ROOT, "scripts", "bist_vectors.py")
+SCRIPT = os.path.join(ROOT, "scripts", "bist_replay.py")
+
+
+def simulator_command():
+    result = subprocess.run(["make", "-s", "-f", "tools/checks.mk", "simulate-command"], cwd=ROOT,
+                            capture_output=True, text=True, check=True)
+    return result.stdout.strip()
+
+
+# Each replay runs the design's RTL, which takes about a second.
+def replay(folder, vectors, simulate=None, timeout="300"):
+    models = os.path.join(folder, "models")
+    if not os.path.isdir(models):
+        subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "cell_models.py"), models],
+                       cwd=ROOT, capture_output=True, check=True)
+    result = subprocess.run([sys.executable, SCRIPT, vectors, "--run", "rtl", "designs/efpga_top.json",
+                             "--models", os.path.join(models, "cells.f"), "--simulate", simulate or simulator_command(),
+                             "--output", os.path.join(folder, "run"), "--timeout", timeout],
+                            cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout.splitlines()
+
+
+def generate(folder, *options):
+    path = os.path.join(folder, "bist.vectors")
+    subprocess.run([sys.executable, VECTORS, "--output", path, *options], check=True, capture_output=True)
+    return path
+
+
+def test_replay_passes_on_rtl():
+    with tempfile.TemporaryDirectory() as folder:
+        status, lines = replay(folder, generate(folder))
+    assert status == 0, lines
+    assert "PASS rtl tdo: 111 bits compared, all as expected" in lines, lines
+    cycles = [line for line in lines if line.startswith("PASS rtl bist_cycles: ")]
+    assert cycles and int(cycles[0].split()[3]) < 3000, lines
+    assert lines[-1] == "bist_replay: 2 checks, 0 failed", lines
+
+
+def test_flipped_tdo_bit_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        path = generate(folder)
+        with open(path) as handle:
+            text = handle.read()
+        flipped = text.replace(" P 0 0 0 1 1 1 Shift-DR result.fail[3]", " P 0 0 1 1 1 1 Shift-DR result.fail[3]")
+        assert flipped != text
+        with open(path, "w") as handle:
+            handle.write(flipped)
+        status, lines = replay(folder, path)
+    assert status == 1, lines
+    failures = [line for line in lines if line.startswith("FAIL")]
+    assert len(failures) == 1, lines
+    assert failures[0].startswith("FAIL rtl tdo row ") and failures[0].endswith("(result.fail[3]): expected 1, got 0"), lines
+
+
+def test_short_wait_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        status, lines = replay(folder, generate(folder, "--bist-cycles", "1200"))
+    assert status == 1, lines
+    assert any(line.startswith("FAIL rtl tdo row ") and "(result.done[0]): expected 1, got 0" in line
+               for line in lines), lines
+    assert any(line.startswith("FAIL rtl bist_cycles: ") for line in lines), lines
+
+
+def test_missing_vectors_fail():
+    with tempfile.TemporaryDirectory() as folder:
+        status, lines = replay(folder, os.path.join(folder, "none.vectors"))
+    assert status == 1, lines
+    assert lines[0].startswith("FAIL vectors: "), lines
+
+
+def test_simulator_error_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        status, lines = replay(folder, generate(folder), simulate="false {top} {files}")
+    assert status == 1, lines
+    assert lines[0].startswith("FAIL rtl replay: simulator exit status 1, did not finish"), lines
+
+
+def test_timeout_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        sleeper = f"{sys.executable} -c 'import time; time.sleep(30)' {{top}} {{files}}"
+        status, lines = replay(folder, generate(folder), simulate=sleeper, timeout="2")
+    assert status == 1, lines
+    assert lines[0].startswith("FAIL rtl replay: simulator timed out after 2.0 s"), lines
+
+
+if __name__ == "__main__":
+    tests = [test_replay_passes_on_rtl, test_flipped_tdo_bit_fails, test_short_wait_fails, test_missing_vectors_fail,
+             test_simulator_error_fails, test_timeout_fails]
+    for test in tests:
+        test()
+        print(f"ok {test.__name__}")
+    print(f"{len(tests)} passed, 0 failed")
