@@ -201,4 +201,6 @@ signoff: final
 	$(MAKE) own-checks
 
 include scripts/checks.mk
+include scripts/bist_test.mk
+include scripts/handoff.mk
 include scripts/scan_replay.mk
