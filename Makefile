@@ -202,5 +202,4 @@ signoff: final
 
 include scripts/checks.mk
 include scripts/bist_test.mk
-include scripts/handoff.mk
 include scripts/scan_replay.mk
