@@ -5,11 +5,14 @@ import os
 import re
 import sys
 
-from netlist import TILE, TOP, ParseError, read_netlist, resolve_pins
+from netlist import TILE, TOP, ParseError
 from scan_replay import escaped, replay
 
 SEPARATOR = "/"
 PATTERN_FILE = 1  # the generator's patterns follow the flush file in the tester file
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
+DETECTED = ("capture", "chain", "clock", "shift")
+FAULTY_TILE = "efpga_tile_faulty"
 
 
 class SampleError(Exception):
@@ -17,59 +20,34 @@ class SampleError(Exception):
 
 
 # SAMPLES
-def read_samples(path):
+def read_samples(path, level):
     try:
         with open(path) as handle:
             data = json.load(handle)
     except (OSError, ValueError) as error:
         raise SampleError(f"cannot read {path}: {error}")
-    samples = data.get("samples") if isinstance(data, dict) else data
-    if not isinstance(samples, list) or not samples:
-        raise SampleError(f"{path}: no samples")
-    read = []
-    for number, sample in enumerate(samples):
+    if data.get("level") != level:
+        raise SampleError(f"{path} is for {data.get('level')}, not {level}")
+    if data.get("hierarchy_separator", SEPARATOR) != SEPARATOR:
+        raise SampleError(f"{path} separates the hierarchy with {data['hierarchy_separator']}")
+    faults = data.get("faults")
+    if not isinstance(faults, list) or not faults:
+        raise SampleError(f"{path}: no faults")
+    samples = []
+    for number, fault in enumerate(faults):
         try:
-            site = sample["pin"]
-            value = int(sample["stuck"])
-            first = sample["first"]
+            sample = {"pin": fault["pin"], "stuck": int(fault["stuck"]), "class": fault["class"],
+                      "pattern": fault["pattern"], "chain": fault.get("chain"), "bit": fault.get("bit"),
+                      "difference": fault.get("first_difference")}
         except (KeyError, TypeError, ValueError):
-            raise SampleError(f"{path}: sample {number} lacks pin, stuck or first")
-        if first != "undetected":
-            if not isinstance(first, dict) or "pattern" not in first or not ("output" in first or "chain" in first):
-                raise SampleError(f"{path}: sample {number} has a first detection of neither pattern and chain bit "
-                                  f"nor pattern and output")
-        read.append({"pin": site, "stuck": value, "first": first})
-    return read
-
-
-def fanout(levels, level, site):
-    """Loads on the net of a fault site, a pin as instance/pin, the path through the tiles with /."""
-    parts = site.split(SEPARATOR)
-    module = levels[level]
-    if level == TOP and len(parts) == 3:
-        module = levels[TILE]
-        parts = parts[1:]
-    if len(parts) != 2:
-        return None
-    instance, pin = parts
-    if instance not in module.instances:
-        return None
-    cell, bits = module.instances[instance]
-    net = bits.get(pin)
-    if net is None:
-        return None
-    loads = [load for load in module.loads.get(net, []) if load != (instance, pin)]
-    drives_port = net.split("[")[0] in module.ports
-    return len(loads) + drives_port
-
-
-def exact(levels, level, sample):
-    """True where a force on the pin's net is the sample's fault: an output pin, or a pin alone on its net."""
-    loads = fanout(levels, level, sample["pin"])
-    if loads is None:
-        return False
-    pin = sample["pin"].rsplit(SEPARATOR, 1)[1]
-    return pin in ("Y", "QN", "Q", "GCLK") or loads == 1
+            raise SampleError(f"{path}: fault {number} lacks pin, stuck, class or pattern")
+        if sample["stuck"] not in (0, 1) or SEPARATOR not in sample["pin"]:
+            raise SampleError(f"{path}: fault {number} is not an instance pin stuck at 0 or 1")
+        detected = sample["class"] in DETECTED
+        if detected != isinstance(sample["pattern"], int):
+            raise SampleError(f"{path}: fault {number} of class {sample['class']} has pattern {sample['pattern']}")
+        samples.append(sample)
+    return samples
 
 
 def pick(samples, count):
@@ -79,69 +57,152 @@ def pick(samples, count):
     return [samples[int(index * step)] for index in range(count)]
 
 
-def reference(site):
-    parts = site.split(SEPARATOR)
-    return ".".join(["dut"] + [escaped(part) for part in parts[:-1]] + [parts[-1]])
+# INJECTION
+def tie_pin(text, instance, pin, value):
+    """Netlist text with one instance pin tied to a constant instead of its net."""
+    name = re.escape(escaped(instance).rstrip())
+    found = re.search(rf"(?<=\s){name}\s+\(", text)
+    if found is None:
+        raise SampleError(f"no instance {instance} in the netlist")
+    end = text.index(");", found.end())
+    connection = re.compile(rf"\.{re.escape(pin)}\s*\(").search(text, found.end(), end)
+    if connection is None:
+        raise SampleError(f"instance {instance} has no pin {pin}")
+    depth = 0
+    for position in range(connection.end() - 1, end + 1):
+        depth += (text[position] == "(") - (text[position] == ")")
+        if depth == 0:
+            break
+    return f"{text[:connection.end()]}1'b{value}{text[position:]}"
+
+
+def inject(sample, level, tile_netlist, top_netlist, folder, name):
+    """Forces, netlists and extra files that put the sample's fault into the replay.
+
+    An output pin's fault is its whole net, so the testbench forces that net.
+    The simulator merges an input pin with its net, so an input pin is tied to
+    the stuck value in a copy of the netlist instead.
+    """
+    parts = sample["pin"].split(SEPARATOR)
+    pin = parts[-1]
+    if pin in OUTPUT_PINS:
+        reference = ".".join(["dut"] + [escaped(part) for part in parts[:-1]] + [pin])
+        return [(reference, sample["stuck"])], tile_netlist, top_netlist, []
+    os.makedirs(folder, exist_ok=True)
+    if level == TILE or len(parts) == 2:
+        path = tile_netlist if level == TILE else top_netlist
+        with open(path) as handle:
+            text = tie_pin(handle.read(), parts[-2], pin, sample["stuck"])
+        copy = os.path.join(folder, f"{name}.v")
+        with open(copy, "w") as handle:
+            handle.write(text)
+        if level == TILE:
+            return [], copy, top_netlist, []
+        return [], tile_netlist, copy, []
+    if len(parts) != 3:
+        raise SampleError(f"{sample['pin']} is not a pin of the top or of a tile in it")
+
+    # A pin inside one tile: that tile becomes a copy of the tile module.
+    with open(tile_netlist) as handle:
+        text = tie_pin(handle.read(), parts[1], pin, sample["stuck"])
+    text = re.sub(rf"\bmodule\s+{TILE}\b", f"module {FAULTY_TILE}", text, count=1)
+    tile_copy = os.path.join(folder, f"{name}_tile.v")
+    with open(tile_copy, "w") as handle:
+        handle.write(text)
+    with open(top_netlist) as handle:
+        text = handle.read()
+    text, count = re.subn(rf"(?<=\s){TILE}(\s+{re.escape(escaped(parts[0]).rstrip())}\s+\()", rf"{FAULTY_TILE}\1",
+                          text, count=1)
+    if count != 1:
+        raise SampleError(f"no tile instance {parts[0]} in the top netlist")
+    top_copy = os.path.join(folder, f"{name}_top.v")
+    with open(top_copy, "w") as handle:
+        handle.write(text)
+    return [], tile_netlist, top_copy, [tile_copy]
 
 
 # CONFIRMATION
-def judge(sample, summary):
-    first = sample["first"]
+def place(pattern, chain, bit):
+    return f"unload of pattern {PATTERN_FILE}.{pattern}", f"scan_out[{chain}]", bit
+
+
+def judge(sample, summary, limit):
     mismatches = [mismatch for mismatch in summary["mismatches"] if mismatch["place"]]
-    if first == "undetected":
-        if summary.get("mismatch_count") == 0:
+    count = summary.get("mismatch_count")
+    difference = sample["difference"]
+    if sample["class"] not in DETECTED:
+        if count == 0:
             return True, "no mismatch, as stated"
+        if difference and count <= limit and all(mismatch["observed"] not in "01" for mismatch in mismatches):
+            first = place(difference["pattern"], difference["chain"], difference["bit"])
+            if (mismatches[0]["place"], mismatches[0]["signal"]) == first[:2]:
+                return True, f"only unknown bits, the first at {first[0]}, {first[1]}, as stated"
         where = mismatches[0] if mismatches else {}
-        return False, (f"stated undetected, but {summary.get('mismatch_count')} mismatches, the first at "
-                       f"{where.get('place')}, {where.get('signal')} bit {where.get('bit')}")
-    name = f"{PATTERN_FILE}.{first['pattern']}"
-    if "output" in first:
-        place, signal, bit = f"capture of pattern {name}", first["output"], None
-    else:
-        place, signal, bit = f"unload of pattern {name}", f"scan_out[{first['chain']}]", first.get("bit")
+        return False, (f"stated undetected, but {count} mismatches, the first at {where.get('place')}, "
+                       f"{where.get('signal')} bit {where.get('bit')} observed {where.get('observed')}")
+
+    stated, signal, bit = place(sample["pattern"], sample["chain"], sample["bit"])
     if not mismatches:
-        return False, f"stated at {place}, {signal}, but no mismatch"
+        return False, f"stated at {stated}, but no mismatch"
     earliest = mismatches[0]["place"]
-    hit = any(m["place"] == place and m["signal"] == signal and (bit is None or m["bit"] == bit) for m in mismatches)
-    if earliest == place and hit:
-        return True, f"first mismatch at {place}, including {signal}{'' if bit is None else f' bit {bit}'}"
-    return False, (f"stated at {place}, {signal}{'' if bit is None else f' bit {bit}'}; the replay's first "
-                   f"mismatch is at {earliest}, {mismatches[0]['signal']} bit {mismatches[0]['bit']}")
+    allowed = {stated}
+    if difference:
+        allowed.add(place(difference["pattern"], difference["chain"], difference["bit"])[0])
+    if sample["chain"] is None:
+        hit = any(mismatch["place"] == stated for mismatch in mismatches)
+        text = stated
+    else:
+        hit = any(mismatch["place"] == stated and mismatch["signal"] == signal and
+                  (bit is None or mismatch["bit"] == bit) for mismatch in mismatches)
+        text = f"{stated}, {signal}{'' if bit is None else f' bit {bit}'}"
+    if earliest in allowed and hit:
+        return True, f"first mismatch at {earliest}, and at {text}"
+    if not hit and count > limit:
+        return False, f"stated at {text}; more than {limit} mismatches, so it was not seen"
+    return False, (f"stated at {text}; the replay's first mismatch is at {earliest}, {mismatches[0]['signal']} "
+                   f"bit {mismatches[0]['bit']}{'' if hit else ', and none at the stated bit'}")
 
 
-def confirm_level(level, stil_path, samples_path, arguments, levels):
+def confirm_level(level, stil_path, samples_path, arguments):
     lines = []
-    samples = read_samples(samples_path)
-    usable = [sample for sample in samples if exact(levels, level, sample)]
-    detected = pick([sample for sample in usable if sample["first"] != "undetected"], arguments.detected)
-    undetected = pick([sample for sample in usable if sample["first"] == "undetected"], arguments.undetected)
-    lines.append(f"NOTE {level}: {len(samples)} samples, {len(usable)} with an exact net force, "
-                 f"{len(detected)} detected and {len(undetected)} undetected replayed")
+    samples = read_samples(samples_path, level)
+    detected = pick([sample for sample in samples if sample["class"] in DETECTED], arguments.detected)
+    undetected = pick([sample for sample in samples if sample["class"] not in DETECTED], arguments.undetected)
+    lines.append(f"NOTE {level}: {len(samples)} samples, {len(detected)} detected and {len(undetected)} "
+                 f"undetected replayed")
     if len(detected) < arguments.detected or len(undetected) < arguments.undetected:
         lines.append(f"FAIL {level} samples: fewer than {arguments.detected} detected and "
-                     f"{arguments.undetected} undetected samples with an exact force")
+                     f"{arguments.undetected} undetected samples")
+    output = os.path.abspath(arguments.output)
     agreed = {"detected": 0, "undetected": 0}
     for number, sample in enumerate(detected + undetected):
-        kind = "undetected" if sample["first"] == "undetected" else "detected"
-        summary = replay(level, stil_path, arguments.tile_netlist, arguments.top_netlist, arguments.models,
-                         arguments.simulate, os.path.abspath(arguments.output), arguments.timeout,
-                         forces=[(reference(sample["pin"]), sample["stuck"])],
-                         name=f"{level}_fault{number}", report_limit=arguments.report_limit)
+        kind = "detected" if sample["class"] in DETECTED else "undetected"
+        name = f"{level}_fault{number}"
+        label = f"{level} {sample['pin']} stuck at {sample['stuck']} ({sample['class']})"
+        try:
+            forces, tile_netlist, top_netlist, extra = inject(sample, level, arguments.tile_netlist,
+                                                              arguments.top_netlist, output, name)
+        except (SampleError, OSError) as error:
+            lines.append(f"FAIL {label}: {error}")
+            continue
+        summary = replay(level, stil_path, tile_netlist, top_netlist, arguments.models, arguments.simulate, output,
+                         arguments.timeout, forces=forces, name=name, report_limit=arguments.report_limit,
+                         extra_files=extra)
         failed = [line for line in summary["lines"] if line.startswith("FAIL") and " replay: " not in line]
         if failed:
             lines += failed
             continue
-        good, reason = judge(sample, summary)
+        good, reason = judge(sample, summary, arguments.report_limit)
         agreed[kind] += good
-        lines.append(f"{'PASS' if good else 'FAIL'} {level} {sample['pin']} stuck at {sample['stuck']}, "
-                     f"{kind}: {reason}, {summary['seconds']} s")
+        how = "forced" if forces else "tied in a netlist copy"
+        lines.append(f"{'PASS' if good else 'FAIL'} {label}, {how}: {reason}, {summary['seconds']} s")
     lines.append(f"NOTE {level}: the replay agrees on {agreed['detected']} of {len(detected)} detected and "
                  f"{agreed['undetected']} of {len(undetected)} undetected samples")
     return lines
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Fault samples of the pattern generator replayed with the fault forced.")
+    parser = argparse.ArgumentParser(description="Fault samples of the pattern generator replayed with the fault in.")
     parser.add_argument("--level", action="append", nargs=3, metavar=("LEVEL", "STIL", "SAMPLES"), required=True)
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--top-netlist")
@@ -155,21 +216,13 @@ def main():
     arguments = parser.parse_args()
 
     results = []
-    try:
-        tile_modules = read_netlist(arguments.tile_netlist)
-        resolve_pins(tile_modules[TILE], tile_modules)
-        levels = {TILE: tile_modules[TILE]}
-        if arguments.top_netlist:
-            top = read_netlist(arguments.top_netlist)[TOP]
-            resolve_pins(top, {TILE: tile_modules[TILE], TOP: top})
-            levels[TOP] = top
-    except (ParseError, KeyError) as error:
-        print(f"FAIL netlists: {error}")
-        return 2
     for level, stil_path, samples_path in arguments.level:
+        if level not in (TILE, TOP):
+            results.append(f"FAIL {level}: unknown level")
+            continue
         try:
-            results += confirm_level(level, stil_path, samples_path, arguments, levels)
-        except SampleError as error:
+            results += confirm_level(level, stil_path, samples_path, arguments)
+        except (SampleError, ParseError) as error:
             results.append(f"FAIL {level} samples: {error}")
     failed = sum(line.startswith("FAIL") for line in results)
     for line in results:

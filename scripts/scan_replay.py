@@ -478,7 +478,7 @@ def hierarchical(path, pin):
 
 
 def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output, timeout,
-           forces=(), name=None, report_limit=REPORT_LIMIT):
+           forces=(), name=None, report_limit=REPORT_LIMIT, extra_files=()):
     """Runs one replay and returns a summary with its result lines."""
     name = name or level
     summary = {"level": level, "name": name, "lines": [], "mismatches": [], "passed": False}
@@ -504,10 +504,8 @@ def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output
 
     with open(models) as handle:
         files = [line.strip() for line in handle if line.strip()]
-    if level == TOP:
-        files += [SRAM_MODEL, os.path.abspath(tile_netlist), os.path.abspath(top_netlist)]
-    else:
-        files += [os.path.abspath(tile_netlist)]
+    netlists = [tile_netlist, top_netlist] if level == TOP else [tile_netlist]
+    files += ([SRAM_MODEL] if level == TOP else []) + [os.path.abspath(path) for path in netlists + list(extra_files)]
     files += [PLAYER, os.path.abspath(bench)]
     file_list = os.path.join(output, f"{name}.f")
     with open(file_list, "w") as handle:

@@ -188,12 +188,19 @@ def test_conflicting_held_port_fails():
 
 
 # FAULTS
-def first_detection(capture, chain, stuck):
-    """First capture pattern in which gate_<chain>.B stuck at a value changes second_<chain>."""
+def fault(pin, stuck, detection, kind="capture"):
+    if detection == "undetected":
+        return {"pin": pin, "stuck": stuck, "class": "unobserved" if kind == "capture" else kind,
+                "pattern": "undetected"}
+    return dict(detection, pin=pin, stuck=stuck, **{"class": kind})
+
+
+def first_detection(capture, chain, output):
+    """First capture pattern in which second_<chain> captures other than the good value, given as output(first, down_link)."""
     for number, pattern in enumerate(capture["patterns"]):
         first, _ = stored(chain, pattern["load"][str(chain)])
-        good = (1 - first) & int(pattern["inputs"][f"down_link[{16 + chain}]"])
-        if (1 - first) & stuck != good:
+        down_link = int(pattern["inputs"][f"down_link[{16 + chain}]"])
+        if output(first, down_link) != (1 - first) & down_link:
             return {"pattern": number, "chain": chain, "bit": 0}
     return "undetected"
 
@@ -209,43 +216,47 @@ def run_fault_confirm(folder, samples, detected, undetected):
     with open(files[1]) as handle:
         capture = json.load(handle)
     with open(path, "w") as handle:
-        json.dump({"samples": samples(capture)}, handle)
+        json.dump({"level": "efpga_tile", "hierarchy_separator": "/", "faults": samples(capture)}, handle)
     return script("fault_confirm.py", "--level", "efpga_tile", stil, path, "--tile-netlist", NETLIST,
                   "--models", os.path.join(models, "cells.f"), "--simulate", simulator_command(),
                   "--output", os.path.join(folder, "faults"), "--detected", str(detected),
                   "--undetected", str(undetected))
 
 
-def test_forced_faults_agree_with_their_samples():
+def test_injected_faults_agree_with_their_samples():
     def samples(capture):
-        return [{"pin": "gate_3/B", "stuck": 1, "first": first_detection(capture, 3, 1)},
-                {"pin": "gate_9/B", "stuck": 0, "first": first_detection(capture, 9, 0)},
-                {"pin": "unobserved_gate/Y", "stuck": 1, "first": "undetected"},
-                {"pin": "unobserved_gate/A", "stuck": 0, "first": "undetected"},
-                {"pin": "gate_3/A", "stuck": 0, "first": "undetected"}]
+        return [fault("gate_3/B", 1, first_detection(capture, 3, lambda first, link: 1 - first)),
+                fault("gate_9/B", 0, first_detection(capture, 9, lambda first, link: 0)),
+                fault("gate_3/A", 0, first_detection(capture, 3, lambda first, link: 0)),
+                fault("unobserved_gate/Y", 1, "undetected"),
+                fault("unobserved_gate/A", 0, "undetected")]
 
     with tempfile.TemporaryDirectory() as folder:
-        code, lines = run_fault_confirm(folder, samples, 2, 2)
+        code, lines = run_fault_confirm(folder, samples, 3, 2)
     assert code == 0, lines
-    assert lines[0] == "NOTE efpga_tile: 5 samples, 4 with an exact net force, 2 detected and 2 undetected replayed", lines
-    assert sum(line.startswith("PASS efpga_tile ") for line in lines) == 4, lines
-    assert "NOTE efpga_tile: the replay agrees on 2 of 2 detected and 2 of 2 undetected samples" in lines, lines
+    assert lines[0] == "NOTE efpga_tile: 5 samples, 3 detected and 2 undetected replayed", lines
+    assert sum(line.startswith("PASS efpga_tile ") for line in lines) == 5, lines
+    assert any(line.startswith("PASS efpga_tile gate_3/A stuck at 0 (capture), tied in a netlist copy: ")
+               for line in lines), lines
+    assert any(line.startswith("PASS efpga_tile unobserved_gate/Y stuck at 1 (unobserved), forced: ")
+               for line in lines), lines
+    assert "NOTE efpga_tile: the replay agrees on 3 of 3 detected and 2 of 2 undetected samples" in lines, lines
 
 
 def test_wrong_fault_samples_fail():
     def samples(capture):
-        detection = first_detection(capture, 3, 1)
+        detection = first_detection(capture, 3, lambda first, link: 1 - first)
         later = dict(detection, pattern=detection["pattern"] + 1)
-        return [{"pin": "gate_3/B", "stuck": 1, "first": later},
-                {"pin": "gate_9/B", "stuck": 0, "first": "undetected"}]
+        return [fault("gate_3/B", 1, later), fault("gate_9/B", 0, "undetected", kind="blocked")]
 
     with tempfile.TemporaryDirectory() as folder:
         code, lines = run_fault_confirm(folder, samples, 1, 1)
     assert code == 1, lines
-    assert any(line.startswith("FAIL efpga_tile gate_3/B stuck at 1, detected: stated at unload of pattern 1.")
-               and "the replay's first mismatch is at unload of pattern 1." in line for line in lines), lines
-    assert any(line.startswith("FAIL efpga_tile gate_9/B stuck at 0, undetected: stated undetected, but ")
+    assert any(line.startswith("FAIL efpga_tile gate_3/B stuck at 1 (capture), tied in a netlist copy: stated at unload of "
+                               "pattern 1.") and "the replay's first mismatch is at unload of pattern 1." in line
                for line in lines), lines
+    assert any(line.startswith("FAIL efpga_tile gate_9/B stuck at 0 (blocked), tied in a netlist copy: stated "
+                               "undetected, but ") for line in lines), lines
     assert "NOTE efpga_tile: the replay agrees on 0 of 1 detected and 0 of 1 undetected samples" in lines, lines
 
 
@@ -254,7 +265,7 @@ if __name__ == "__main__":
              test_flush_and_capture_patterns_pass, test_flipped_unload_bit_fails, test_flipped_output_fails,
              test_missing_tester_file_fails, test_statement_outside_the_subset_fails,
              test_simulator_failure_and_time_out_fail, test_conflicting_held_port_fails,
-             test_forced_faults_agree_with_their_samples, test_wrong_fault_samples_fail]
+             test_injected_faults_agree_with_their_samples, test_wrong_fault_samples_fail]
     for test in tests:
         test()
         print(f"ok {test.__name__}")
