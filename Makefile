@@ -202,4 +202,5 @@ signoff: final
 
 include scripts/checks.mk
 include scripts/bist_test.mk
+include scripts/handoff.mk
 include scripts/scan_replay.mk
