@@ -131,5 +131,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and the spine segments are stitched by placement."
 
+# HAND-OFF VIEWS
+# make handoff writes them from the final layouts and make handoff-update
+# copies them into handoff/, where they are committed.
+[[rebuilt]]
+committed = "handoff/efpga_top.lef"
+built = "build/handoff/efpga_top.lef"
+
+[[rebuilt]]
+committed = "handoff/lib/*.lib"
+built = "build/handoff/lib/*.lib"
+
 [power]
 workload = "test=workload"
