@@ -79,6 +79,13 @@ handoff-update: $(HANDOFF)/efpga_top.lef $(HANDOFF_LIBS)
 	cp $(HANDOFF)/efpga_top.lef handoff/efpga_top.lef
 	cp $(HANDOFF_LIBS) handoff/lib/
 
+# A whole sign-off compares the committed views with the built ones, so it
+# writes them first, once the layouts are final.
+.PHONY: handoff-after-final
+signoff: handoff-after-final
+handoff-after-final: final
+	$(MAKE) --no-print-directory handoff
+
 # CHECK
 # A few port arcs of every view against the routed top's own timing of the
 # same ports at the same corner.
