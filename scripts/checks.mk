@@ -25,7 +25,7 @@ TILE_REPORT ?= build/signoff/efpga_tile/report.json
 TOP_REPORT ?= build/signoff/efpga_top/report.json
 CELL_MODELS := $(CHECKS)/models/cells.f
 
-OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-bist-netlist check-vt-share check-ir-split
+OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-bist-netlist check-vt-share check-ir-split check-views
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check runs, and the target fails at the end if one did.
