@@ -184,6 +184,9 @@ def judge(name, vectors, result):
         available = wait_cycles(vectors)
     except ValueError as error:
         return lines + [f"FAIL {name} bist_cycles: {error}"]
+    stated = vectors["settings"]["bist_wait_fabric_cycles"]
+    if available < stated:
+        lines.append(f"FAIL {name} wait: the rows wait {available:.0f} fabric_clk cycles, the table states {stated:.0f}")
     if cycles is None:
         lines.append(f"FAIL {name} bist_cycles: no start request followed by done was seen")
     elif cycles >= BIST_LIMIT or available < cycles * (1 + MARGIN):

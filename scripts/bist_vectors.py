@@ -12,8 +12,8 @@ MACROS = 8
 
 PERIOD_NS = 20.0
 INPUT_NS = 0.0
-TCK_RISE_NS = 10.0
-TCK_FALL_NS = 20.0
+TCK_RISE_NS = 12.0
+TCK_FALL_NS = 18.0
 TDO_STROBE_NS = 8.0
 FREE_CLOCKS = {"fabric_clk": 1.176, "cfg_clk": 5.0}
 STATIC_PINS = {"scan_en": 0, "scan_in": 0, "ring_in": 0, "ring_in_valid": 0, "soc_in": 0}
