@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
-# The views of efpga_top that the SoC receives, written from the final
-# layouts of both levels as they stand. The layouts are named only in the
-# stamp, never as prerequisites, so this target never remakes them: a stamp
-# of their hashes decides when the views are written again, and it fails if
-# one of them is missing.
+# The views of efpga_top that the SoC receives, from the final layouts of
+# both levels as they stand. The layouts appear only in a stamp of their
+# hashes, never as prerequisites, so this target never remakes them. The
+# stamp decides when the views are written again and fails if a layout is
+# missing.
 HANDOFF := build/handoff
 HANDOFF_VIEWS := slow typical fast
 HANDOFF_LIBS := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/lib/efpga_top_$(view).lib $(HANDOFF)/lib/efpga_top_test_$(view).lib)
