@@ -144,3 +144,33 @@ built = "build/handoff/lib/*.lib"
 
 [power]
 workload = "test=workload"
+
+# MEMORY FAULTS
+# Each patch plants one fault in the register-file model of one block RAM,
+# and the replay of the BIST vectors must then read that macro as failed.
+[[fault]]
+patch = "tests/faults/sram_stuck_cell.patch"
+command = "make bist-replay-rtl"
+says = "(result.fail[5]): expected 0, got 1"
+
+[[fault]]
+patch = "tests/faults/sram_address_alias.patch"
+command = "make bist-replay-rtl"
+says = "(result.fail[2]): expected 0, got 1"
+
+[[fault]]
+patch = "tests/faults/sram_coupling.patch"
+command = "make bist-replay-rtl"
+says = "(result.fail[0]): expected 0, got 1"
+
+[[fault]]
+patch = "tests/faults/sram_mask_ignored.patch"
+command = "make bist-replay-rtl"
+says = "(result.fail[7]): expected 0, got 1"
+
+[[fault]]
+patch = "tests/faults/sram_read_address.patch"
+command = "make bist-replay"
+says = "(result.fail[3]): expected 0, got 1"
+needs = ["build/efpga_top/final.v", "build/efpga_tile/final.v"]
+release = true
