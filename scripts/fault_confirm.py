@@ -127,12 +127,21 @@ def place(pattern, chain, bit):
 
 
 def judge(sample, summary, limit):
-    mismatches = [mismatch for mismatch in summary["mismatches"] if mismatch["place"]]
-    count = summary.get("mismatch_count")
+    """Compares the replay with the sample's statement over the generator's own patterns.
+
+    The flush pattern from the chain trace and the TAP setup come ahead of
+    them, so a chain fault can show there first; that is noted, not held
+    against the statement.
+    """
+    ours = f"of pattern {PATTERN_FILE}."
+    mismatches = [mismatch for mismatch in summary["mismatches"] if ours in (mismatch["place"] or "")]
+    others = len(summary["mismatches"]) - len(mismatches)
+    count = summary.get("mismatch_count") - others
+    note = f" ({others} more before the generator's patterns)" if others else ""
     difference = sample["difference"]
     if sample["class"] not in DETECTED:
         if count == 0:
-            return True, "no mismatch, as stated"
+            return True, f"no mismatch, as stated{note}"
         if difference and count <= limit and all(mismatch["observed"] not in "01" for mismatch in mismatches):
             first = place(difference["pattern"], difference["chain"], difference["bit"])
             if (mismatches[0]["place"], mismatches[0]["signal"]) == first[:2]:
@@ -156,7 +165,7 @@ def judge(sample, summary, limit):
                   (bit is None or mismatch["bit"] == bit) for mismatch in mismatches)
         text = f"{stated}, {signal}{'' if bit is None else f' bit {bit}'}"
     if earliest in allowed and hit:
-        return True, f"first mismatch at {earliest}, and at {text}"
+        return True, f"first mismatch at {earliest}, and at {text}{note}"
     if not hit and count > limit:
         return False, f"stated at {text}; more than {limit} mismatches, so it was not seen"
     return False, (f"stated at {text}; the replay's first mismatch is at {earliest}, {mismatches[0]['signal']} "
