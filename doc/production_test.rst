@@ -643,10 +643,10 @@ Pins
 
 Both free-running clocks are asynchronous to ``tck``, and the table does
 not depend on their phase. Replays of the RTL with ``fabric_clk`` at 1.15
-and 1.2 ns and ``cfg_clk`` at 4.9 to 5.3 ns matched every ``tdo`` bit. After ``cfg_rst_n`` the ring controller holds
-the fabric until a load, and the BIST accepts a start only while that hold
-is in force, so the test needs no command on the ring. ``test_mode`` stays
-0 from the TAP reset on.
+and 1.2 ns and ``cfg_clk`` at 4.9 to 5.3 ns matched every ``tdo`` bit.
+After ``cfg_rst_n`` the ring controller holds the fabric until a load, and
+the BIST accepts a start only while that hold is in force, so the test
+needs no command on the ring. ``test_mode`` stays 0 from the TAP reset on.
 
 Procedure
 ~~~~~~~~~
