@@ -13,8 +13,9 @@ KINDS = ["stuck_at_0", "stuck_at_1", "no_rise", "no_fall", "address_alias", "cou
 
 
 # FAULT PLACES
-# Each macro gets its fault in another word and bit, and the address faults
-# take every address bit and both stuck values across the eight macros.
+# Each macro gets its fault in another word and bit. Across the eight
+# macros the write address faults take every address bit and the read
+# address faults bits 1 to 6, with both stuck values.
 def place(kind, macro):
     word = (45 + 37 * macro) % 128
     bit = (17 + 9 * macro) % 64
