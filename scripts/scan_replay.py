@@ -250,7 +250,7 @@ class Compiler:
         self.table = None
         self.cycles = 0
         self.compared = 0
-        self.segments = []  # (first cycle, count, pattern unloaded, outputs shifted)
+        self.segments = []  # (first cycle, count, pattern unloaded)
         self.regions = []  # (first cycle, end, procedure or macro)
         self.timing = {}
         self.label = "pattern block"
@@ -351,9 +351,7 @@ class Compiler:
                 if len(lengths) != 1 or 0 in lengths:
                     raise StilError(f"{self.label}: shift data of unequal or no length ({sorted(lengths)})")
                 count = lengths.pop()
-                shifted = [member for name, data in value for member, character in zip(self.stil.members(name), data)
-                           if character == "#" and self.stil.signals[member] == "Out"]
-                self.segments.append((self.cycles, count, self.unloaded, shifted))
+                self.segments.append((self.cycles, count, self.unloaded))
                 for step in range(count):
                     self.assign(value, parameters, step)
                     self.cycle()
@@ -393,7 +391,7 @@ class Compiler:
 
     def place(self, cycle):
         """Pattern, output and bit of a cycle, or the procedure it lies in."""
-        for first, count, unloaded, shifted in self.segments:
+        for first, count, unloaded in self.segments:
             if first <= cycle < first + count:
                 return f"unload of pattern {unloaded}" if unloaded else "first load", cycle - first
         for first, end, name in self.regions:
