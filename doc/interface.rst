@@ -553,26 +553,37 @@ parallel, in under 3,000 ``fabric_clk`` cycles from acceptance to done:
      - r(1), w(0, all)
    * - M5
      - up
-     - r(0)
+     - r(0), w(0, all)
    * - M6
      - up
      - w(1, ``0x55``)
    * - M7
      - up
-     - r(``0x00FF00FF00FF00FF``), w(1, ``0xAA``)
+     - r(``0x00FF00FF00FF00FF``), w(0, ``0xAA``)
    * - M8
      - up
-     - r(1), w(0, ``0x55``)
+     - r(``0x00FF00FF00FF00FF``), w(1, ``0xAA``)
    * - M9
      - up
-     - r(``0xFF00FF00FF00FF00``), w(0, ``0xAA``)
+     - r(1), w(0, ``0x55``)
    * - M10
+     - up
+     - r(``0xFF00FF00FF00FF00``), w(0, ``0xAA``)
+   * - M11
      - up
      - r(0)
 
 Here 0 and 1 are words of all zeros and all ones, and a mask selects bytes
-(bit k for byte k). The BIST never reads and writes one address at the same
-edge. A macro passes when every read matched.
+(bit k for byte k). Each byte is written against its mask once while it
+holds the complement of the data (M6 and M9 for odd bytes, M7 for even
+bytes), so a mask that is ignored changes a byte that the next read
+expects unchanged. From M0 to M4 words at odd addresses are written with
+the complement of the table's data, and M1 to M5 compare them against it,
+a checkerboard of words, so a read port that answers from the neighbouring
+word reads the complement. M5 writes plain zeros, and the test leaves
+every word zero.
+The BIST never reads and writes one address at the same edge. A macro
+passes when every read matched.
 
 SCAN_SEL data register
 ~~~~~~~~~~~~~~~~~~~~~~
