@@ -23,7 +23,7 @@ module bist_sequencer (
     output logic             all_pass
 );
 
-    localparam logic [3:0] LAST_ELEMENT = 4'd10;
+    localparam logic [3:0] LAST_ELEMENT = 4'd11;
     localparam logic [7:0] WARMUP_CYCLES = 8'd1;
     localparam logic [7:0] DRAIN_CYCLES = 8'd3;
 
@@ -48,8 +48,11 @@ module bist_sequencer (
     logic [7:0]      element_expect;   // bytes read as all ones
     logic            element_write_value;
     logic [7:0]      element_write_mask;
+    logic            element_write_checker;   // odd words written inverted
+    logic            element_read_checker;    // odd words read inverted
 
     logic [6:0]      step_address;
+    logic [6:0]      write_address_next;
     logic            read_issue;
     logic            write_issue;
     logic            last_step;
@@ -72,27 +75,38 @@ module bist_sequencer (
         element_expect = 8'h00;
         element_write_value = 1'b0;
         element_write_mask = 8'hff;
+        element_write_checker = 1'b0;
+        element_read_checker = 1'b0;
 
         case (element)
             4'd0: begin
                 element_reads = 1'b0;
+                element_write_checker = 1'b1;
             end
             4'd1: begin
                 element_write_value = 1'b1;
+                element_write_checker = 1'b1;
+                element_read_checker = 1'b1;
             end
             4'd2: begin
                 element_expect = 8'hff;
+                element_write_checker = 1'b1;
+                element_read_checker = 1'b1;
             end
             4'd3: begin
                 element_descending = 1'b1;
                 element_write_value = 1'b1;
+                element_write_checker = 1'b1;
+                element_read_checker = 1'b1;
             end
             4'd4: begin
                 element_descending = 1'b1;
                 element_expect = 8'hff;
+                element_write_checker = 1'b1;
+                element_read_checker = 1'b1;
             end
             4'd5: begin
-                element_writes = 1'b0;
+                element_read_checker = 1'b1;
             end
             4'd6: begin
                 element_reads = 1'b0;
@@ -101,18 +115,22 @@ module bist_sequencer (
             end
             4'd7: begin
                 element_expect = 8'h55;
-                element_write_value = 1'b1;
                 element_write_mask = 8'haa;
             end
             4'd8: begin
+                element_expect = 8'h55;
+                element_write_value = 1'b1;
+                element_write_mask = 8'haa;
+            end
+            4'd9: begin
                 element_expect = 8'hff;
                 element_write_mask = 8'h55;
             end
-            4'd9: begin
+            4'd10: begin
                 element_expect = 8'haa;
                 element_write_mask = 8'haa;
             end
-            4'd10: begin
+            4'd11: begin
                 element_writes = 1'b0;
             end
             default: begin
@@ -126,6 +144,7 @@ module bist_sequencer (
     // A read-write element reads address a while it writes the address read
     // one step before, so the two ports never meet on one address.
     assign step_address = element_descending ? ~step[6:0] : step[6:0];
+    assign write_address_next = element_reads ? bist_read_address : step_address;
     assign read_issue = element_reads & ~step[7];
     assign write_issue = element_writes & (element_reads ? (step != 8'd0) : ~step[7]);
     assign last_step = (element_reads & element_writes) ? (step == 8'd128) : (step == 8'd127);
@@ -208,6 +227,8 @@ module bist_sequencer (
     end
 
     // MEMORY PORTS
+    // In March C- odd words hold the complement of the element's data, so a
+    // read port that answers from the neighbouring word reads the complement.
     always_ff @(posedge clk) begin
         if (fabric_reset) begin
             bist_read_enable <= 1'b0;
@@ -221,10 +242,10 @@ module bist_sequencer (
             bist_read_enable <= (phase == MARCH) & read_issue;
             bist_write_enable <= (phase == MARCH) & write_issue;
             bist_read_address <= step_address;
-            bist_write_address <= element_reads ? bist_read_address : step_address;
+            bist_write_address <= write_address_next;
             bist_write_mask <= element_write_mask;
-            bist_write_value <= element_write_value;
-            read_expect <= element_expect;
+            bist_write_value <= element_write_value ^ (element_write_checker & write_address_next[0]);
+            read_expect <= element_expect ^ {8{element_read_checker & step_address[0]}};
         end
     end
 
