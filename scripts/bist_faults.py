@@ -65,17 +65,14 @@ def case_list(share, kinds):
     return cases
 
 
-# Known escapes, which fail the check if they are ever caught. The mask pass
-# writes the even bytes' unmasked value equal to what they already hold, so
-# a mask line that is ignored on an even byte goes unseen. A read-write
-# element reads address a while it writes the neighbour that it read one
-# step before, so with read address bit 0 stuck the read meets that word
-# as the write lands on it and returns its old value, which is the one
-# expected.
-KNOWN_ESCAPES = [("mask_ignored", 1, {"word": 45, "bit": 0, "other": 82, "value": 0}, "escape"),
-                 ("mask_ignored", 6, {"word": 45, "bit": 6, "other": 82, "value": 0}, "escape"),
-                 ("read_address_stuck", 0, {"word": 45, "bit": 0, "other": 82, "value": 0}, "escape"),
-                 ("read_address_stuck", 7, {"word": 45, "bit": 0, "other": 82, "value": 1}, "escape")]
+# Faults that an earlier sequence missed, kept as cases of their own. Its
+# mask pass wrote the even bytes' unmasked value equal to what they already
+# held, and with read address bit 0 stuck a read met the neighbour as the
+# write landed on it and returned the old value, which was the one expected.
+EARLIER_ESCAPES = [("mask_ignored", 1, {"word": 45, "bit": 0, "other": 82, "value": 0}, "detect"),
+                   ("mask_ignored", 6, {"word": 45, "bit": 6, "other": 82, "value": 0}, "detect"),
+                   ("read_address_stuck", 0, {"word": 45, "bit": 0, "other": 82, "value": 0}, "detect"),
+                   ("read_address_stuck", 7, {"word": 45, "bit": 0, "other": 82, "value": 1}, "detect")]
 
 
 # RESULT REGISTER
@@ -101,8 +98,6 @@ def planted(lines, kind):
 
 def judge(name, kind, macro, where, expect, vectors, result):
     label = f"{name} {kind}" + ("" if macro is None else f" macro {macro} ({describe(kind, where)})")
-    if expect == "escape":
-        label += " known escape"
     if result["error"]:
         return f"FAIL {label}: {result['error']}", None
     if kind != "none":
@@ -113,7 +108,7 @@ def judge(name, kind, macro, where, expect, vectors, result):
         fields = result_register(vectors, result["samples"])
     except ValueError as error:
         return f"FAIL {label}: {error}", None
-    failing = 0 if expect in ("pass", "escape") else 1 << macro
+    failing = 0 if expect == "pass" else 1 << macro
     wanted = {"done": 0xFF, "pass": 0xFF & ~failing, "fail": failing, "refused": 0}
     shown = f"done {fields['done']:02x}, pass {fields['pass']:02x}, fail {fields['fail']:02x}"
     word = "PASS" if fields == wanted else "FAIL"
@@ -148,7 +143,7 @@ def main():
         kinds = arguments.kind or KINDS
         cases = case_list(shares.get(name, MACROS), kinds)
         if shares.get(name, MACROS) >= MACROS:
-            cases += [case for case in KNOWN_ESCAPES if case[0] in kinds]
+            cases += [case for case in EARLIER_ESCAPES if case[0] in kinds]
         for kind, macro, where, expect in cases:
             case = kind if macro is None else f"{kind}_{macro}_{where['bit']}"
             extra = [] if macro is None else plusargs(kind, macro, where)

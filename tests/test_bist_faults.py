@@ -42,12 +42,16 @@ def test_each_kind_fails_its_macro_alone():
     assert lines[-1] == "bist_faults: 10 checks, 0 failed", lines
 
 
-def test_known_escape_is_checked():
+# The read address bit 0 faults that an earlier sequence missed are run as
+# cases of their own on macros 0 and 7, beside the eight spread ones.
+def test_earlier_escapes_are_caught():
     with tempfile.TemporaryDirectory() as folder:
         status, lines = faults(folder, "--kind", "read_address_stuck")
     assert status == 0, lines
-    escapes = [line for line in lines if "known escape" in line]
-    assert len(escapes) == 2 and all("fail 00" in line for line in escapes), lines
+    bit_zero = [line for line in lines if "(address bit 0 stuck" in line]
+    assert any(" macro 0 " in line and "fail 01" in line for line in bit_zero), lines
+    assert any(" macro 7 " in line and "fail 80" in line for line in bit_zero), lines
+    assert lines[-1] == "bist_faults: 11 checks, 0 failed", lines
 
 
 # A register file model without fault injection, whose read data bit 37 is
@@ -62,7 +66,7 @@ def test_model_without_faults_fails():
 
 
 if __name__ == "__main__":
-    tests = [test_each_kind_fails_its_macro_alone, test_known_escape_is_checked, test_model_without_faults_fails]
+    tests = [test_each_kind_fails_its_macro_alone, test_earlier_escapes_are_caught, test_model_without_faults_fails]
     for test in tests:
         test()
         print(f"ok {test.__name__}")
