@@ -625,12 +625,48 @@ if {$::scan_level eq "efpga_top"} {
     }
 
     set by_x [lsort -integer -index 1 $flops]
+    set zones {}
+    for {set zone 0} {$zone < $chain_count} {incr zone} {
+        set first [expr {$zone * $total / $chain_count}]
+        set last [expr {($zone + 1) * $total / $chain_count - 1}]
+        lappend zones [lrange $by_x $first $last]
+    }
+
+    # A tree that has only synchronizer first stages in a zone would end its
+    # run on one, so those flops join the next zone (the previous one for the
+    # last zone), where the tree has other flops.
+    for {set zone 0} {$zone < $chain_count} {incr zone} {
+        set target [expr {$zone < $chain_count - 1 ? $zone + 1 : $zone - 1}]
+        set only_first [dict create]
+        foreach point [lindex $zones $zone] {
+            set tree [lindex [dict get $tree_of [lindex $point 0]] 0]
+            if {![dict exists $only_first $tree]} {
+                dict set only_first $tree 1
+            }
+            if {![dict exists $first_stages [lindex $point 0]]} {
+                dict set only_first $tree 0
+            }
+        }
+        set kept {}
+        set moved {}
+        foreach point [lindex $zones $zone] {
+            if {[dict get $only_first [lindex [dict get $tree_of [lindex $point 0]] 0]]} {
+                lappend moved $point
+            } else {
+                lappend kept $point
+            }
+        }
+        if {$moved ne ""} {
+            puts "scan stitch: [llength $moved] synchronizer first stages move from zone $zone to zone $target"
+            lset zones $zone $kept
+            lset zones $target [concat [lindex $zones $target] $moved]
+        }
+    }
+
     set zone 0
     foreach segment $segments {
         lassign $segment chain tile tile_net output_port
-        set first [expr {$zone * $total / $chain_count}]
-        set last [expr {($zone + 1) * $total / $chain_count - 1}]
-        set zone_points [lrange $by_x $first $last]
+        set zone_points [lindex $zones $zone]
         incr zone
 
         set zone_trees [dict create]
