@@ -184,6 +184,7 @@ def confirm_level(level, stil_path, samples_path, arguments):
                      f"{arguments.undetected} undetected samples")
     output = os.path.abspath(arguments.output)
     agreed = {"detected": 0, "undetected": 0}
+    compiled = None
     for number, sample in enumerate(detected + undetected):
         kind = "detected" if sample["class"] in DETECTED else "undetected"
         name = f"{level}_fault{number}"
@@ -196,7 +197,11 @@ def confirm_level(level, stil_path, samples_path, arguments):
             continue
         summary = replay(level, stil_path, tile_netlist, top_netlist, arguments.models, arguments.simulate, output,
                          arguments.timeout, forces=forces, name=name, report_limit=arguments.report_limit,
-                         extra_files=extra)
+                         extra_files=extra, compiled=compiled)
+        compiled = summary.get("compiled", compiled)
+        # The netlist copies are large, and the log keeps what the check needs.
+        for path in {tile_netlist, top_netlist, *extra} - {arguments.tile_netlist, arguments.top_netlist}:
+            os.remove(path)
         failed = [line for line in summary["lines"] if line.startswith("FAIL") and " replay: " not in line]
         if failed:
             lines += failed

@@ -476,17 +476,24 @@ def hierarchical(path, pin):
 
 
 def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output, timeout,
-           forces=(), name=None, report_limit=REPORT_LIMIT, extra_files=()):
-    """Runs one replay and returns a summary with its result lines."""
+           forces=(), name=None, report_limit=REPORT_LIMIT, extra_files=(), compiled=None):
+    """Runs one replay and returns a summary with its result lines.
+
+    compiled is a compiler and its cycle file from an earlier replay of the
+    same tester file, which saves expanding it again.
+    """
     name = name or level
     summary = {"level": level, "name": name, "lines": [], "mismatches": [], "passed": False}
     lines = summary["lines"]
     os.makedirs(output, exist_ok=True)
-    vectors = os.path.join(output, f"{name}.cycles")
     try:
-        if not os.path.isfile(stil_path):
-            raise StilError(f"no tester file {stil_path}")
-        compiler = compile_stil(stil_path, vectors)
+        if compiled:
+            compiler, vectors = compiled
+        else:
+            if not os.path.isfile(stil_path):
+                raise StilError(f"no tester file {stil_path}")
+            vectors = os.path.join(output, f"{name}.cycles")
+            compiler = compile_stil(stil_path, vectors)
         netlist = tile_netlist if level == TILE else top_netlist
         if not netlist or not os.path.isfile(netlist):
             raise StilError(f"no netlist for {level}")
@@ -498,7 +505,7 @@ def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output
     except (StilError, ParseError, OSError) as error:
         lines.append(f"FAIL {name} tester file: {error}")
         return summary
-    summary.update(cycles=compiler.cycles, expected_bits=compiler.compared)
+    summary.update(cycles=compiler.cycles, expected_bits=compiler.compared, compiled=(compiler, vectors))
 
     with open(models) as handle:
         files = [line.strip() for line in handle if line.strip()]
@@ -639,7 +646,8 @@ def main():
         results += summary["lines"]
     if arguments.summary:
         with open(arguments.summary, "w") as handle:
-            json.dump([{key: value for key, value in summary.items() if key != "lines"} for summary in summaries],
+            json.dump([{key: value for key, value in summary.items() if key not in ("lines", "compiled")}
+                       for summary in summaries],
                       handle, indent=1)
     failed = sum(line.startswith("FAIL") for line in results)
     for line in results:
