@@ -204,3 +204,4 @@ include scripts/checks.mk
 include scripts/bist_test.mk
 include scripts/handoff.mk
 include scripts/scan_replay.mk
+include scripts/scan_test.mk
