@@ -451,18 +451,16 @@ def structure(model, faults):
     """Shift-path pins, clock-network cells and scan-enable cells of the level."""
     flat = model.flat
     index_of = {path: index for index, (path, _, _) in enumerate(flat.instances)}
-    shift_path = set()
+    shift_path = {}  # (instance, pin): chain
     for chain in model.chains:
         for name in chain["path"]:
             index = index_of[name]
             for pin in flat.instances[index][2]:
-                shift_path.add((index, pin))
+                shift_path[(index, pin)] = chain["index"]
         for element in chain["elements"]:
             index = index_of[element.path]
-            if element.kind == "latch":
-                shift_path.update({(index, "D"), (index, "Q")})
-            else:
-                shift_path.update({(index, "SI"), (index, CHAIN_OUTPUT)})
+            for pin in (("D", "Q") if element.kind == "latch" else ("SI", CHAIN_OUTPUT)):
+                shift_path[(index, pin)] = chain["index"]
     clock_pins = set()
     clock_nets = []
     enable_nets = []
@@ -744,9 +742,14 @@ def coverage(model, patterns, executable, folder, threads, log=print):
     clock_check = None
     flop_paths = model.flop_by_path
     observer_flops = {flop.index for flop, _, _, _ in engine.observers if not isinstance(flop, Port)}
+    # A stuck shift path turns every bit that leaves its chain in a flush into
+    # one value, which the flushes show if they hold both values there.
+    both = {chain["index"] for chain in model.chains
+            if {bit for pattern in patterns if pattern.get("flush") for bit in pattern["load"][chain["index"]]}
+            == {"0", "1"}}
     for number, members in enumerate(faults.classes):
         sites = [faults.sites[member] for member in members]
-        if any((index, pin) in shift_path for index, pin, _ in sites):
+        if any(shift_path.get((index, pin)) in both for index, pin, _ in sites):
             status[number] = "chain"
             continue
         clocked = [(index, pin, value) for index, pin, value in sites
@@ -996,15 +999,16 @@ def samples(model, faults, status, detail, patterns, count, seed):
         if key == "undetected":
             pool = [number for number in range(len(status)) if status[number] not in DETECTED]
         chosen += generator.sample(pool, min(wanted, len(pool)))
-    flush = next(number for number, pattern in enumerate(patterns) if pattern.get("flush"))
-    flush_load = patterns[flush]["load"]
+    flushes = [number for number, pattern in enumerate(patterns) if pattern.get("flush")]
     entries = []
     for number in chosen:
         members = faults.classes[number]
         index, pin, value = faults.sites[members[0]]
         if status[number] == "chain":
             index, pin, value = chain_site(number)
+        cell_model = model.models[flat.instances[index][1]]
         entry = {"pin": f"{flat.instances[index][0]}{SEPARATOR}{pin}", "stuck": value, "class": status[number],
+                 "site": "whole net" if pin in cell_model.outputs else "this input alone",
                  "equivalent": len(members)}
         if status[number] == "capture":
             pattern, flop, differed, differed_flop = detail[number]
@@ -1016,14 +1020,17 @@ def samples(model, faults, status, detail, patterns, count, seed):
             polarity = flop.polarity
             if pin in ("SI", "D") and flop.kind == "ff":
                 polarity ^= 1
-            # Every bit then leaves the chain as the same constant.
-            load = flush_load[flop.chain]
-            bit = next((position for position, character in enumerate(load)
-                        if int(character) != value ^ polarity), None)
-            entry.update({"pattern": flush, "chain": flop.chain, "bit": bit})
+            # Every bit then leaves the chain as the same value.
+            for flush in flushes:
+                load = patterns[flush]["load"][flop.chain]
+                bit = next((position for position, character in enumerate(load)
+                            if int(character) != value ^ polarity), None)
+                if bit is not None:
+                    entry.update({"pattern": flush, "chain": flop.chain, "bit": bit})
+                    break
         elif status[number] == "clock":
-            entry.update({"pattern": flush, "note": "a flop on the fault's clock never shifts, so its chain "
-                                                    "unloads unknown or constant bits"})
+            entry.update({"pattern": flushes[0], "note": "a flop on the fault's clock never shifts, so its "
+                                                         "chain unloads unknown or constant bits"})
         else:
             entry["pattern"] = "undetected"
             differed = detail[number][2] if detail[number] else None

@@ -535,16 +535,19 @@ def random_patterns(model, count, seed):
 
 
 def flush_patterns(model, seed):
-    """A flush of 0011 repeated, and a pseudo-random one. The second breaks the period of the first,
+    """A flush of 0110 repeated, and a pseudo-random one. The second breaks the period of the first,
     which hides a flop that takes its data input while shifting when that input carries a chain bit a
-    multiple of four places away."""
+    multiple of four places away. Between them every chain sees both values."""
     generator = random.Random(seed)
     steady = {}
     scattered = {}
     for chain in model.chains:
         length = len(chain["flops"])
-        steady[chain["index"]] = ("0011" * (length // 4 + 1))[:length]
-        scattered[chain["index"]] = format(generator.getrandbits(length), f"0{length}b")
+        steady[chain["index"]] = ("0110" * (length // 4 + 1))[:length]
+        bits = format(generator.getrandbits(length), f"0{length}b")
+        if set(bits + steady[chain["index"]]) != {"0", "1"}:
+            bits = ("1" if bits[0] == "0" else "0") + bits[1:]
+        scattered[chain["index"]] = bits
     return [{"flush": True, "load": steady}, {"flush": True, "load": scattered}]
 
 
