@@ -1,0 +1,3 @@
+// Leaves the netlist as it is.
+module fault_injection;
+endmodule

@@ -1,0 +1,271 @@
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases", "scan_patterns")
+SCRIPTS = os.path.join(ROOT, "scripts")
+SMALL_TILE = os.path.join(CASES, "tile_small.v")
+sys.path.insert(0, SCRIPTS)
+
+from simulation import run_bench  # noqa: E402
+
+
+def simulator_command():
+    result = subprocess.run(["make", "-s", "-f", "tools/checks.mk", "simulate-command"], cwd=ROOT,
+                            capture_output=True, text=True, check=True)
+    return result.stdout.strip()
+
+
+def generate(folder, netlist, *options, level="efpga_tile", name="patterns.json"):
+    output = os.path.join(folder, name)
+    result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "scan_patterns.py"), level,
+                             "--tile-netlist", netlist, "--output", output, *options],
+                            cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout.splitlines(), output
+
+
+# REPLAY
+def replay_vectors(data):
+    """Shift and capture lines for the replay bench, with each load overlapping the last unload."""
+    chains = sorted(data["chains"], key=lambda chain: chain["index"])
+    longest = max(chain["length"] for chain in chains)
+    lines = []
+    previous = None
+
+    def shift(pattern):
+        for cycle in range(longest):
+            scan_in = []
+            expected = []
+            for chain in chains:
+                key = str(chain["index"])
+                start = longest - chain["length"]
+                scan_in.append(pattern["load"][key][cycle - start] if pattern and cycle >= start else "0")
+                unload = previous["unload"][key] if previous else ""
+                expected.append(unload[cycle].lower() if cycle < len(unload) else "x")
+            lines.append(f"S {''.join(reversed(scan_in))} {''.join(reversed(expected))}")
+
+    for pattern in data["patterns"]:
+        shift(pattern)
+        if not pattern.get("flush"):
+            inputs = pattern["inputs"]
+            down_link = "".join(inputs.get(f"down_link[{bit}]", "x") for bit in reversed(range(64)))
+            ring_in = "".join(inputs.get(f"ring_in[{bit}]", "x") for bit in reversed(range(8)))
+            lines.append(f"C {down_link} {inputs['fabric_rst_n']} {inputs['cfg_shift']} {inputs['cfg_capture']} "
+                         f"{ring_in}")
+        previous = pattern
+    shift(None)
+    return lines
+
+
+def replay(folder, pattern_path, netlist, fault=None):
+    """Runs the tile replay bench in the simulator, with a stuck-at fault forced if given; returns its
+    PASS and FAIL lines and its first mismatches as (shift, chain)."""
+    with open(pattern_path) as handle:
+        data = json.load(handle)
+    vectors = os.path.join(folder, "vectors.txt")
+    if not os.path.isfile(vectors) or os.path.getmtime(vectors) < os.path.getmtime(pattern_path):
+        with open(vectors, "w") as handle:
+            handle.write("\n".join(replay_vectors(data)) + "\n")
+    models = os.path.join(folder, "models")
+    if not os.path.isdir(models):
+        subprocess.run([sys.executable, os.path.join(SCRIPTS, "cell_models.py"), models], cwd=ROOT,
+                       capture_output=True, check=True)
+    if fault is not None:
+        netlist = faulty_netlist(folder, netlist, *fault)
+    arguments = argparse.Namespace(output=os.path.join(folder, "replay"), models=os.path.join(models, "cells.f"),
+                                   simulate=simulator_command())
+    results = run_bench("replay", "replay_tile_tb",
+                        [os.path.abspath(netlist), os.path.join(CASES, "no_fault.sv"),
+                         os.path.join(CASES, "replay_tile_tb.sv")],
+                        arguments, [f"+vectors={vectors}"])
+    mismatches = []
+    with open(os.path.join(folder, "replay", "replay.log")) as handle:
+        for line in handle:
+            found = re.match(r"MISMATCH shift (\d+) chain (\d+): scan_out (\w)", line)
+            if found:
+                mismatches.append((int(found.group(1)), int(found.group(2)), found.group(3)))
+    return results, mismatches
+
+
+def faulty_netlist(folder, netlist, pin, value):
+    """A copy of a netlist with one cell pin stuck: an input pin alone, or the whole net of an output pin.
+    A force on an input port would reach the whole net in most simulators."""
+    instance, port = pin.rsplit("/", 1)
+    with open(netlist) as handle:
+        text = handle.read()
+    found = re.search(rf"^ \w+ {re.escape(instance)} \((.*?)\);$", text, re.M | re.S)
+    connection = re.search(rf"\.{port}\(([^()]*)\)", found.group(1))
+    net = connection.group(1)
+    start = found.start(1) + connection.start(1)
+    if port in ("Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"):
+        text = text[:start] + "stuck_output" + text[start + len(net):]
+        text = text.replace("\nendmodule", f"\n wire stuck_output;\n assign {net} = 1'b{value};\nendmodule")
+    else:
+        text = text[:start] + f"1'b{value}" + text[start + len(net):]
+    path = os.path.join(folder, "faulty.v")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def engine(folder):
+    """The fault simulator, built by its make rule into the folder."""
+    subprocess.run(["make", "-s", "-f", "scripts/scan_test.mk", f"SCAN_ENGINE_DIR={folder}",
+                    os.path.join(folder, "fault_sim")], cwd=ROOT, capture_output=True, check=True)
+    return os.path.join(folder, "fault_sim")
+
+
+def coverage(folder, patterns, netlist, *options):
+    result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "fault_sim.py"), patterns, "--tile-netlist",
+                             netlist, "--engine", engine(folder), "--output", os.path.join(folder, "coverage"),
+                             *options], cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout.splitlines()
+
+
+def unloads(path):
+    with open(path) as handle:
+        return [pattern["unload"] for pattern in json.load(handle)["patterns"]]
+
+
+def changed_copy(folder, old, new, name="changed.v"):
+    with open(SMALL_TILE) as handle:
+        text = handle.read()
+    assert old in text
+    path = os.path.join(folder, name)
+    with open(path, "w") as handle:
+        handle.write(text.replace(old, new, 1))
+    return path
+
+
+# TESTS
+def test_small_tile_replays_in_the_simulator():
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines, output = generate(folder, SMALL_TILE, "--patterns", "24", "--seed", "5")
+        assert code == 0, lines
+        results, mismatches = replay(folder, output, SMALL_TILE)
+    assert len(results) == 1 and results[0].startswith("PASS replay replay: 520 bits compared"), results
+    assert mismatches == []
+
+
+def test_swapped_cell_fails_the_replay_and_changes_the_expected_data():
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines, output = generate(folder, SMALL_TILE, "--patterns", "24", "--seed", "5")
+        assert code == 0, lines
+        swapped = changed_copy(folder, "AND2x2_ASAP7_75t_R a_gate", "OR2x2_ASAP7_75t_R a_gate")
+        results, mismatches = replay(folder, output, swapped)
+        assert len(results) == 1 and results[0].startswith("FAIL replay replay: "), results
+        assert mismatches, results
+        code, lines, other = generate(folder, swapped, "--patterns", "24", "--seed", "5", name="swapped.json")
+        assert code == 0, lines
+        assert unloads(other) != unloads(output)
+
+
+def test_unparsed_line_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        broken = changed_copy(folder, " // CHAIN 1\n", " // CHAIN 1\n assign up_link[1] = down_link[1];\n")
+        code, lines, output = generate(folder, broken)
+    assert code == 2, lines
+    assert lines == [f"FAIL efpga_tile: {broken}: assign statements are not read", "scan_patterns: could not run"], lines
+    assert not os.path.exists(output)
+
+
+def test_stray_token_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        broken = changed_copy(folder, " // CHAIN 1\n", " // CHAIN 1\n = ;\n")
+        code, lines, _ = generate(folder, broken)
+    assert code == 2, lines
+    assert lines[0] == f"FAIL efpga_tile: {broken}: module efpga_tile: unexpected '='", lines
+
+
+def test_unknown_cell_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        broken = changed_copy(folder, "MAJIxp5_ASAP7_75t_R f_gate", "MAJOxp5_ASAP7_75t_R f_gate")
+        code, lines, _ = generate(folder, broken)
+    assert code == 2, lines
+    assert lines[0].startswith("FAIL efpga_tile: unknown cell MAJOxp5_ASAP7_75t_R: not in "), lines
+
+
+def test_coverage_counts_every_fault_once():
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines, output = generate(folder, SMALL_TILE, "--patterns", "64", "--seed", "3")
+        assert code == 0, lines
+        code, lines = coverage(folder, output, SMALL_TILE, "--target", "0")
+    assert code == 0, lines
+    results = [line for line in lines if line.startswith("RESULT ")]
+    assert results[0] == ("RESULT efpga_tile: tile, 64 capture patterns and 2 flush patterns, 466 faults, "
+                          "337 collapsed"), results
+    counts = [int(re.match(r"RESULT efpga_tile: +(\d+) ", line).group(1)) for line in results[1:-1]]
+    assert sum(counts) == 337, results
+    detected = sum(counts[:4])
+    assert results[-1].startswith(f"RESULT efpga_tile: coverage {detected} of 337 = "), results
+    assert lines[-1].startswith("PASS efpga_tile: coverage "), lines
+
+
+def test_coverage_below_target_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines, output = generate(folder, SMALL_TILE, "--patterns", "4", "--seed", "3")
+        assert code == 0, lines
+        code, lines = coverage(folder, output, SMALL_TILE, "--target", "99")
+    assert code == 1, lines
+    assert lines[-1].startswith("FAIL efpga_tile: coverage ") and lines[-1].endswith(" against 99%"), lines
+
+
+def test_missing_engine_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines, output = generate(folder, SMALL_TILE, "--patterns", "4")
+        result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "fault_sim.py"), output, "--tile-netlist",
+                                 SMALL_TILE, "--engine", os.path.join(folder, "nothing"), "--output", folder],
+                                cwd=ROOT, capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    assert result.returncode == 2, lines
+    assert lines[-1] == "fault_sim: could not run", lines
+
+
+def test_fault_samples_show_in_the_simulator():
+    """Each sampled fault, forced in the simulator, first differs where the fault simulator says."""
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines, output = generate(folder, SMALL_TILE, "--patterns", "64", "--seed", "3")
+        assert code == 0, lines
+        code, lines = coverage(folder, output, SMALL_TILE, "--target", "0", "--samples", "40")
+        assert code == 0, lines
+        with open(os.path.join(folder, "coverage", "efpga_tile.fault_samples.json")) as handle:
+            entries = json.load(handle)["faults"]
+        with open(output) as handle:
+            longest = max(chain["length"] for chain in json.load(handle)["chains"])
+        def when(place):
+            return (place["pattern"], place["bit"], place["chain"])
+
+        # A detected fault must show a known wrong bit where it is reported,
+        # and nothing earlier but where its value was unknown. The bench
+        # drives known scan_in and free inputs where the engine assumes
+        # unknown ones, so an undetected fault may still show here.
+        checked = 0
+        for entry in entries:
+            if entry["pattern"] == "undetected" or "output" in entry or entry["class"] == "clock":
+                continue
+            results, mismatches = replay(folder, output, SMALL_TILE, (entry["pin"], entry["stuck"]))
+            places = [((shift // longest - 1, shift % longest, chain), value) for shift, chain, value in mismatches]
+            assert (when(entry), "0") in places or (when(entry), "1") in places, (entry, places)
+            earlier = [place for place, value in places if place < when(entry)]
+            if "first_difference" in entry:
+                assert all(place >= when(entry["first_difference"]) for place in earlier), (entry, places)
+            else:
+                assert earlier == [], (entry, places)
+            checked += 1
+    assert checked >= 20, checked
+
+
+if __name__ == "__main__":
+    tests = [test_small_tile_replays_in_the_simulator, test_swapped_cell_fails_the_replay_and_changes_the_expected_data,
+             test_unparsed_line_fails, test_stray_token_fails, test_unknown_cell_fails,
+             test_coverage_counts_every_fault_once, test_coverage_below_target_fails, test_missing_engine_fails,
+             test_fault_samples_show_in_the_simulator]
+    for test in tests:
+        test()
+        print(f"ok {test.__name__}")
+    print(f"{len(tests)} passed, 0 failed")
