@@ -527,6 +527,12 @@ and fail live in the ``fabric_clk`` domain. A ``trst_n`` or Test-Logic-Reset
 during a test neither stops the test nor clears its results. The results
 cross to ``tck`` qualified by a synchronized done.
 
+A ``fabric_rst_n`` ends a running test at the next ``fabric_clk`` edge and
+clears its results. The test reads and writes no block RAM at the first
+three edges after the one that accepts it, at which ``bist_busy`` rises, so
+a ``fabric_rst_n`` asserted before the third of them leaves every word as it
+was.
+
 The test runs March C- and then a byte-mask pass on all 8 macros in
 parallel, in under 3,000 ``fabric_clk`` cycles from acceptance to done:
 
