@@ -1344,15 +1344,18 @@ module efpga_tb;
     endtask
 
     // SELECT CASES
-    // Tile 0 under two configurations whose switch selects are s and s ^ 3, each
-    // compared with the model at every edge. BIST runs once, ahead of the first.
+    // Tile 0 under configurations whose switch selects are s, s ^ 3, s ^ 1 and s ^ 2,
+    // each compared with the model at every edge. BIST runs once, ahead of the first.
     task automatic run_selects_test();
-        string select_cases [2] = '{"selects1", "selects2"};
-        start_case(select_cases[0], 1'b0);
-        finish_case();
-        load_case(select_cases[1], 1'b0);
-        begin_case_traffic();
-        finish_case();
+        foreach (case_list[i]) begin
+            if (i == 0) begin
+                start_case(case_list[i], 1'b0);
+            end else begin
+                load_case(case_list[i], 1'b0);
+                begin_case_traffic();
+            end
+            finish_case();
+        end
     endtask
 
     // LATENCY
@@ -2050,6 +2053,7 @@ module efpga_tb;
             "random":    case_name = "random1";
             "readback":  case_name = "random1";
             "collision": case_name = "collision";
+            "selects":   case_name = "selects1,selects2,selects3,selects4";
             default:     case_name = "random2";
         endcase
         void'($value$plusargs("case=%s", case_name));

@@ -575,18 +575,13 @@ def improve_selects(generator, config, other, cluster, rounds):
     return score
 
 
-def tile_select_configs():
-    """Two configurations of tile 0 that together set every switch select bit and truth-table bit to
-    both values, and most element input select bits. Every switch is a permutation in both, the second
-    selecting input s ^ 3 where the first selects s, so each element and down-link reaches exactly one
-    network input. Elements are parities of four different sources, inverted in the other case. The
-    down-links carry soc_in[63:0], both soc_out halves show the tile's up-links, and the other tiles
-    stay quiet."""
-    generator = random.Random(7)
+def select_pair(generator, permutations, flips):
+    """Two configurations of tile 0 whose switch outputs select s ^ flip for the permutation's s.
+    Elements are parities of four different sources, inverted in the other case. The down-links
+    carry soc_in[63:0], both soc_out halves show the tile's up-links, and the other tiles stay quiet."""
     configs = [Config(), Config()]
-    permutations = [permutation(generator) for _ in range(SWITCHES)]
-    for n, config in enumerate(configs):
-        config.tiles[0].switches = [[select ^ 3 * n for select in order] for order in permutations]
+    for flip, config in zip(flips, configs):
+        config.tiles[0].switches = [[select ^ flip for select in order] for order in permutations]
         config.spine.down_link[0] = [5] * LINKS
         config.spine.soc_out = [0] * 64 + [1] * 64
         for b in range(BRAMS):
@@ -606,18 +601,31 @@ def tile_select_configs():
     return configs
 
 
+def tile_select_configs():
+    """Four configurations of tile 0 whose switches select s, s ^ 3, s ^ 1 and s ^ 2 for one
+    permutation s per switch, so every switch output takes every input in exactly one of them and
+    each element and down-link reaches exactly one network input. The first pair sets every truth-table
+    bit to both values, and each pair most element input select bits."""
+    generator = random.Random(7)
+    permutations = [permutation(generator) for _ in range(SWITCHES)]
+    configs = select_pair(generator, permutations, (0, 3))
+    configs += select_pair(random.Random(9), permutations, (1, 2))
+    return configs
+
+
 def check_tile_selects(traces):
     configs = [trace.config for trace in traces]
     covered = 0
-    for c in range(CLUSTERS):
-        covered += select_coverage(configs, [candidate_sources(config, c) for config in configs], c)
-    total = CLUSTERS * ELEMENTS_PER_CLUSTER * 4 * 10
+    for pair in (configs[:2], configs[2:]):
+        for c in range(CLUSTERS):
+            covered += select_coverage(pair, [candidate_sources(config, c) for config in pair], c)
+        for c in range(CLUSTERS):
+            for e in range(ELEMENTS_PER_CLUSTER):
+                assert pair[0].element(0, c, e).lut ^ pair[1].element(0, c, e).lut == 0xFFFF
+    total = 2 * CLUSTERS * ELEMENTS_PER_CLUSTER * 4 * 10
     for s in range(SWITCHES):
         for o in range(4):
-            assert configs[0].tiles[0].switches[s][o] ^ configs[1].tiles[0].switches[s][o] == 3
-    for c in range(CLUSTERS):
-        for e in range(ELEMENTS_PER_CLUSTER):
-            assert configs[0].element(0, c, e).lut ^ configs[1].element(0, c, e).lut == 0xFFFF
+            assert sorted(config.tiles[0].switches[s][o] for config in configs) == [0, 1, 2, 3], (s, o)
     for trace in traces:
         config = trace.config
         reached = [resolve(config, 0, net) for cluster_nets in NETWORK_INPUT_NETS for net in cluster_nets]
@@ -644,7 +652,7 @@ def tile_selects():
         words = [generator.getrandbits(SOC_BITS) for _ in range(256)]
         traces.append(Trace(config, words))
     covered, total = check_tile_selects(traces)
-    summary = f"tile 0 switch selects s and s ^ 3, {covered} of {total} stuck element select bits shown"
+    summary = f"tile 0 switch selects s, s ^ 3, s ^ 1 and s ^ 2, {covered} of {total} stuck element select bits shown in the two pairs"
     return [(trace, {}, summary) for trace in traces]
 
 
