@@ -51,6 +51,8 @@ module efpga_tb;
     localparam longint SYNC_MARGIN = 80;        // fabric_clk cycles of crossing delay allowed
     localparam real    SLOW_FABRIC_PERIOD_NS = 30.0;
     localparam int     STOPPED_RESET_POLLS = 40;
+    localparam real    ACCEPT_FABRIC_PERIOD_NS = 200.0;
+    localparam int     ACCEPT_POLLS = 8;
 
     typedef enum logic [3:0] {
         TEST_LOGIC_RESET, RUN_TEST_IDLE,
@@ -1903,14 +1905,64 @@ module efpga_tb;
         bram_model_zero();
         bram_read_all("after BIST");
 
-        // refused starts
+        // refused starts keep user data
+        bram_fill(2);
         bist_expect_refusal(BIST_ALL_PASSED, "BIST start while running");
         bram_read_all("after a refused BIST start");
         ring_stop();
         bist_expect_refusal({1'b1, BIST_ALL_PASSED[23:0]}, "BIST start while stopped without hold");
         ring_run();
         bram_read_all("after a refused BIST start while stopped");
+
+        // A test started from a fabric reset, as after power-up, and ended by a second
+        // fabric_rst_n before it reaches a block RAM, keeps user data.
+        ring_hold();
+        pulse_fabric_reset(5);
+        wait_fabric_cycles(4);
+        bist_reset_after_start();
+        bist_read(result);
+        if (result !== '0) begin
+            fail($sformatf("BIST register %h after fabric_rst_n in mid-test, expected all clear", result));
+        end
+        ring_status(status);
+        expect_status(status, HELD | BIST_BUSY | BIST_DONE | BIST_PASS, HELD, "STATUS after fabric_rst_n in mid-test");
+        bram_model_reset();
+        ring_run();
+        bram_read_all("after a BIST ended by fabric_rst_n before its first access");
         traffic = TRAFFIC_IDLE;
+    endtask
+
+    // fabric_clk runs slower than a STATUS round trip, so the edge at which bist_busy rises
+    // is known exactly. fabric_rst_n is asserted after the next edge and so takes effect at
+    // the second edge after acceptance, before the test may touch a block RAM.
+    task automatic bist_reset_after_start();
+        logic [24:0] prior_register;
+        logic [7:0]  status;
+        longint      start_cycle;
+        real         period_before;
+        bit          busy_seen;
+
+        period_before = fabric_period_ns;
+        fabric_period_ns = ACCEPT_FABRIC_PERIOD_NS;
+        wait_fabric_cycles(2);
+        bist_request(prior_register, start_cycle);
+
+        busy_seen = 1'b0;
+        for (int poll = 0; poll < ACCEPT_POLLS && !busy_seen; poll++) begin
+            @(negedge fabric_clk);
+            ring_status(status);
+            busy_seen = status[3];
+        end
+        if (!busy_seen) begin
+            fatal($sformatf("bist_busy not seen %0d fabric_clk cycles after a start with the fabric held", ACCEPT_POLLS));
+        end
+
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b0;
+        wait_fabric_cycles(4);
+        fabric_rst_n = 1'b1;
+        fabric_period_ns = period_before;
+        wait_fabric_cycles(8);
     endtask
 
     // TEST MODE AND BIST FAILURES
