@@ -102,17 +102,17 @@ below includes the eight of the four tile chains.
    * - 6
      - ``scan_in[6]`` / ``scan_out[6]``
      - 6 of tiles 0 to 3
-     - 95
-     - 1,599
-     - 10
-     - yes
-   * - 7
-     - ``scan_in[7]`` / ``scan_out[7]``
-     - 7 of tiles 0 to 3
      - 94
      - 1,598
      - 10
      - no
+   * - 7
+     - ``scan_in[7]`` / ``scan_out[7]``
+     - 7 of tiles 0 to 3
+     - 95
+     - 1,599
+     - 11
+     - yes
    * - 8
      - ``scan_in[8]`` / ``scan_out[8]``
      - 8 of tiles 0 to 3
@@ -146,7 +146,7 @@ below includes the eight of the four tile chains.
      - 12 of tiles 0 to 3
      - 94
      - 1,598
-     - 9
+     - 10
      - no
    * - 13
      - ``scan_in[13]`` / ``scan_out[13]``
@@ -202,7 +202,7 @@ below includes the eight of the four tile chains.
      - 4 of tiles 4 to 7
      - 95
      - 1,599
-     - 10
+     - 11
      - yes
    * - 21
      - ``scan_in[21]`` / ``scan_out[21]``
