@@ -1,14 +1,14 @@
 # Keep the Makefile's default goal, wherever this file is included.
 scan_replay_default_goal := $(.DEFAULT_GOAL)
 
-SCAN_REPLAY := $(CHECKS)/scan_replay
-SCAN_ENGINE := $(CHECKS)/scan_engine
-SCAN_LEVELS := efpga_tile efpga_top
-SCAN_TIMEOUT ?= 7200
+REPLAY_DIR := $(CHECKS)/scan_replay
+REPLAY_LEVELS ?= efpga_tile efpga_top
+REPLAY_TIMEOUT ?= 7200
 
-# The capture patterns of each level. Set it empty to replay the flush
-# patterns alone.
-SCAN_CAPTURE ?= $(SCAN_ENGINE)/{level}.patterns.json
+# The pattern generator's files of each level. Set REPLAY_CAPTURE empty to
+# replay the flush patterns alone.
+REPLAY_CAPTURE ?= $(CHECKS)/scan_engine/{level}.patterns.json
+REPLAY_FAULTS ?= $(CHECKS)/scan_engine/{level}.fault_samples.json
 
 .PHONY: scan-chains scan-replay scan-replay-flip scan-fault-confirm
 
@@ -19,43 +19,37 @@ scan-chains: $(TOP_NETLIST) $(TILE_NETLIST)
 # TESTER FILES
 # The flush patterns come from the chains traced in the netlists, and the
 # committed chain lists must match the same trace.
-$(SCAN_REPLAY)/flush.stamp: $(TOP_NETLIST) $(TILE_NETLIST) scripts/scan_chains.py FORCE
+$(REPLAY_DIR)/flush.stamp: $(TOP_NETLIST) $(TILE_NETLIST) scripts/scan_chains.py FORCE
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_chains.py --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) \
 	    --check handoff/scan --flush $(@D) | tee $(@D)/chains.txt
 	@touch $@
 
-$(SCAN_REPLAY)/%.stil: $(SCAN_REPLAY)/flush.stamp scripts/scan_tester.py FORCE
-	@capture='$(subst {level},$*,$(SCAN_CAPTURE))'; \
-	if [ -n "$$capture" ] && [ ! -f "$$capture" ]; then \
-	    echo "FAIL $*: no capture patterns in $$capture"; exit 1; \
-	fi; \
-	$(PYTHON) scripts/scan_tester.py $(@D)/$*.flush.json $$capture \
+$(REPLAY_DIR)/%.stil: $(REPLAY_DIR)/flush.stamp $(subst {level},%,$(REPLAY_CAPTURE)) scripts/scan_tester.py FORCE
+	$(PYTHON) scripts/scan_tester.py $(@D)/$*.flush.json $(subst {level},$*,$(REPLAY_CAPTURE)) \
 	    --netlist $(if $(filter efpga_tile,$*),$(TILE_NETLIST),$(TOP_NETLIST)) --output $@
 
 # REPLAY
-scan-replay: $(SCAN_LEVELS:%=$(SCAN_REPLAY)/%.stil) $(CELL_MODELS)
-	$(PYTHON) scripts/scan_replay.py $(foreach level,$(SCAN_LEVELS),--level $(level) $(SCAN_REPLAY)/$(level).stil) \
-	    --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) --models $(CELL_MODELS) \
-	    --simulate '$(SIMULATE_CHECK)' --output $(SCAN_REPLAY) --timeout $(SCAN_TIMEOUT) \
-	    --summary $(SCAN_REPLAY)/summary.json | tee $(SCAN_REPLAY)/replay.txt
+replay_levels = $(foreach level,$(REPLAY_LEVELS),--level $(level) $(REPLAY_DIR)/$(level).stil)
+replay_inputs = --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) --models $(CELL_MODELS) \
+    --simulate '$(SIMULATE_CHECK)' --timeout $(REPLAY_TIMEOUT)
+
+scan-replay: $(REPLAY_LEVELS:%=$(REPLAY_DIR)/%.stil) $(CELL_MODELS)
+	$(PYTHON) scripts/scan_replay.py $(replay_levels) $(replay_inputs) --output $(REPLAY_DIR) \
+	    --summary $(REPLAY_DIR)/summary.json | tee $(REPLAY_DIR)/replay.txt
 
 # One expected scan_out bit of each level flipped in a copy: the replay
 # must report exactly that bit.
-scan-replay-flip: $(SCAN_LEVELS:%=$(SCAN_REPLAY)/%.stil) $(CELL_MODELS)
-	$(PYTHON) scripts/scan_replay.py $(foreach level,$(SCAN_LEVELS),--level $(level) $(SCAN_REPLAY)/$(level).stil) \
-	    --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) --models $(CELL_MODELS) \
-	    --simulate '$(SIMULATE_CHECK)' --output $(SCAN_REPLAY)/flip --timeout $(SCAN_TIMEOUT) \
-	    --flip 'scan_out[3]' | tee $(SCAN_REPLAY)/flip.txt
+scan-replay-flip: $(REPLAY_LEVELS:%=$(REPLAY_DIR)/%.stil) $(CELL_MODELS)
+	$(PYTHON) scripts/scan_replay.py $(replay_levels) $(replay_inputs) --output $(REPLAY_DIR)/flip \
+	    --flip 'scan_out[3]' | tee $(REPLAY_DIR)/flip.txt
 
 # FAULTS
 # Samples of the pattern generator's fault list, replayed with each fault
-# forced on its net.
-scan-fault-confirm: $(SCAN_LEVELS:%=$(SCAN_REPLAY)/%.stil) $(CELL_MODELS)
+# put in.
+scan-fault-confirm: $(REPLAY_LEVELS:%=$(REPLAY_DIR)/%.stil) $(CELL_MODELS)
 	$(PYTHON) scripts/fault_confirm.py \
-	    $(foreach level,$(SCAN_LEVELS),--level $(level) $(SCAN_REPLAY)/$(level).stil $(SCAN_ENGINE)/$(level).fault_samples.json) \
-	    --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) --models $(CELL_MODELS) \
-	    --simulate '$(SIMULATE_CHECK)' --output $(SCAN_REPLAY)/faults --timeout $(SCAN_TIMEOUT) \
-	    | tee $(SCAN_REPLAY)/faults.txt
+	    $(foreach level,$(REPLAY_LEVELS),--level $(level) $(REPLAY_DIR)/$(level).stil $(subst {level},$(level),$(REPLAY_FAULTS))) \
+	    $(replay_inputs) --output $(REPLAY_DIR)/faults | tee $(REPLAY_DIR)/faults.txt
 
 .DEFAULT_GOAL := $(scan_replay_default_goal)
