@@ -1,4 +1,3 @@
-// Stuck-at fault simulation of one capture cycle, 64 patterns a word.
 #include <algorithm>
 #include <cstdint>
 #include <cstdio>
@@ -120,19 +119,13 @@ Value evaluate(const Function& function, const Value* inputs, uint64_t mask) {
     return registers[count - 1];
 }
 
-Model load(const char* path) {
-    Reader reader(path);
-    char magic[8];
-    reader.read(magic, 8);
-    if (std::memcmp(magic, "FSIM0001", 8) != 0) throw std::runtime_error("not a fault simulation model");
-    Model model;
-    model.nets = reader.integer();
+void read_functions(Reader& reader, Model& model) {
     int32_t functions = reader.integer();
     for (int32_t index = 0; index < functions; ++index) {
         Function function;
         function.inputs = reader.integer();
         int32_t length = reader.integer();
-        if (function.inputs + length > 64) throw std::runtime_error("function too long");
+        if (length < 1 || function.inputs + length > 64) throw std::runtime_error("bad function length");
         for (int32_t step = 0; step < length; ++step) {
             Instruction instruction;
             instruction.op = reader.integer();
@@ -140,9 +133,18 @@ Model load(const char* path) {
             instruction.b = reader.integer();
             function.code.push_back(instruction);
         }
-        if (function.code.empty()) throw std::runtime_error("empty function");
         model.functions.push_back(function);
     }
+}
+
+Model load(const char* path) {
+    Reader reader(path);
+    char magic[8];
+    reader.read(magic, 8);
+    if (std::memcmp(magic, "FSIM0001", 8) != 0) throw std::runtime_error("not a fault simulation model");
+    Model model;
+    model.nets = reader.integer();
+    read_functions(reader, model);
     int32_t gates = reader.integer();
     model.gates.resize(gates);
     for (Gate& gate : model.gates) {
@@ -457,24 +459,6 @@ struct ShiftResult {
 };
 
 Value flip(const Value& value, int32_t polarity) { return polarity ? Value{value.zero, value.one} : value; }
-
-void read_functions(Reader& reader, Model& model) {
-    int32_t functions = reader.integer();
-    for (int32_t index = 0; index < functions; ++index) {
-        Function function;
-        function.inputs = reader.integer();
-        int32_t length = reader.integer();
-        if (length < 1 || function.inputs + length > 64) throw std::runtime_error("bad function length");
-        for (int32_t step = 0; step < length; ++step) {
-            Instruction instruction;
-            instruction.op = reader.integer();
-            instruction.a = reader.integer();
-            instruction.b = reader.integer();
-            function.code.push_back(instruction);
-        }
-        model.functions.push_back(function);
-    }
-}
 
 ShiftModel load_shift(const char* path) {
     Reader reader(path);
