@@ -546,12 +546,13 @@ places and the block RAM model.
        fault put in (see below)
 
 The replay fails on any mismatch, on a missing file, on a statement outside
-the subset, on a simulator error and on a time-out (``SCAN_TIMEOUT``, 7,200 s
-a level by default). It also fails when the number of cycles applied or bits
+the subset, on a simulator error and on a time-out (``REPLAY_TIMEOUT``,
+7,200 s a level by default). It also fails when the number of cycles applied or bits
 compared differs from the file's.
 
 These are the replays of the final netlists. The time is the simulator's
-wall time for one level, with one thread.
+wall time for one level, with one thread. Expanding the tile's file into
+cycles takes about another minute.
 
 .. list-table::
    :header-rows: 1
@@ -563,17 +564,17 @@ wall time for one level, with one thread.
      - mismatches
      - time
    * - tile
-     - 2 flush, 64 capture
-     - 25,457
-     - 402,754
+     - 3 flush, 2,304 capture
+     - 877,035
+     - 14,083,971
      - 0
-     - 2.4 s
+     - 75.7 s
    * - top
      - 1 flush
      - 3,252
      - 51,202
      - 0
-     - 2.5 s
+     - 2.3 s
 
 The top's capture patterns are not replayed here yet, since the top's
 pattern file has not been written. The flipped-bit replay reports exactly
