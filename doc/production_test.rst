@@ -550,9 +550,10 @@ the subset, on a simulator error and on a time-out (``REPLAY_TIMEOUT``,
 7,200 s a level by default). It also fails when the number of cycles applied or bits
 compared differs from the file's.
 
-These are the replays of the final netlists. The time is the simulator's
-wall time for one level, with one thread. Expanding the tile's file into
-cycles takes about another minute.
+These are the replays of the final netlists from one run of
+``make scan-replay``. The time is the simulator's wall time for one level,
+with one thread, and varies by about half with the machine's load.
+Expanding the tile's file into cycles takes about another minute.
 
 .. list-table::
    :header-rows: 1
@@ -568,17 +569,15 @@ cycles takes about another minute.
      - 877,035
      - 14,083,971
      - 0
-     - 75.7 s
+     - 68.5 s
    * - top
-     - 1 flush
-     - 3,252
-     - 51,202
+     - 3 flush, 64 capture
+     - 109,244
+     - 3,432,144
      - 0
-     - 2.3 s
+     - 18.1 s
 
-The top's capture patterns are not replayed here yet, since the top's
-pattern file has not been written. The flipped-bit replay reports exactly
-the flipped bit on both levels.
+The flipped-bit replay reports exactly the flipped bit on both levels.
 
 Fault confirmation
 ------------------
