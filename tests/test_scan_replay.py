@@ -27,7 +27,7 @@ def script(name, *arguments):
 # Chain c runs first_c (fabric_clk, D = down_link[c]) then second_c
 # (cfg_clk, D = first_c's QN and down_link[16 + c]). Chain 0 enters through
 # an inverter and has a lockup latch between its flops. up_link[0] buffers
-# first_1's QN.
+# first_1's QN, and unobserved_gate drives nothing.
 def stored(chain, load):
     """Values of first and second after a load, from the chain list's inversions."""
     first = int(load[1]) ^ (chain == 0)
