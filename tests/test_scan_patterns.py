@@ -98,7 +98,7 @@ def faulty_netlist(folder, netlist, pin, value):
     instance, port = pin.rsplit("/", 1)
     with open(netlist) as handle:
         text = handle.read()
-    found = re.search(rf"^ \w+ {re.escape(instance)} \((.*?)\);$", text, re.M | re.S)
+    found = re.search(rf"^ \w+ \\?{re.escape(instance)} +\((.*?)\);$", text, re.M | re.S)
     connection = re.search(rf"\.{port}\(([^()]*)\)", found.group(1))
     net = connection.group(1)
     start = found.start(1) + connection.start(1)
