@@ -38,11 +38,14 @@ def read_samples(path, level):
         try:
             sample = {"pin": fault["pin"], "stuck": int(fault["stuck"]), "class": fault["class"],
                       "pattern": fault["pattern"], "chain": fault.get("chain"), "bit": fault.get("bit"),
+                      "output": fault.get("output"), "site": fault.get("site"),
                       "difference": fault.get("first_difference")}
         except (KeyError, TypeError, ValueError):
             raise SampleError(f"{path}: fault {number} lacks pin, stuck, class or pattern")
         if sample["stuck"] not in (0, 1) or SEPARATOR not in sample["pin"]:
             raise SampleError(f"{path}: fault {number} is not an instance pin stuck at 0 or 1")
+        if sample["site"] not in (None, "whole net", "this input alone"):
+            raise SampleError(f"{path}: fault {number} has the site '{sample['site']}'")
         detected = sample["class"] in DETECTED
         if detected != isinstance(sample["pattern"], int):
             raise SampleError(f"{path}: fault {number} of class {sample['class']} has pattern {sample['pattern']}")
@@ -79,13 +82,13 @@ def tie_pin(text, instance, pin, value):
 def inject(sample, level, tile_netlist, top_netlist, folder, name):
     """Forces, netlists and extra files that put the sample's fault into the replay.
 
-    An output pin's fault is its whole net, so the testbench forces that net.
-    The simulator merges an input pin with its net, so an input pin is tied to
-    the stuck value in a copy of the netlist instead.
+    A fault of the whole net, as on an output pin, is a force of that net in
+    the testbench. The simulator merges an input pin with its net, so a fault
+    of that input alone is a tie to the stuck value in a netlist copy.
     """
     parts = sample["pin"].split(SEPARATOR)
     pin = parts[-1]
-    if pin in OUTPUT_PINS:
+    if sample["site"] == "whole net" or (sample["site"] is None and pin in OUTPUT_PINS):
         reference = ".".join(["dut"] + [escaped(part) for part in parts[:-1]] + [pin])
         return [(reference, sample["stuck"])], tile_netlist, top_netlist, []
     os.makedirs(folder, exist_ok=True)
@@ -122,7 +125,9 @@ def inject(sample, level, tile_netlist, top_netlist, folder, name):
 
 
 # CONFIRMATION
-def place(pattern, chain, bit):
+def place(pattern, chain, bit, output=None):
+    if output:
+        return f"capture of pattern {PATTERN_FILE}.{pattern}", output, None
     return f"unload of pattern {PATTERN_FILE}.{pattern}", f"scan_out[{chain}]", bit
 
 
@@ -143,21 +148,23 @@ def judge(sample, summary, limit):
         if count == 0:
             return True, f"no mismatch, as stated{note}"
         if difference and count <= limit and all(mismatch["observed"] not in "01" for mismatch in mismatches):
-            first = place(difference["pattern"], difference["chain"], difference["bit"])
+            first = place(difference["pattern"], difference.get("chain"), difference.get("bit"),
+                          difference.get("output"))
             if (mismatches[0]["place"], mismatches[0]["signal"]) == first[:2]:
                 return True, f"only unknown bits, the first at {first[0]}, {first[1]}, as stated"
         where = mismatches[0] if mismatches else {}
         return False, (f"stated undetected, but {count} mismatches, the first at {where.get('place')}, "
                        f"{where.get('signal')} bit {where.get('bit')} observed {where.get('observed')}")
 
-    stated, signal, bit = place(sample["pattern"], sample["chain"], sample["bit"])
+    stated, signal, bit = place(sample["pattern"], sample["chain"], sample["bit"], sample["output"])
     if not mismatches:
         return False, f"stated at {stated}, but no mismatch"
     earliest = mismatches[0]["place"]
     allowed = {stated}
     if difference:
-        allowed.add(place(difference["pattern"], difference["chain"], difference["bit"])[0])
-    if sample["chain"] is None:
+        allowed.add(place(difference["pattern"], difference.get("chain"), difference.get("bit"),
+                          difference.get("output"))[0])
+    if sample["chain"] is None and sample["output"] is None:
         hit = any(mismatch["place"] == stated for mismatch in mismatches)
         text = stated
     else:

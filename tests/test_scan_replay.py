@@ -205,6 +205,15 @@ def first_detection(capture, chain, output):
     return "undetected"
 
 
+def output_detection(capture, stuck):
+    """First capture pattern in which up_link_buffer.A stuck at a value changes up_link[0]."""
+    for number, pattern in enumerate(capture["patterns"]):
+        first, _ = stored(1, pattern["load"]["1"])
+        if 1 - first != stuck:
+            return {"pattern": number, "output": "up_link[0]"}
+    return "undetected"
+
+
 def run_fault_confirm(folder, samples, detected, undetected):
     files = write_cases(folder)
     stil = os.path.join(folder, "efpga_tile.stil")
@@ -228,19 +237,22 @@ def test_injected_faults_agree_with_their_samples():
         return [fault("gate_3/B", 1, first_detection(capture, 3, lambda first, link: 1 - first)),
                 fault("gate_9/B", 0, first_detection(capture, 9, lambda first, link: 0)),
                 fault("gate_3/A", 0, first_detection(capture, 3, lambda first, link: 0)),
-                fault("unobserved_gate/Y", 1, "undetected"),
+                dict(fault("up_link_buffer/A", 1, output_detection(capture, 1)), site="this input alone"),
+                dict(fault("unobserved_gate/Y", 1, "undetected"), site="whole net"),
                 fault("unobserved_gate/A", 0, "undetected")]
 
     with tempfile.TemporaryDirectory() as folder:
-        code, lines = run_fault_confirm(folder, samples, 3, 2)
+        code, lines = run_fault_confirm(folder, samples, 4, 2)
     assert code == 0, lines
-    assert lines[0] == "NOTE efpga_tile: 5 samples, 3 detected and 2 undetected replayed", lines
-    assert sum(line.startswith("PASS efpga_tile ") for line in lines) == 5, lines
+    assert lines[0] == "NOTE efpga_tile: 6 samples, 4 detected and 2 undetected replayed", lines
+    assert sum(line.startswith("PASS efpga_tile ") for line in lines) == 6, lines
+    assert any(line.startswith("PASS efpga_tile up_link_buffer/A stuck at 1 (capture), tied in a netlist copy: "
+                               "first mismatch at capture of pattern 1.") for line in lines), lines
     assert any(line.startswith("PASS efpga_tile gate_3/A stuck at 0 (capture), tied in a netlist copy: ")
                for line in lines), lines
     assert any(line.startswith("PASS efpga_tile unobserved_gate/Y stuck at 1 (unobserved), forced: ")
                for line in lines), lines
-    assert "NOTE efpga_tile: the replay agrees on 3 of 3 detected and 2 of 2 undetected samples" in lines, lines
+    assert "NOTE efpga_tile: the replay agrees on 4 of 4 detected and 2 of 2 undetected samples" in lines, lines
 
 
 def test_wrong_fault_samples_fail():
