@@ -49,6 +49,19 @@ class Port:
         self.position = None
 
 
+LEGEND = {
+    "pattern": "index into the pattern file's patterns, flushes included, whose unload first shows the fault "
+               "with a known wrong bit, or undetected",
+    "chain, bit": "the chain and the unload bit, bit 0 leaving scan_out first after the capture",
+    "output": "an output port compared before the capture pulse, instead of a chain bit",
+    "first_difference": "an earlier place where the faulty value is unknown to the fault simulator; a "
+                        "simulation from a known state may show the fault there or at any place up to the "
+                        "detection",
+    "site": "whole net for an output pin, this input alone for an input pin (force the input inside the "
+            "cell, or tie it in a copy of the netlist: a force on the port reaches the whole net)",
+}
+
+
 # ENGINE MODEL
 def instructions(function, pins):
     """A function as the engine's instructions over registers that start with the pins."""
@@ -447,7 +460,7 @@ def fan_in(model, nets):
     return found
 
 
-def structure(model, faults):
+def structure(model):
     """Shift-path pins, clock-network cells and scan-enable cells of the level."""
     flat = model.flat
     index_of = {path: index for index, (path, _, _) in enumerate(flat.instances)}
@@ -729,7 +742,7 @@ def coverage(model, patterns, executable, folder, threads, log=print):
     engine = Engine(model)
     flat = model.flat
     model.flat_index = {path: index for index, (path, _, _) in enumerate(flat.instances)}
-    shift_path, clock_pins, clock_cone, enable_cone = structure(model, faults)
+    shift_path, clock_pins, clock_cone, enable_cone = structure(model)
     capture_patterns = [pattern for pattern in patterns if not pattern.get("flush")]
     capture_numbers = [number for number, pattern in enumerate(patterns) if not pattern.get("flush")]
     if not any(pattern.get("flush") for pattern in patterns):
@@ -1071,8 +1084,8 @@ def main():
     entries = samples(model, faults, status, detail, patterns, arguments.samples, data["seed"])
     with open(os.path.join(arguments.output, f"{level}.fault_samples.json"), "w") as handle:
         json.dump({"generated_by": "scripts/fault_sim.py " + " ".join(sys.argv[1:]), "level": level,
-                   "patterns": arguments.patterns, "hierarchy_separator": SEPARATOR, "faults": entries}, handle,
-                  indent=1)
+                   "patterns": arguments.patterns, "hierarchy_separator": SEPARATOR,
+                   "legend": LEGEND, "faults": entries}, handle, indent=1)
     with open(os.path.join(arguments.output, f"{level}.coverage.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     for line in lines:

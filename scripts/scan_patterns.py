@@ -45,6 +45,8 @@ LEVELS = {
         # test_mode is the TAP's SCAN_SEL register, written with 1 before the
         # patterns. The register stores test_mode and drives QN.
         "forced": {r"u_jtag_tap\.test_mode\$": ("QN", 0)},
+        "setup": "test_mode is set to 1 through the TAP's SCAN_SEL register before the first shift, with "
+                 "fabric_clk low",
     },
 }
 
@@ -646,6 +648,9 @@ def pattern_file(model, patterns, seed, command):
         "seed": seed,
         "test_clocks": model.config["clocks"],
         "hierarchy_separator": SEPARATOR,
+        "setup": model.config.get("setup", "none"),
+        # The scan enable faults counted as found by the flushes assume this.
+        "free_inputs_while_shifting": "0",
         "chains": chains,
         "held": held,
         "held_reasons": reasons,
