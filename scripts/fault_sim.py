@@ -2,7 +2,6 @@
 import argparse
 import heapq
 import json
-import math
 import os
 import random
 import struct
@@ -11,7 +10,7 @@ import sys
 import time
 from collections import Counter, defaultdict
 
-from netlist import SEPARATOR, TILE, TOP, ParseError, function_pins
+from netlist import SEPARATOR, TILE, ParseError, function_pins
 from scan_patterns import CHAIN_OUTPUT, UNKNOWN, TestModel, constant, free_inputs, known, pack, substitute
 
 OPERATIONS = {"and": 0, "or": 1, "xor": 2, "not": 3}
@@ -515,7 +514,6 @@ class ClockCheck:
                 model.evaluate(values, 1, latches)
                 phases.append((values, dict(latches)))
             self.baselines[mode] = phases
-        self.chain_flops = [flop for chain in model.chains for flop in chain["flops"]]
         self.clock_readers = defaultdict(list)
         for flop in model.flops:
             clock = "clocked_on" if flop.kind == "ff" else "enable"
@@ -951,17 +949,6 @@ def check_good_machine(model, engine, patterns, good):
             if captured[flop.index] != good[word][number]:
                 raise ParseError(f"the engine and the evaluator disagree on {flop.path} in patterns "
                                  f"{start} to {start + WORD - 1}")
-
-
-def interval(detected, total):
-    """Wilson 95% interval of a proportion."""
-    if total == 0:
-        return 0.0, 0.0
-    z = 1.96
-    share = detected / total
-    centre = (share + z * z / (2 * total)) / (1 + z * z / total)
-    half = z * math.sqrt(share * (1 - share) / total + z * z / (4 * total * total)) / (1 + z * z / total)
-    return centre - half, centre + half
 
 
 def report(model, faults, status, patterns):
