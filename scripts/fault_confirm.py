@@ -131,39 +131,45 @@ def place(pattern, chain, bit, output=None):
     return f"unload of pattern {PATTERN_FILE}.{pattern}", f"scan_out[{chain}]", bit
 
 
+def pattern_number(text):
+    found = re.search(rf"of pattern {PATTERN_FILE}\.(\d+)", text or "")
+    return int(found.group(1)) if found else None
+
+
 def judge(sample, summary, limit):
     """Compares the replay with the sample's statement over the generator's own patterns.
 
-    The flush pattern from the chain trace and the TAP setup come ahead of
-    them, so a chain fault can show there first; that is noted, not held
-    against the statement.
+    Returns agreement, whether the replay resolved an unknown difference,
+    and the reason. The flush pattern from the chain trace and the TAP setup
+    come ahead of the generator's patterns, so a chain fault shows there
+    first; that is counted, not held against the statement. From its first
+    difference with an unknown faulty value on, the generator cannot say
+    whether a bit differs, so a mismatch there agrees with it, and the
+    simulator, which knows that value, is the one that tells.
     """
-    ours = f"of pattern {PATTERN_FILE}."
-    mismatches = [mismatch for mismatch in summary["mismatches"] if ours in (mismatch["place"] or "")]
+    mismatches = [mismatch for mismatch in summary["mismatches"] if pattern_number(mismatch["place"]) is not None]
     others = len(summary["mismatches"]) - len(mismatches)
     count = summary.get("mismatch_count") - others
     note = f" ({others} more before the generator's patterns)" if others else ""
     difference = sample["difference"]
+    unknown_from = difference["pattern"] if difference else None
+    first = mismatches[0] if mismatches else {}
+    seen = pattern_number(first.get("place"))
+    where = f"{first.get('place')}, {first.get('signal')} bit {first.get('bit')} observed {first.get('observed')}"
+
     if sample["class"] not in DETECTED:
         if count == 0:
-            return True, f"no mismatch, as stated{note}"
-        if difference and count <= limit and all(mismatch["observed"] not in "01" for mismatch in mismatches):
-            first = place(difference["pattern"], difference.get("chain"), difference.get("bit"),
-                          difference.get("output"))
-            if (mismatches[0]["place"], mismatches[0]["signal"]) == first[:2]:
-                return True, f"only unknown bits, the first at {first[0]}, {first[1]}, as stated"
-        where = mismatches[0] if mismatches else {}
-        return False, (f"stated undetected, but {count} mismatches, the first at {where.get('place')}, "
-                       f"{where.get('signal')} bit {where.get('bit')} observed {where.get('observed')}")
+            return True, False, f"no mismatch, as stated{note}"
+        if not mismatches:
+            return False, False, f"stated undetected, but {count} mismatches beyond the {limit} reported"
+        if unknown_from is not None and seen >= unknown_from:
+            return True, True, (f"{count} mismatches from {where}, where the generator has an unknown difference "
+                                f"from pattern {PATTERN_FILE}.{unknown_from} on")
+        return False, False, f"stated undetected, but {count} mismatches, the first at {where}"
 
     stated, signal, bit = place(sample["pattern"], sample["chain"], sample["bit"], sample["output"])
     if not mismatches:
-        return False, f"stated at {stated}, but no mismatch"
-    earliest = mismatches[0]["place"]
-    allowed = {stated}
-    if difference:
-        allowed.add(place(difference["pattern"], difference.get("chain"), difference.get("bit"),
-                          difference.get("output"))[0])
+        return False, False, f"stated at {stated}, but no mismatch"
     if sample["chain"] is None and sample["output"] is None:
         hit = any(mismatch["place"] == stated for mismatch in mismatches)
         text = stated
@@ -171,12 +177,16 @@ def judge(sample, summary, limit):
         hit = any(mismatch["place"] == stated and mismatch["signal"] == signal and
                   (bit is None or mismatch["bit"] == bit) for mismatch in mismatches)
         text = f"{stated}, {signal}{'' if bit is None else f' bit {bit}'}"
-    if earliest in allowed and hit:
-        return True, f"first mismatch at {earliest}, and at {text}{note}"
-    if not hit and count > limit:
-        return False, f"stated at {text}; more than {limit} mismatches, so it was not seen"
-    return False, (f"stated at {text}; the replay's first mismatch is at {earliest}, {mismatches[0]['signal']} "
-                   f"bit {mismatches[0]['bit']}{'' if hit else ', and none at the stated bit'}")
+    if not hit:
+        if count > limit:
+            return False, False, f"stated at {text}; more than {limit} mismatches, so it was not seen"
+        return False, False, f"stated at {text}, but no mismatch there; the first is at {where}"
+    if seen == sample["pattern"]:
+        return True, False, f"first mismatch at {first['place']}, and at {text}{note}"
+    if unknown_from is not None and unknown_from <= seen < sample["pattern"]:
+        return True, True, (f"first mismatch at {where}, where the generator has an unknown difference from "
+                            f"pattern {PATTERN_FILE}.{unknown_from} on, and at {text}")
+    return False, False, f"stated at {text}; the replay's first mismatch is at {where}"
 
 
 def confirm_level(level, stil_path, samples_path, arguments):
@@ -191,6 +201,7 @@ def confirm_level(level, stil_path, samples_path, arguments):
                      f"{arguments.undetected} undetected samples")
     output = os.path.abspath(arguments.output)
     agreed = {"detected": 0, "undetected": 0}
+    resolved = {"detected": 0, "undetected": 0}
     compiled = None
     for number, sample in enumerate(detected + undetected):
         kind = "detected" if sample["class"] in DETECTED else "undetected"
@@ -213,12 +224,15 @@ def confirm_level(level, stil_path, samples_path, arguments):
         if failed:
             lines += failed
             continue
-        good, reason = judge(sample, summary, arguments.report_limit)
+        good, known, reason = judge(sample, summary, arguments.report_limit)
         agreed[kind] += good
+        resolved[kind] += known
         how = "forced" if forces else "tied in a netlist copy"
         lines.append(f"{'PASS' if good else 'FAIL'} {label}, {how}: {reason}, {summary['seconds']} s")
     lines.append(f"NOTE {level}: the replay agrees on {agreed['detected']} of {len(detected)} detected and "
-                 f"{agreed['undetected']} of {len(undetected)} undetected samples")
+                 f"{agreed['undetected']} of {len(undetected)} undetected samples; it resolves an unknown "
+                 f"difference of the generator to a wrong bit in {resolved['detected']} and "
+                 f"{resolved['undetected']} of them")
     return lines
 
 

@@ -239,20 +239,26 @@ def test_injected_faults_agree_with_their_samples():
                 fault("gate_3/A", 0, first_detection(capture, 3, lambda first, link: 0)),
                 dict(fault("up_link_buffer/A", 1, output_detection(capture, 1)), site="this input alone"),
                 dict(fault("unobserved_gate/Y", 1, "undetected"), site="whole net"),
-                fault("unobserved_gate/A", 0, "undetected")]
+                fault("unobserved_gate/A", 0, "undetected"),
+                dict(fault("gate_9/B", 0, "undetected", kind="macro"),
+                     first_difference=dict(first_detection(capture, 9, lambda first, link: 0), faulty="X"))]
 
     with tempfile.TemporaryDirectory() as folder:
-        code, lines = run_fault_confirm(folder, samples, 4, 2)
+        code, lines = run_fault_confirm(folder, samples, 4, 3)
     assert code == 0, lines
-    assert lines[0] == "NOTE efpga_tile: 6 samples, 4 detected and 2 undetected replayed", lines
-    assert sum(line.startswith("PASS efpga_tile ") for line in lines) == 6, lines
+    assert lines[0] == "NOTE efpga_tile: 7 samples, 4 detected and 3 undetected replayed", lines
+    assert sum(line.startswith("PASS efpga_tile ") for line in lines) == 7, lines
+    assert any(line.startswith("PASS efpga_tile gate_9/B stuck at 0 (macro), tied in a netlist copy: 1 mismatches "
+                               "from unload of pattern 1.") and "where the generator has an unknown difference" in line
+               for line in lines), lines
     assert any(line.startswith("PASS efpga_tile up_link_buffer/A stuck at 1 (capture), tied in a netlist copy: "
                                "first mismatch at capture of pattern 1.") for line in lines), lines
     assert any(line.startswith("PASS efpga_tile gate_3/A stuck at 0 (capture), tied in a netlist copy: ")
                for line in lines), lines
     assert any(line.startswith("PASS efpga_tile unobserved_gate/Y stuck at 1 (unobserved), forced: ")
                for line in lines), lines
-    assert "NOTE efpga_tile: the replay agrees on 4 of 4 detected and 2 of 2 undetected samples" in lines, lines
+    assert ("NOTE efpga_tile: the replay agrees on 4 of 4 detected and 3 of 3 undetected samples; it resolves an "
+            "unknown difference of the generator to a wrong bit in 0 and 1 of them") in lines, lines
 
 
 def test_wrong_fault_samples_fail():
@@ -265,11 +271,12 @@ def test_wrong_fault_samples_fail():
         code, lines = run_fault_confirm(folder, samples, 1, 1)
     assert code == 1, lines
     assert any(line.startswith("FAIL efpga_tile gate_3/B stuck at 1 (capture), tied in a netlist copy: stated at unload of "
-                               "pattern 1.") and "the replay's first mismatch is at unload of pattern 1." in line
+                               "pattern 1.") and "but no mismatch there; the first is at unload of pattern 1." in line
                for line in lines), lines
     assert any(line.startswith("FAIL efpga_tile gate_9/B stuck at 0 (blocked), tied in a netlist copy: stated "
                                "undetected, but ") for line in lines), lines
-    assert "NOTE efpga_tile: the replay agrees on 0 of 1 detected and 0 of 1 undetected samples" in lines, lines
+    assert lines[-2].startswith("NOTE efpga_tile: the replay agrees on 0 of 1 detected and 0 of 1 undetected "
+                                "samples"), lines
 
 
 if __name__ == "__main__":
