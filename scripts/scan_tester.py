@@ -64,6 +64,9 @@ def read_patterns(paths):
         if level is not None and data["level"] != level:
             raise PatternError(f"{path}: level {data['level']}, earlier files {level}")
         level = data["level"]
+        if data.get("free_inputs_while_shifting", "0") != "0":
+            raise PatternError(f"{path}: free inputs at {data['free_inputs_while_shifting']} while shifting, "
+                               f"where the tester file drives 0")
         ends = [(chain["index"], chain["scan_in"], chain["scan_out"]) for chain in data["chains"]]
         if chains is not None and ends != chains:
             raise PatternError(f"{path}: chains differ from the earlier files")

@@ -187,6 +187,19 @@ def test_conflicting_held_port_fails():
                      f"{files[1]}: test_mode held at 0, earlier at 1"], lines
 
 
+def test_other_shift_levels_fail():
+    def levels(capture):
+        capture["free_inputs_while_shifting"] = "1"
+
+    with tempfile.TemporaryDirectory() as folder:
+        files = write_cases(folder, patterns=1, change=levels)
+        code, lines = script("scan_tester.py", *files, "--netlist", NETLIST, "--output",
+                             os.path.join(folder, "efpga_tile.stil"))
+    assert code == 2, lines
+    assert lines == [f"FAIL scan_tester: {files[1]}: free inputs at 1 while shifting, where the tester file "
+                     "drives 0"], lines
+
+
 # FAULTS
 def fault(pin, stuck, detection, kind="capture"):
     if detection == "undetected":
@@ -283,7 +296,7 @@ if __name__ == "__main__":
     tests = [test_chain_list_gives_bits_and_inversions, test_stale_chain_list_fails,
              test_flush_and_capture_patterns_pass, test_flipped_unload_bit_fails, test_flipped_output_fails,
              test_missing_tester_file_fails, test_statement_outside_the_subset_fails,
-             test_simulator_failure_and_time_out_fail, test_conflicting_held_port_fails,
+             test_simulator_failure_and_time_out_fail, test_conflicting_held_port_fails, test_other_shift_levels_fail,
              test_injected_faults_agree_with_their_samples, test_wrong_fault_samples_fail]
     for test in tests:
         test()
