@@ -50,6 +50,7 @@ module efpga_tb;
     localparam int BIST_POLLS      = 12;
     localparam longint SYNC_MARGIN = 80;        // fabric_clk cycles of crossing delay allowed
     localparam real    SLOW_FABRIC_PERIOD_NS = 30.0;
+    localparam int     PACE_MARGIN_BYTES = 16;
     localparam int     STOPPED_RESET_POLLS = 40;
     localparam real    ACCEPT_FABRIC_PERIOD_NS = 200.0;
     localparam int     ACCEPT_POLLS = 8;
@@ -113,6 +114,8 @@ module efpga_tb;
     localparam real FABRIC_START_NS = 0.313;
 
     real fabric_period_ns = 1.176;
+    real paced_period_ns = 0.0;                     // fabric_clk period to return to, 0 when not paced
+    bit  pace_loads = 1'b1;
     bit  fabric_clock_running = 1'b1;   // cleared, fabric_clk stops low and keeps its phase
 
     // The three clocks start at unrelated offsets, so no edges line up.
@@ -577,13 +580,15 @@ module efpga_tb;
     endfunction
 
     // WAITING
+    // Counted from the last rising edge, since the period changes while the ring shifts.
+    // Both hold only while the period is the same between that edge and the moment.
     function automatic longint edges_before(realtime moment);
-        return longint'($floor((moment - FABRIC_START_NS) / fabric_period_ns)) + 1;
+        return fabric_cycles + longint'($floor((moment - fabric_edge_time) / fabric_period_ns + 0.5));
     endfunction
 
     function automatic real fabric_phase(realtime moment);
         real periods;
-        periods = (moment - FABRIC_START_NS) / fabric_period_ns;
+        periods = (moment - fabric_edge_time) / fabric_period_ns + 0.5;
         return (periods - $floor(periods)) * fabric_period_ns;
     endfunction
 
@@ -751,6 +756,18 @@ module efpga_tb;
         ring_expect_silence(40, what);
     endtask
 
+    // A load or readback shifts the ring with the fabric held or stopped, so fabric_clk runs
+    // slow through it and is back at its period PACE_MARGIN_BYTES before the last shift.
+    function automatic void pace_fabric(int index, int count);
+        if (index == 0 && count > PACE_MARGIN_BYTES && SLOW_FABRIC_PERIOD_NS > fabric_period_ns) begin
+            paced_period_ns = fabric_period_ns;
+            fabric_period_ns = SLOW_FABRIC_PERIOD_NS;
+        end else if (paced_period_ns > 0.0 && index == count - PACE_MARGIN_BYTES) begin
+            fabric_period_ns = paced_period_ns;
+            paced_period_ns = 0.0;
+        end
+    endfunction
+
     task automatic ring_load_data(int byte_count);
         logic [7:0] status;
         soc_out_hold_required = 1'b0;
@@ -765,6 +782,9 @@ module efpga_tb;
             ring_in = load_image[k];
             ring_in_valid = 1'b1;
             load_bytes_sent = k + 1;
+            if (pace_loads) begin
+                pace_fabric(k, byte_count);
+            end
             if (ring_queue.size() != 0) begin
                 fail($sformatf("ring answered during the data phase of a load, at byte %0d", k));
                 ring_queue.delete();
@@ -829,6 +849,7 @@ module efpga_tb;
         ring_send(COMMAND_READBACK);
         for (int k = 0; k < RING_BYTES; k++) begin
             ring_receive(readback_image[k], k == 0 ? COMMAND_TIMEOUT : BYTE_TIMEOUT, "READBACK");
+            pace_fabric(k, RING_BYTES);
         end
         ring_receive_status(status, BYTE_TIMEOUT, "READBACK end");
         expect_status(status, REFUSED, 8'h00, "READBACK end");
@@ -1274,6 +1295,10 @@ module efpga_tb;
         real phase_gap;
         realtime send_time;
 
+        // The whole run's activity gives the power figures, and the held fabric's clock counts
+        // in them, so the load keeps the fabric_clk period. The readbacks are paced, because
+        // the root clock gate is shut then.
+        pace_loads = 1'b0;
         start_case("workload", 1'b0);
         if (case_cycles < 120) begin
             fatal($sformatf("workload has %0d cycles, too few for two status points", case_cycles));
@@ -1693,6 +1718,12 @@ module efpga_tb;
         longint      cycles_before;
         int          advances_before;
         logic [3:0]  other_codes [3];
+        real         period_before;
+
+        // The fabric is held and unloaded until the case, so fabric_clk runs slow through the
+        // TAP checks.
+        period_before = fabric_period_ns;
+        fabric_period_ns = SLOW_FABRIC_PERIOD_NS;
 
         // IDCODE after trst_n
         tap_reset_by_pin();
@@ -1754,6 +1785,7 @@ module efpga_tb;
         tap_instruction(INSTRUCTION_IDCODE);
 
         // TAP resets in mid-traffic
+        fabric_period_ns = period_before;
         start_case(case_name, 1'b0);
         wait_case_edge(case_cycles / 3);
         cycles_before = fabric_cycles;
