@@ -1721,7 +1721,7 @@ module efpga_tb;
         real         period_before;
 
         // The fabric is held and unloaded until the case, so fabric_clk runs slow through the
-        // TAP checks.
+        // TAP checks and stops low while SCAN_SEL changes test_mode.
         period_before = fabric_period_ns;
         fabric_period_ns = SLOW_FABRIC_PERIOD_NS;
 
@@ -1751,6 +1751,7 @@ module efpga_tb;
 
         // SCAN_SEL comes before any load, because test mode opens the ring gates and
         // leaves the configuration shifted.
+        fabric_clock_running = 1'b0;
         tap_instruction(INSTRUCTION_SCAN_SEL);
         tap_shift_dr(1, 32'h1, value);
         check(value[0] === 1'b0, "SCAN_SEL did not read 0 after reset");
@@ -1758,6 +1759,7 @@ module efpga_tb;
         check(value[0] === 1'b1, "SCAN_SEL did not read back 1");
         tap_shift_dr(1, 32'h0, value);
         check(value[0] === 1'b0, "SCAN_SEL did not clear");
+        fabric_clock_running = 1'b1;
 
         tap_instruction(INSTRUCTION_IDCODE);
         expect_idcode("IDCODE by instruction");
