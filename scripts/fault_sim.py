@@ -12,6 +12,7 @@ from collections import Counter, defaultdict
 
 from netlist import SEPARATOR, TILE, ParseError, function_pins
 from scan_patterns import CHAIN_OUTPUT, UNKNOWN, TestModel, constant, free_inputs, known, pack, substitute
+from scan_topup import Miter
 
 OPERATIONS = {"and": 0, "or": 1, "xor": 2, "not": 3}
 SHIFT_INPUTS = "0"
@@ -29,12 +30,14 @@ CLASSES = {
     "tied": "untestable: tied by the test-mode constants",
     "blocked": "untestable: no path to a scanned flop past the test-mode constants",
     "timing": "untestable: no logic effect in test mode (lockup latch left open)",
+    "proven": "untestable in one capture cycle: the SAT miter is unsatisfiable",
     "outside": "unreachable: input of a flop outside the chains",
     "unobserved": "unreachable: no scanned flop in its fan-out",
     "state": "unreachable: needs state outside the chains (TAP, synchronizers)",
     "macro_input": "unobservable: reaches only register-file inputs, which scan does not observe",
     "macro": "blocked by unknown register-file outputs",
-    "undetected": "not detected by these patterns",
+    "aborted": "aborted: no SAT answer in time, or a cone too large to solve",
+    "undetected": "not detected by these patterns, though a pattern exists",
 }
 
 
@@ -146,20 +149,23 @@ class Engine:
 
     def write(self, path, words, faults):
         """words: (mask, values of every net) for each group of 64 patterns."""
-        chunks = [b"FSIM0001", struct.pack("<i", len(self.model.flat.net_names))]
-        chunks.append(struct.pack("<i", len(self.functions)))
-        for inputs, code in self.functions:
-            chunks.append(struct.pack("<ii", inputs, len(code)))
-            chunks.append(struct.pack(f"<{3 * len(code)}i", *[number for step in code for number in step]))
-        chunks.append(struct.pack("<i", len(self.gates)))
-        for _, inputs, outputs in self.gates:
-            chunks.append(struct.pack(f"<ii{len(inputs)}i", len(inputs), len(outputs), *inputs))
-            chunks.append(struct.pack(f"<{2 * len(outputs)}i", *[number for output in outputs for number in output]))
-        chunks.append(struct.pack("<i", len(self.observers)))
-        for _, inputs, function, rank in self.observers:
-            chunks.append(struct.pack(f"<i{len(inputs)}iii", len(inputs), *inputs, function, rank))
-        chunks.append(struct.pack(f"<i{len(self.sources)}i", len(self.sources), *self.sources))
-        chunks.append(struct.pack("<i", len(words)))
+        if getattr(self, "structure", None) is None or self.structure[0] != len(self.functions):
+            chunks = [b"FSIM0001", struct.pack("<i", len(self.model.flat.net_names))]
+            chunks.append(struct.pack("<i", len(self.functions)))
+            for inputs, code in self.functions:
+                chunks.append(struct.pack("<ii", inputs, len(code)))
+                chunks.append(struct.pack(f"<{3 * len(code)}i", *[number for step in code for number in step]))
+            chunks.append(struct.pack("<i", len(self.gates)))
+            for _, inputs, outputs in self.gates:
+                chunks.append(struct.pack(f"<ii{len(inputs)}i", len(inputs), len(outputs), *inputs))
+                chunks.append(struct.pack(f"<{2 * len(outputs)}i", *[number for output in outputs for number in output]))
+            chunks.append(struct.pack("<i", len(self.observers)))
+            for _, inputs, function, rank in self.observers:
+                chunks.append(struct.pack(f"<i{len(inputs)}iii", len(inputs), *inputs, function, rank))
+            chunks.append(struct.pack(f"<i{len(self.sources)}i", len(self.sources), *self.sources))
+            # The shift check adds functions, so the cached part is kept with their count.
+            self.structure = (len(self.functions), b"".join(chunks))
+        chunks = [self.structure[1], struct.pack("<i", len(words))]
         for mask, values in words:
             chunks.append(struct.pack("<Q", mask))
             flat = []
@@ -732,24 +738,12 @@ def tied_values(model):
     return model.evaluate(values, 1, {})
 
 
-# COVERAGE
-def coverage(model, patterns, executable, folder, threads, log=print):
-    """Classifies every collapsed fault of the level for the capture patterns (flush first in patterns)."""
-    started = time.time()
-    faults = Faults(model)
-    engine = Engine(model)
+def decide_structure(model, faults, engine, patterns):
+    """Faults decided before any capture: on the shift path, stopping a shift clock, or only into flops
+    that capture never observes. Returns the status of each class, None where undecided."""
     flat = model.flat
-    model.flat_index = {path: index for index, (path, _, _) in enumerate(flat.instances)}
-    shift_path, clock_pins, clock_cone, enable_cone = structure(model)
-    capture_patterns = [pattern for pattern in patterns if not pattern.get("flush")]
-    capture_numbers = [number for number, pattern in enumerate(patterns) if not pattern.get("flush")]
-    if not any(pattern.get("flush") for pattern in patterns):
-        raise ParseError("the patterns have no flush pattern")
-    log(f"NOTE {model.level}: {len(faults.sites)} stuck-at faults on {len(faults.scope)} cells, "
-        f"{len(faults.classes)} after collapsing")
-
+    shift_path, clock_pins, clock_cone, _ = structure(model)
     status = [None] * len(faults.classes)
-    detail = [None] * len(faults.classes)
     clock_check = None
     flop_paths = model.flop_by_path
     observer_flops = {flop.index for flop, _, _, _ in engine.observers if not isinstance(flop, Port)}
@@ -779,34 +773,65 @@ def coverage(model, patterns, executable, folder, threads, log=print):
                 outside = True
         if outside:
             status[number] = "outside"
-    log(f"NOTE {model.level}: {sum(1 for value in status if value is not None)} faults decided from the structure "
-        f"in {time.time() - started:.0f} s")
+    return status, clock_check
 
-    # Capture patterns in the engine
-    def engine_fault(members):
-        choices = []
-        for member in members:
-            index, pin, value = faults.sites[member]
-            path, cell, pins = flat.instances[index]
-            cell_model = model.models[cell]
-            if pin in cell_model.outputs:
-                choices.append((0, (0, pins[pin], 0, value)))
-            elif index in engine.gate_of:
-                choices.append((1, (1, engine.gate_of[index], cell_model.inputs.index(pin), value)))
-            else:
-                flop = flop_paths.get(path)
-                if flop is not None and flop.index in engine.observer_of:
-                    choices.append((2, (2, engine.observer_of[flop.index], cell_model.inputs.index(pin), value)))
-        return min(choices)[1] if choices else None
 
+def engine_fault(model, engine, faults, members):
+    """One member of a fault class in the engine's terms: (0, net), (1, gate, pin) or (2, observer, pin),
+    with the stuck value; None if capture cannot see it."""
+    flat = model.flat
+    choices = []
+    for member in members:
+        index, pin, value = faults.sites[member]
+        path, cell, pins = flat.instances[index]
+        cell_model = model.models[cell]
+        if pin in cell_model.outputs:
+            choices.append((0, (0, pins[pin], 0, value)))
+        elif index in engine.gate_of:
+            choices.append((1, (1, engine.gate_of[index], cell_model.inputs.index(pin), value)))
+        else:
+            flop = model.flop_by_path.get(path)
+            if flop is not None and flop.index in engine.observer_of:
+                choices.append((2, (2, engine.observer_of[flop.index], cell_model.inputs.index(pin), value)))
+    return min(choices)[1] if choices else None
+
+
+def simulated_faults(model, faults, engine, status):
+    """(class, engine fault) of every undecided class; a class that capture cannot see is marked outside."""
     simulated = []
     for number, members in enumerate(faults.classes):
         if status[number] is None:
-            fault = engine_fault(members)
+            fault = engine_fault(model, engine, faults, members)
             if fault is None:
                 status[number] = "outside"
             else:
                 simulated.append((number, fault))
+    return simulated
+
+
+# COVERAGE
+def coverage(model, patterns, executable, folder, threads, log=print, solver=None):
+    """Classifies every collapsed fault of the level for the capture patterns (flush first in patterns)."""
+    started = time.time()
+    faults = Faults(model)
+    engine = Engine(model)
+    flat = model.flat
+    model.flat_index = {path: index for index, (path, _, _) in enumerate(flat.instances)}
+    enable_cone = structure(model)[3]
+    capture_patterns = [pattern for pattern in patterns if not pattern.get("flush")]
+    capture_numbers = [number for number, pattern in enumerate(patterns) if not pattern.get("flush")]
+    if not any(pattern.get("flush") for pattern in patterns):
+        raise ParseError("the patterns have no flush pattern")
+    log(f"NOTE {model.level}: {len(faults.sites)} stuck-at faults on {len(faults.scope)} cells, "
+        f"{len(faults.classes)} after collapsing")
+
+    status, clock_check = decide_structure(model, faults, engine, patterns)
+    detail = [None] * len(faults.classes)
+    log(f"NOTE {model.level}: {sum(1 for value in status if value is not None)} faults decided from the structure "
+        f"in {time.time() - started:.0f} s")
+
+    # Capture patterns in the engine
+    simulated = simulated_faults(model, faults, engine, status)
     words = source_words(model, capture_patterns)
     outcomes, good, seconds = run_engine(engine, words, [fault for _, fault in simulated], folder, executable,
                                          model.level, threads)
@@ -931,6 +956,17 @@ def coverage(model, patterns, executable, folder, threads, log=print):
         log(f"NOTE {model.level}: {len(rerun)} undetected faults simulated again with "
             f"{'register-file outputs' if name == 'macro' else 'the state outside the chains'} known, "
             f"in {seconds:.0f} s")
+    # What is left: proven untestable, aborted, or testable and missed
+    if solver:
+        started_proof = time.time()
+        miter = Miter(model, engine, solver, os.path.join(folder, f"{model.level}.miter"))
+        left = [(number, fault) for number, fault in simulated if status[number] is None]
+        for number, fault in left:
+            verdict, _ = miter.solve(fault)
+            status[number] = {"untestable": "proven", "aborted": "aborted"}.get(verdict)
+        log(f"NOTE {model.level}: {len(left)} undetected faults given to the SAT solver in "
+            f"{time.time() - started_proof:.0f} s, {sum(1 for number, _ in left if status[number] == 'proven')} "
+            f"proven untestable")
     for number in range(len(status)):
         if status[number] is None:
             status[number] = "undetected"
@@ -961,7 +997,7 @@ def report(model, faults, status, patterns):
              f"patterns, {len(faults.sites)} faults, {total} collapsed"]
     for key, text in CLASSES.items():
         lines.append(f"RESULT {model.level}: {counts[key]:7d} {100 * counts[key] / total:6.2f}%  {text}")
-    untestable = counts["tied"] + counts["blocked"] + counts["timing"]
+    untestable = counts["tied"] + counts["blocked"] + counts["timing"] + counts["proven"]
     lines.append(f"RESULT {model.level}: coverage {detected} of {total} = {100 * detected / total:.2f}% "
                  f"(all faults simulated); {100 * detected / (total - untestable):.2f}% of the "
                  f"{total - untestable} testable ones")
@@ -1048,6 +1084,7 @@ def main():
     parser.add_argument("--engine", required=True, help="the compiled fault simulator")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--samples", type=int, default=48)
+    parser.add_argument("--solver", default="z3", help="SAT solver that reads DIMACS, for the faults left")
     parser.add_argument("--target", type=float, default=95.0, help="coverage in percent below which the run fails")
     parser.add_argument("--output", required=True, help="folder for the report and the fault samples")
     arguments = parser.parse_args()
@@ -1062,7 +1099,7 @@ def main():
         patterns = read_patterns(model, data)
         os.makedirs(arguments.output, exist_ok=True)
         faults, status, detail, engine = coverage(model, patterns, arguments.engine, arguments.output,
-                                                  arguments.threads)
+                                                  arguments.threads, solver=arguments.solver)
     except (ParseError, OSError, KeyError, ValueError) as error:
         print(f"FAIL coverage: {error}")
         print("fault_sim: could not run")

@@ -457,7 +457,9 @@ class TestModel:
                 function = flop.model.outputs[pin]
                 zero = self.compile_function(function, flop.state[:1])(1, (0, 1))
                 return constant(value ^ (zero[0] & 1), mask)
-        return getattr(self, "settled", {}).get(flop.index, UNKNOWN)
+        # The settled state is the same before every capture, so it spreads to every pattern of the word.
+        settled = getattr(self, "settled", {}).get(flop.index, UNKNOWN)
+        return (mask if settled[0] else 0, mask if settled[1] else 0)
 
     def settle(self):
         """State of the flops outside the chains after a long shift, from unknown, with the chains unknown."""
@@ -658,31 +660,74 @@ def pattern_file(model, patterns, seed, command):
     }
 
 
-def choose_count(model, patterns, arguments):
-    """The number of capture patterns after which a further step gains fewer faults than the threshold."""
+def capture_run(model, patterns, arguments):
+    """Faults that capture can see, each with its first detecting capture pattern or -1, from the engine."""
     import fault_sim
 
     folder = os.path.join(os.path.dirname(os.path.abspath(arguments.output)), f"{model.level}.selection")
     os.makedirs(folder, exist_ok=True)
-    faults, status, _, _ = fault_sim.coverage(model, patterns, arguments.engine, folder, arguments.threads,
-                                              log=lambda line: None)
-    total = len(status)
-    fixed = sum(1 for value in status if value in fault_sim.DETECTED and value != "capture")
-    flushes = sum(1 for pattern in patterns if pattern.get("flush"))
-    first = sorted(number for number in model.first_detection.values() if number >= 0)
-    captures = len(patterns) - flushes
+    faults = fault_sim.Faults(model)
+    engine = fault_sim.Engine(model)
+    status, _ = fault_sim.decide_structure(model, faults, engine, patterns)
+    simulated = fault_sim.simulated_faults(model, faults, engine, status)
+
+    def simulate(batch, targets):
+        words = fault_sim.source_words(model, batch)
+        outcomes, _, _ = fault_sim.run_engine(engine, words, targets, folder, arguments.engine, model.level,
+                                              arguments.threads)
+        return [outcome[0] for outcome in outcomes]
+
+    captures = [pattern for pattern in patterns if not pattern.get("flush")]
+    first = simulate(captures, [fault for _, fault in simulated])
+    model.engine = engine
+    return faults, status, simulated, first, simulate
+
+
+def choose_count(model, patterns, arguments, run):
+    """The number of capture patterns after which a further step gains fewer faults than the threshold."""
+    faults, status, _, first, _ = run
+    total = len(faults.classes)
+    fixed = sum(1 for value in status if value in ("chain", "clock"))
+    captures = sum(1 for pattern in patterns if not pattern.get("flush"))
+    detections = sorted(number for number in first if number >= 0)
     count = arguments.step
     while count < captures:
-        gained = sum(1 for number in first if count <= number < count + arguments.step)
+        gained = sum(1 for number in detections if count <= number < count + arguments.step)
         if gained < arguments.min_gain / 100 * total:
             break
         count += arguments.step
     count = min(count, captures)
-    detected = fixed + sum(1 for number in first if number < count)
+    detected = fixed + sum(1 for number in detections if number < count)
     print(f"NOTE {model.level}: {count} of {captures} capture patterns kept, where a further {arguments.step} "
-          f"would gain under {arguments.min_gain}% of the {total} collapsed faults; coverage "
-          f"{100 * detected / total:.2f}%")
+          f"would gain under {arguments.min_gain}% of the {total} collapsed faults; {100 * detected / total:.2f}% "
+          f"found by capture and on the chains")
     return count
+
+
+def top_up(model, count, arguments, run):
+    """SAT patterns for the faults that the kept random patterns leave, nearest cones together."""
+    import scan_topup
+
+    faults, _, simulated, first, simulate = run
+    left = [(number, fault) for (number, fault), detected in zip(simulated, first) if not 0 <= detected < count]
+    engine = model.engine
+
+    def cone(fault):
+        kind, site, _, _ = fault
+        if kind == 1:
+            return engine.gates[site][0]
+        if kind == 2:
+            return engine.observers[site][0].index + len(model.flat.instances)
+        driver = model.drivers.get(site)
+        return driver[1] if driver and driver[0] in ("comb", "latch", "ff") else -1
+
+    left.sort(key=lambda item: (cone(item[1]), item[0]))
+    print(f"NOTE {model.level}: {len(left)} fault classes left for the SAT top-up")
+    added, untestable, aborted = scan_topup.top_up(model, left, simulate, arguments.solver, arguments.seed,
+                                                   arguments.most - count, arguments.output)
+    print(f"NOTE {model.level}: {len(added)} top-up patterns, {len(untestable)} fault classes proven untestable "
+          f"in one capture cycle, {len(aborted)} aborted")
+    return added
 
 
 def main():
@@ -696,6 +741,9 @@ def main():
     parser.add_argument("--step", type=int, default=64, help="patterns added at a time when choosing the count")
     parser.add_argument("--min-gain", type=float, default=0.05, help="percent of the faults a step must gain")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--top-up", action="store_true", help="add SAT patterns for the faults left (needs --engine)")
+    parser.add_argument("--most", type=int, default=768, help="capture patterns at most, top-up included")
+    parser.add_argument("--solver", default="z3", help="SAT solver that reads DIMACS")
     parser.add_argument("--output", required=True, help="pattern file to write")
     arguments = parser.parse_args()
     command = "scripts/scan_patterns.py " + " ".join(sys.argv[1:])
@@ -705,9 +753,14 @@ def main():
         model = TestModel(arguments.level, arguments.tile_netlist, arguments.top_netlist)
         patterns, _ = random_patterns(model, arguments.patterns, arguments.seed)
         patterns = flush_patterns(model, arguments.seed) + patterns
+        if arguments.top_up and not arguments.engine:
+            raise ParseError("the top-up needs --engine")
         if arguments.engine:
-            count = choose_count(model, patterns, arguments)
+            run = capture_run(model, patterns, arguments)
+            count = choose_count(model, patterns, arguments, run)
             patterns = patterns[:count + 2]
+            if arguments.top_up:
+                patterns += top_up(model, count, arguments, run)
         started = time.time()
         expected_responses(model, patterns)
         print(f"NOTE {arguments.level}: expected responses of {len(patterns)} patterns in {time.time() - started:.1f} s")

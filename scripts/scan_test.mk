@@ -8,7 +8,8 @@ SCAN_TILE_NETLIST ?= build/efpga_tile/final.v
 SCAN_TOP_NETLIST ?= build/efpga_top/final.v
 SCAN_SEED ?= 1
 SCAN_THREADS ?= 2
-SCAN_SCRIPTS := scripts/scan_patterns.py scripts/fault_sim.py scripts/netlist.py
+SCAN_SOLVER ?= z3
+SCAN_SCRIPTS := scripts/scan_patterns.py scripts/fault_sim.py scripts/scan_topup.py scripts/netlist.py
 
 .PHONY: scan-engine scan-patterns scan-coverage scan-inputs
 scan-engine: $(SCAN_ENGINE)
@@ -31,15 +32,17 @@ $(SCAN_ENGINE_DIR)/efpga_top.inputs: scan-inputs
 
 # PATTERNS
 # The tile keeps capture patterns 256 at a time while they gain. The top
-# stays at 64 or fewer, so that its replay takes minutes.
+# keeps random patterns 64 at a time while a step finds 0.5% of its faults,
+# then adds SAT patterns for the faults left, 768 capture patterns in all
+# at most, so that its replay takes minutes.
 $(SCAN_ENGINE_DIR)/efpga_tile.patterns.json: $(SCAN_ENGINE_DIR)/efpga_tile.inputs $(SCAN_ENGINE)
 	$(PYTHON) scripts/scan_patterns.py efpga_tile --tile-netlist $(SCAN_TILE_NETLIST) --seed $(SCAN_SEED) \
 	    --patterns 6144 --step 256 --engine $(SCAN_ENGINE) --threads $(SCAN_THREADS) --output $@
 
 $(SCAN_ENGINE_DIR)/efpga_top.patterns.json: $(SCAN_ENGINE_DIR)/efpga_top.inputs $(SCAN_ENGINE)
 	$(PYTHON) scripts/scan_patterns.py efpga_top --tile-netlist $(SCAN_TILE_NETLIST) \
-	    --top-netlist $(SCAN_TOP_NETLIST) --seed $(SCAN_SEED) --patterns 64 --step 32 \
-	    --engine $(SCAN_ENGINE) --threads $(SCAN_THREADS) --output $@
+	    --top-netlist $(SCAN_TOP_NETLIST) --seed $(SCAN_SEED) --patterns 512 --step 64 --min-gain 0.5 \
+	    --top-up --most 768 --solver $(SCAN_SOLVER) --engine $(SCAN_ENGINE) --threads $(SCAN_THREADS) --output $@
 
 # COVERAGE
 # Both levels run, and the target fails at the end if either missed.
@@ -47,10 +50,10 @@ scan-coverage: scan-patterns
 	@failed=""; \
 	$(PYTHON) scripts/fault_sim.py $(SCAN_ENGINE_DIR)/efpga_tile.patterns.json \
 	    --tile-netlist $(SCAN_TILE_NETLIST) --engine $(SCAN_ENGINE) --threads $(SCAN_THREADS) \
-	    --output $(SCAN_ENGINE_DIR) | tee $(SCAN_ENGINE_DIR)/efpga_tile.coverage.log || failed="$$failed efpga_tile"; \
+	    --solver $(SCAN_SOLVER) --output $(SCAN_ENGINE_DIR) | tee $(SCAN_ENGINE_DIR)/efpga_tile.coverage.log || failed="$$failed efpga_tile"; \
 	$(PYTHON) scripts/fault_sim.py $(SCAN_ENGINE_DIR)/efpga_top.patterns.json \
 	    --tile-netlist $(SCAN_TILE_NETLIST) --top-netlist $(SCAN_TOP_NETLIST) --engine $(SCAN_ENGINE) \
-	    --threads $(SCAN_THREADS) --output $(SCAN_ENGINE_DIR) \
+	    --threads $(SCAN_THREADS) --solver $(SCAN_SOLVER) --output $(SCAN_ENGINE_DIR) \
 	    | tee $(SCAN_ENGINE_DIR)/efpga_top.coverage.log || failed="$$failed efpga_top"; \
 	if [ -n "$$failed" ]; then echo "scan-coverage: below target:$$failed"; exit 1; fi; \
 	echo "scan-coverage: both levels at target"

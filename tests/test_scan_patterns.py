@@ -1,7 +1,9 @@
 import argparse
+import atexit
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -10,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "scan_patterns")
 SCRIPTS = os.path.join(ROOT, "scripts")
 SMALL_TILE = os.path.join(CASES, "tile_small.v")
+ENGINE = {}
 sys.path.insert(0, SCRIPTS)
 
 from simulation import run_bench  # noqa: E402
@@ -113,16 +116,20 @@ def faulty_netlist(folder, netlist, pin, value):
     return path
 
 
-def engine(folder):
-    """The fault simulator, built by its make rule into the folder."""
-    subprocess.run(["make", "-s", "-f", "scripts/scan_test.mk", f"SCAN_ENGINE_DIR={folder}",
-                    os.path.join(folder, "fault_sim")], cwd=ROOT, capture_output=True, check=True)
-    return os.path.join(folder, "fault_sim")
+def engine():
+    """The fault simulator, built once by its make rule, since a build takes seconds."""
+    if "path" not in ENGINE:
+        folder = tempfile.mkdtemp()
+        atexit.register(shutil.rmtree, folder, True)
+        subprocess.run(["make", "-s", "-f", "scripts/scan_test.mk", f"SCAN_ENGINE_DIR={folder}",
+                        os.path.join(folder, "fault_sim")], cwd=ROOT, capture_output=True, check=True)
+        ENGINE["path"] = os.path.join(folder, "fault_sim")
+    return ENGINE["path"]
 
 
 def coverage(folder, patterns, netlist, *options):
     result = subprocess.run([sys.executable, os.path.join(SCRIPTS, "fault_sim.py"), patterns, "--tile-netlist",
-                             netlist, "--engine", engine(folder), "--output", os.path.join(folder, "coverage"),
+                             netlist, "--engine", engine(), "--output", os.path.join(folder, "coverage"),
                              *options], cwd=ROOT, capture_output=True, text=True)
     return result.returncode, result.stdout.splitlines()
 
@@ -260,11 +267,103 @@ def test_fault_samples_show_in_the_simulator():
     assert checked >= 20, checked
 
 
+def small_miter(netlist, folder, solver="z3"):
+    import fault_sim
+    from scan_patterns import TestModel
+    from scan_topup import Miter
+
+    model = TestModel("efpga_tile", netlist, log=lambda line: None)
+    engine = fault_sim.Engine(model)
+    model.engine = engine
+    faults = fault_sim.Faults(model)
+
+    def fault(pin, value):
+        instance, name = pin.split("/")
+        index = next(number for number, (path, _, _) in enumerate(model.flat.instances) if path == instance)
+        return fault_sim.engine_fault(model, engine, faults, [faults.ids[(index, name, value)]])
+
+    return model, Miter(model, engine, solver, os.path.join(folder, "miter")), fault
+
+
+def test_top_up_detects_every_testable_fault_and_replays():
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines, output = generate(folder, SMALL_TILE, "--patterns", "8", "--step", "4", "--seed", "3",
+                                       "--engine", engine(), "--top-up")
+        assert code == 0, lines
+        assert any(re.match(r"NOTE efpga_tile: [1-9]\d* top-up patterns, [1-9]\d* fault classes proven", line)
+                   for line in lines), lines
+        code, lines = coverage(folder, output, SMALL_TILE, "--target", "0")
+        assert code == 0, lines
+        counts = {line.split("%  ", 1)[1]: int(line.split()[2]) for line in lines if re.match(r"RESULT .*%  ", line)}
+        assert counts["not detected by these patterns, though a pattern exists"] == 0, lines
+        assert counts["untestable in one capture cycle: the SAT miter is unsatisfiable"] > 0, lines
+        results, mismatches = replay(folder, output, SMALL_TILE)
+    assert len(results) == 1 and results[0].startswith("PASS replay replay: "), results
+    assert mismatches == []
+
+
+def test_top_up_stops_when_the_fault_simulator_disagrees():
+    """Cubes turned into their complement no longer detect their faults, and the run must stop."""
+    import scan_topup
+
+    original = scan_topup.Miter.minimize
+    scan_topup.Miter.minimize = lambda self, fault, gates, observers, cube: {net: 1 - bit for net, bit in
+                                                                            original(self, fault, gates, observers,
+                                                                                     cube).items()}
+    try:
+        with tempfile.TemporaryDirectory() as folder:
+            import scan_patterns
+
+            arguments = argparse.Namespace(output=os.path.join(folder, "p.json"), engine=engine(), threads=1,
+                                           step=4, min_gain=0.05, solver="z3", seed=3, most=64)
+            model = scan_patterns.TestModel("efpga_tile", SMALL_TILE, log=lambda line: None)
+            patterns, _ = scan_patterns.random_patterns(model, 8, 3)
+            patterns = scan_patterns.flush_patterns(model, 3) + patterns
+            run = scan_patterns.capture_run(model, patterns, arguments)
+            try:
+                scan_patterns.top_up(model, 8, arguments, run)
+            except scan_patterns.ParseError as error:
+                message = str(error)
+            else:
+                message = None
+    finally:
+        scan_topup.Miter.minimize = original
+    assert message is not None and "does not detect it in the fault simulator" in message, message
+
+
+def test_redundant_fault_is_proven_untestable():
+    """a_gate/A stuck at 1 is found in the netlist as it is, and proven untestable once both inputs of the
+    AND are the same net."""
+    with tempfile.TemporaryDirectory() as folder:
+        _, miter, fault = small_miter(SMALL_TILE, folder)
+        verdict, cube = miter.solve(fault("a_gate/A", 1))
+        assert verdict == "detected" and cube, (verdict, cube)
+        redundant = changed_copy(folder, ".B(down_link[1]),\n    .Y(a_d)", ".B(down_link[0]),\n    .Y(a_d)")
+        _, miter, fault = small_miter(redundant, folder)
+        assert miter.solve(fault("a_gate/A", 1)) == ("untestable", None)
+        assert miter.solve(fault("a_gate/A", 0))[0] == "detected"
+
+
+def test_missing_solver_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines, output = generate(folder, SMALL_TILE, "--patterns", "8", "--step", "4", "--engine",
+                                       engine(), "--top-up", "--solver", os.path.join(folder, "nothing"))
+        assert code == 2, lines
+        assert lines[-2].startswith("FAIL efpga_tile: SAT solver ") and lines[-1] == "scan_patterns: could not run", lines
+        code, lines, output = generate(folder, SMALL_TILE, "--patterns", "8")
+        assert code == 0, lines
+        code, lines = coverage(folder, output, SMALL_TILE, "--target", "0", "--solver", os.path.join(folder, "nothing"))
+    assert code == 2, lines
+    assert lines[-1] == "fault_sim: could not run", lines
+
+
 if __name__ == "__main__":
     tests = [test_small_tile_replays_in_the_simulator, test_swapped_cell_fails_the_replay_and_changes_the_expected_data,
              test_unparsed_line_fails, test_stray_token_fails, test_unknown_cell_fails,
              test_coverage_counts_every_fault_once, test_coverage_below_target_fails, test_missing_engine_fails,
-             test_fault_samples_show_in_the_simulator]
+             test_fault_samples_show_in_the_simulator, test_top_up_detects_every_testable_fault_and_replays,
+             test_top_up_stops_when_the_fault_simulator_disagrees, test_redundant_fault_is_proven_untestable,
+             test_missing_solver_fails]
     for test in tests:
         test()
         print(f"ok {test.__name__}")
