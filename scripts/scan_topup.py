@@ -263,19 +263,24 @@ class Miter:
             return value
 
         differences = []
-        for observer in observers:
-            _, inputs, function, _ = engine.observers[observer]
-            expected = evaluate(function, [good_value(net) for net in inputs])
-            arguments = [faulty_value(net) for net in inputs]
-            if kind == 2 and observer == site:
-                arguments[pin] = stuck
-            seen = evaluate(function, arguments)
-            difference = clauses.disjunction(clauses.conjunction(expected[0], seen[1]),
-                                             clauses.conjunction(expected[1], seen[0]))
-            if difference is True:
-                return "detected", {}
-            if difference is not False:
-                differences.append(difference)
+        try:
+            for observer in observers:
+                _, inputs, function, _ = engine.observers[observer]
+                expected = evaluate(function, [good_value(net) for net in inputs])
+                arguments = [faulty_value(net) for net in inputs]
+                if kind == 2 and observer == site:
+                    arguments[pin] = stuck
+                seen = evaluate(function, arguments)
+                difference = clauses.disjunction(clauses.conjunction(expected[0], seen[1]),
+                                                 clauses.conjunction(expected[1], seen[0]))
+                if difference is True:
+                    return "detected", {}
+                if difference is not False:
+                    differences.append(difference)
+        finally:
+            # The recursive closures hold themselves, and such cycles wait for
+            # the rare full collections while the netlist model is in memory.
+            good_value = faulty_value = None
         if not differences:
             return "untestable", None
         clauses.clauses.append(tuple(differences))
@@ -342,14 +347,17 @@ class Miter:
             return faulty[net]
 
         shown = 0
-        for observer in observers:
-            _, inputs, function, _ = engine.observers[observer]
-            expected = evaluate(function, [good_value(net) for net in inputs])
-            arguments = [faulty_value(net) for net in inputs]
-            if kind == 2 and observer == site:
-                arguments[pin] = stuck
-            seen = evaluate(function, arguments)
-            shown |= (expected[0] & seen[1]) | (expected[1] & seen[0])
+        try:
+            for observer in observers:
+                _, inputs, function, _ = engine.observers[observer]
+                expected = evaluate(function, [good_value(net) for net in inputs])
+                arguments = [faulty_value(net) for net in inputs]
+                if kind == 2 and observer == site:
+                    arguments[pin] = stuck
+                seen = evaluate(function, arguments)
+                shown |= (expected[0] & seen[1]) | (expected[1] & seen[0])
+        finally:
+            good_value = faulty_value = None
         return shown
 
     def minimize(self, fault, gates, observers, cube):
