@@ -640,6 +640,16 @@ cell pin, collapsed into classes of equivalent faults. The tile's figure
 covers its own cells, and the top's covers the spine's own cells, since the
 tiles' cells are counted in the tile's figure.
 
+The tile's capture patterns are random. The top keeps random patterns 64 at
+a time while a step still finds 0.5% of its faults, which gives 320, and
+then adds 208 patterns built by a SAT solver for the faults left. For each
+such fault we solve a miter of the good and faulty logic of one capture
+cycle, with the scan flops and free inputs as variables, and merge the
+answers that agree into one pattern. The fault simulator must confirm every
+fault that a pattern was built for, or the generation stops. A fault whose
+miter is unsatisfiable is proven untestable with one capture pulse. Both
+pattern sets are seeded and repeat exactly.
+
 .. list-table::
    :header-rows: 1
 
@@ -654,13 +664,74 @@ tiles' cells are counted in the tile's figure.
      - 190,017
      - 97.70%
    * - top, spine cells
-     - 2 flush, 64 capture
+     - 2 flush, 528 capture (320 random, 208 SAT)
      - 209,054 (130,993)
-     - 72,488
-     - 55.34%
+     - 89,842
+     - 68.59%
 
-At the top, 19.28% of the collapsed faults reach only register-file inputs
-and 4.78% need register-file outputs, which scan neither observes nor loads,
-and 2.24% need state outside the chains (the TAP and the synchronizers).
-A further 16.35% are not detected by the 64 capture patterns. The top's
-coverage is therefore an open item.
+The faults left undetected fall into these classes, as shares of the
+collapsed faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - tile
+     - top, spine cells
+   * - reach only register-file inputs, which scan does not observe
+     - 0
+     - 19.28%
+   * - need known register-file outputs
+     - 0
+     - 7.35%
+   * - need state outside the chains (TAP, synchronizers)
+     - 0
+     - 0.15%
+   * - no scanned flop in the fan-out, or only a flop outside the chains
+     - 0.09%
+     - 1.88%
+   * - tied or blocked by the test-mode constants, or a lockup latch left
+       open
+     - 0.02%
+     - 0.13%
+   * - proven untestable with one capture pulse
+     - 2.06%
+     - 2.61%
+   * - aborted (no solver answer within 20 s, or a miter too large)
+     - 0.02%
+     - 0.02%
+   * - testable, but not detected by the patterns
+     - 0.10%
+     - 0
+
+At the top the SAT solver found a pattern for, or proved untestable with
+the register files unknown, every fault that the random patterns left,
+apart from 85 on which it gave up. 21 of these are counted as aborted, and
+the coverage run puts the others in the classes that it decides first.
+
+The rest of the gap to the usual 95% lies at the register files. 26.63% of
+the spine's collapsed faults sit on the field and BIST muxes in front of
+the register files or on their read-data paths, and a stuck-at pattern with
+one capture pulse can neither observe the first nor load the second. Closing that gap
+needs a capture sequence through the register files (write, read, then
+capture) or test points at their ports, which the frozen RTL does not have.
+The top's coverage is therefore an open item. The tile's figure is
+unchanged, and its missed faults were not targeted.
+
+These are the wall times of one run of ``make scan-coverage`` with two
+threads, 21 minutes in all, in at most 1.3 GB. The top's pattern generation
+includes 280 s of SAT top-up, and each coverage run includes the SAT proofs
+of the faults that it leaves (340 s on the tile, 48 s at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pattern generation
+     - coverage run
+   * - tile
+     - 33 s
+     - 408 s
+   * - top
+     - 345 s
+     - 475 s
