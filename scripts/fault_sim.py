@@ -957,7 +957,7 @@ def coverage(model, patterns, executable, folder, threads, log=print, solver=Non
             f"{'register-file outputs' if name == 'macro' else 'the state outside the chains'} known, "
             f"in {seconds:.0f} s")
     # What is left: proven untestable, aborted, or testable and missed
-    if solver:
+    if solver is not None:
         started_proof = time.time()
         miter = Miter(model, engine, solver, os.path.join(folder, f"{model.level}.miter"))
         left = [(number, fault) for number, fault in simulated if status[number] is None]
