@@ -735,3 +735,348 @@ of the faults that it leaves (340 s on the tile, 48 s at the top).
    * - top
      - 345 s
      - 475 s
+
+Memory BIST
+-----------
+
+The memory BIST runs March C- and then a byte-mask pass on the eight block
+RAMs at once (see "Cesme-EFPGA interface", section BIST data register). The
+tester starts it and reads its result through the TAP in functional mode,
+with ``fabric_clk`` running at speed. One table of TAP cycles carries the
+whole test from power-up, and ``make bist-vectors`` writes it from
+``scripts/bist_vectors.py`` into ``build/checks/bist/bist.vectors``.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - level
+   * - ``fabric_clk``
+     - free-running at 850 MHz (1.176 ns) from the first row, since the
+       BIST runs on it and the hold passes through its domain
+   * - ``cfg_clk``
+     - free-running at 200 MHz (5.0 ns) from the first row
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``fabric_rst_n``,
+       ``cfg_rst_n``
+     - as the table gives them in each row
+   * - ``scan_en``, ``scan_in``, ``ring_in``, ``ring_in_valid``,
+       ``soc_in``
+     - 0
+   * - ``tdo``
+     - compared where the table gives 0 or 1
+   * - every other output
+     - not compared
+
+Both free-running clocks are asynchronous to ``tck``, and the table does
+not depend on their phase. Replays of the RTL with ``fabric_clk`` at 1.15
+and 1.2 ns and ``cfg_clk`` at 4.9 to 5.3 ns matched every ``tdo`` bit.
+After ``cfg_rst_n`` the ring controller holds the fabric until a load, and
+the BIST accepts a start only while that hold is in force, so the test
+needs no command on the ring. ``test_mode`` stays 0 from the TAP reset on.
+
+Procedure
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - rows
+     - ``tms``
+     - ``tdi``
+     - ``tdo`` compared
+   * - reset
+     - 0 to 1, ``tck`` low
+     - 1
+     - 0
+     - none, all three resets low
+   * - release
+     - 2, ``tck`` low
+     - 1
+     - 0
+     - none, the resets rise
+   * - Test-Logic-Reset, then Run-Test/Idle
+     - 3 to 10
+     - 1 1 1 1 1 0 0 0
+     - 0
+     - none
+   * - IDCODE scan
+     - 11 to 47
+     -
+     - 0
+     - the 32 bits of ``0x1CE51001``
+   * - instruction BIST (``1000``)
+     - 48 to 58
+     -
+     - 0 0 0 1
+     - the captured ``0001``
+   * - start, bit 0 set
+     - 59 to 89
+     -
+     - 1, then 24 zeros
+     - 25 zeros, since there is no result before the first test
+   * - wait
+     - 90 to 99
+     - 0
+     - 0
+     - none
+   * - check read
+     - 100 to 129
+     -
+     - 0
+     - 25 zeros, since done reads low while the test runs and refused
+       stays 0 once the start is taken
+   * - wait
+     - 130 to 269
+     - 0
+     - 0
+     - none
+   * - result read
+     - 270 to 299
+     -
+     - 0
+     - done ``FF``, pass ``FF``, fail ``00``, refused 0
+   * - end
+     - 300 to 306
+     - 0 0 1 1 1 1 1
+     - 0
+     - none, the TAP ends in Test-Logic-Reset
+
+The table has 307 rows (6.14 us) and compares 111 ``tdo`` bits. A failing
+block RAM b reads 0 on row ``result.pass[b]`` and 1 on row
+``result.fail[b]``, so the tester's fail log names the macro.
+
+The result is captured 183 rows (3,660 ns) after the start's Update-DR
+edge. That covers 3,000 ``fabric_clk`` cycles (3,528 ns), the BIST's
+bound, and 6 ``tck`` periods for the start and done synchronizers and the
+TAP's result register. The BIST itself takes 1,555 cycles (below), so the
+wait is 1.9 times the count. The replay fails if the wait falls below 1.25
+times the measured count.
+
+Vector file
+~~~~~~~~~~~
+
+The file is plain text. A line that starts with ``#`` is a comment. The
+settings come first, one to a line:
+
+* ``period_ns``, ``input_ns``, ``tck_rise_ns``, ``tck_fall_ns`` and
+  ``tdo_strobe_ns`` give the row timing: 20 ns rows in the same ``tap``
+  waveform as the scan setup (inputs at 0 ns, ``tdo`` strobed at 8 ns,
+  ``tck`` high from 12 ns to 18 ns).
+* ``bist_wait_fabric_cycles`` and ``crossing_rows`` state the wait above.
+* ``free_clock NAME PERIOD_NS`` gives a clock that runs from the first row.
+* ``static PIN LEVEL`` holds every bit of a pin at the level.
+* ``columns`` names the columns of the rows.
+
+One line per row follows, and ``end N`` closes the table with its row
+count. The replay fails on any other line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - values
+     - meaning
+   * - ``row``
+     - 0, 1, ...
+     - the row number
+   * - ``tck``
+     - P or 0
+     - P pulses ``tck`` high within the row, 0 keeps it low
+   * - ``tms``, ``tdi``
+     - 0 or 1
+     - applied at the row's start and taken at its rising edge
+   * - ``tdo``
+     - 0, 1 or X
+     - compared at the strobe, before the row's rising edge, so in a Shift
+       row it is the bit that the previous edge launched; X is not compared
+   * - ``trst_n``, ``fabric_rst_n``, ``cfg_rst_n``
+     - 0 or 1
+     - applied at the row's start
+   * - ``state``
+     - a TAP state name
+     - the TAP's state during the row, for reading only
+   * - ``note``
+     - text
+     - the scan and register bit that the row shows, for example
+       ``result.fail[3]``, or ``-``
+
+Replay and cycle count
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/bist_replay.py`` applies every row of the file to the design in
+the simulator, with the kit's cell models and no cell timing, and compares
+every ``tdo`` bit. A bit that the design leaves unknown counts as a
+mismatch. The replay fails on any mismatch, on a file that does not parse
+or ends early, on a simulator error and on a time-out (900 s by default).
+
+The replay also counts the ``fabric_clk`` rising edges from the first one
+after the TAP's start request rises to the one at which the sequencer sets
+done. It reads the two registers directly, in a netlist as the output nets
+of the flops named after them. The testbench's figure of 1,684
+(``bench_bist_cycles``) is an upper bound, from Update-DR to the first TAP
+capture that shows done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - ``tdo`` bits compared
+     - mismatches
+     - BIST cycles
+     - time
+   * - RTL
+     - 111
+     - 0
+     - 1,555
+     - 0.7 s
+   * - final netlists (the top with the tile in its eight places)
+     - 111
+     - 0
+     - 1,555
+     - 5 to 9 s
+
+The count lies under the target of 3,000 cycles. The test that inverts one
+expected ``tdo`` bit (``result.fail[3]``) reports exactly that row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make bist-vectors``
+     - writes the vector file
+   * - ``make bist-replay``
+     - replays it on the final netlists (also one of ``make own-checks``)
+   * - ``make bist-replay-rtl``
+     - replays it on the RTL
+   * - ``make bist-faults``
+     - replays it with each planted memory fault (below)
+
+Memory faults
+~~~~~~~~~~~~~
+
+The register-file model can plant one fault, in the instances whose path
+contains the name given by ``+sram_fault_macro`` (for example
+``g_bram[3]``). Its place is set by ``+sram_fault_word`` (45),
+``+sram_fault_bit`` (17), ``+sram_fault_other`` (82) and
+``+sram_fault_value`` (0). A faulty macro starts from a fixed mixed
+pattern instead of unknown content, as silicon starts from random content,
+so that a word which the fault keeps from every write reads as a definite
+value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+sram_fault``
+     - fault
+   * - ``stuck_at_0``, ``stuck_at_1``
+     - bit ``bit`` of word ``word`` reads 0 or 1
+   * - ``no_rise``, ``no_fall``
+     - that cell keeps 0 on a write of 1, or 1 on a write of 0
+   * - ``address_alias``
+     - address ``other`` reaches word ``word`` on both ports
+   * - ``coupling``
+     - a write that raises bit ``bit`` of word ``word`` sets that bit of
+       word ``other``
+   * - ``mask_ignored``
+     - byte ``bit`` is written whatever its mask bit
+   * - ``read_address_stuck``, ``write_address_stuck``
+     - address bit ``bit`` of that port is stuck at ``value``
+
+``make bist-faults`` plants each kind in each of the eight macros of the
+RTL, and in two macros per kind of the final netlists, moving the word,
+bit, byte and address bit from macro to macro. A case passes when the
+result read shows fail for its macro alone and pass for the other seven.
+The fault-free replay passes on both. The table lists the cases and the
+simulator's time for one replay. The whole run of 96 replays took 3.5
+minutes, one at a time, on the final netlists of commit 7e73d63.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - RTL, macros
+     - netlist, macros
+     - result
+     - time, RTL and netlist
+   * - cell stuck at 0
+     - 0 to 7
+     - 0, 4
+     - fails that macro alone
+     - 0.7 to 1.1 s, 5.0 to 6.9 s
+   * - cell stuck at 1
+     - 0 to 7
+     - 3, 7
+     - fails that macro alone
+     - 0.7 to 1.1 s, 4.1 to 8.9 s
+   * - cell cannot rise
+     - 0 to 7
+     - 2, 6
+     - fails that macro alone
+     - 0.8 to 1.2 s, 6.8 to 8.0 s
+   * - cell cannot fall
+     - 0 to 7
+     - 1, 5
+     - fails that macro alone
+     - 0.6 to 1.0 s, 4.9 to 7.5 s
+   * - two addresses on one word
+     - 0 to 7
+     - 0, 4
+     - fails that macro alone
+     - 0.6 to 1.3 s, 6.8 to 7.7 s
+   * - coupling between two words
+     - 0 to 7, the aggressor above and below the victim
+     - 3, 7
+     - fails that macro alone
+     - 0.6 to 0.8 s, 7.4 to 8.0 s
+   * - mask ignored on an odd byte
+     - 0 to 7
+     - 2, 6
+     - fails that macro alone
+     - 0.6 to 0.8 s, 7.6 to 7.7 s
+   * - read address bit 1 to 6 stuck at 0 or 1
+     - 0 to 7
+     - 1, 5
+     - fails that macro alone
+     - 0.5 to 0.7 s, 7.5 to 9.1 s
+   * - write address bit 0 to 6 stuck at 0 or 1
+     - 0 to 7
+     - 0, 4
+     - fails that macro alone
+     - 0.5 to 0.8 s, 8.5 to 9.1 s
+   * - mask ignored on an even byte (byte 0 or 6)
+     - 1, 6
+     -
+     - fails that macro alone
+     - 0.6 s
+   * - read address bit 0 stuck at 0 or 1
+     - 0, 7
+     -
+     - fails that macro alone
+     - 0.6 to 0.8 s
+
+The last two rows were escapes of the first sequence, and they are kept as
+cases of their own. Its mask pass wrote each even byte, outside its mask,
+with the value that the byte already held, and with read address bit 0
+stuck a read met the neighbouring word as the write landed on it, holding
+the expected value. The sequence now has a mask element that writes the
+even bytes against their mask while they hold ones, and writes odd words
+inverted in March C- (see "Cesme-EFPGA interface", section BIST data
+register).
+
+Sign-off plants five of these faults as patches of the model
+(``tests/faults/sram_*.patch``), and the replay must then read the faulty
+macro as failed: a stuck cell in block RAM 5, an address alias in block RAM
+2, a coupled pair in block RAM 0 and an ignored mask in block RAM 7 on the
+RTL, and a stuck read address bit in block RAM 3 on the final netlists,
+which runs only at a release. The four RTL faults pass sign-off's faults
+check. The fifth was replayed by hand with its patch and fails as
+expected, but has not yet run inside a release.
+
+The replays use no cell timing, so the BIST's margins at 850 MHz rest on
+static timing in the ``bist`` mode, and no tester's own pattern compiler
+has read the file yet.
