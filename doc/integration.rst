@@ -51,8 +51,9 @@ check-views`` compares the timing views with the routed top.
      - ``build/handoff/sdc/efpga_top_MODE.sdc``
      - no
 
-The committed views come from the layouts with these hashes (SHA-256, first
-12 digits):
+The committed views (commit 7cc3086) come from the top's layout after the
+BIST sequencer change and the tile's layout of commit 67942b1, with these
+hashes (SHA-256, first 12 digits):
 
 .. list-table::
    :header-rows: 1
@@ -60,13 +61,13 @@ The committed views come from the layouts with these hashes (SHA-256, first
    * - file
      - hash
    * - ``build/efpga_top/final.odb``
-     - ``4fe11aa5711c``
+     - ``653db082b685``
    * - ``build/efpga_top/final.spef``
-     - ``e593a82a31c6``
+     - ``b36affcc6768``
    * - ``build/efpga_top/final.gds``
-     - ``5d0380cebb43``
+     - ``8a0f2ee1b86a``
    * - ``build/efpga_tile/final.spef``
-     - ``25e7b1dfb554``
+     - ``25e7b1dfb557``
    * - ``build/efpga_tile/efpga_tile_slow.lib``
      - ``8ff487d098a8``
 
@@ -76,9 +77,10 @@ Abstract
 The abstract is a ``CLASS BLOCK`` macro of 421.2 x 261.36 um. Its 349
 signal pins are on M4 at the west edge, between y = 105.6 and 155.7 um,
 centred on the spine. ``VDD`` and ``VSS`` are pins on the M9 straps, 368
-a rail, 0.48 um wide and alternating at a 0.56 um pitch from x = 4.64 um,
-each running from y = 4.31 to 257.05 um. Every layer from M1 to M9 is
-blocked over the whole die, so nothing routes over the macro.
+a rail, 0.48 um wide and alternating at a 0.56 um pitch from x = 4.64 um.
+They run from y = 4.31 um to 257.05 um (VDD) or 257.12 um (VSS). Every
+layer from M1 to M9 is blocked over the whole die, so nothing routes over
+the macro.
 
 Timing views
 ~~~~~~~~~~~~
@@ -125,7 +127,11 @@ Each clock pin carries the minimum and maximum insertion delay of its tree.
 
 A negative setup means that data may reach the pin after the clock edge,
 because the macro's trees delay the capture by about half a nanosecond.
-The arcs of the worst bit at a 30 ps slew and a 4 fF load, in ps:
+The table gives the arcs of the worst bit of each port group in the
+committed views of commit 7cc3086, read from their tables at a 30 ps slew
+and a 4 fF load, as ``make check-views`` reads them. The worst bit has the
+largest setup, hold or late time and the smallest early time. Values are
+in ps:
 
 .. list-table::
    :header-rows: 1
@@ -137,64 +143,64 @@ The arcs of the worst bit at a 30 ps slew and a 4 fF load, in ps:
      - FF
    * - ``soc_in`` setup / hold
      - ``fabric_clk``
-     - -161 / 326
-     - -148 / 249
-     - -140 / 209
+     - -154 / 327
+     - -145 / 254
+     - -140 / 215
    * - ``soc_out`` late / early clock-to-output
      - ``fabric_clk``
-     - 923 / 785
-     - 647 / 560
-     - 493 / 434
+     - 871 / 730
+     - 614 / 527
+     - 471 / 412
    * - ``ring_in`` setup / hold
      - ``cfg_clk``
-     - -185 / 278
-     - -167 / 223
-     - -152 / 192
+     - -189 / 278
+     - -166 / 217
+     - -149 / 185
    * - ``ring_out`` late / early
      - ``cfg_clk``
-     - 802 / 727
-     - 571 / 522
-     - 439 / 406
+     - 681 / 632
+     - 491 / 458
+     - 382 / 359
    * - ``tdi``, ``tms`` setup / hold
      - ``tck``
-     - 398 / -30
-     - 257 / -17
-     - 183 / -7
+     - 428 / -53
+     - 276 / -31
+     - 195 / -16
    * - ``tdo`` late / early
      - ``tck``
-     - 228 / 207
-     - 155 / 144
-     - 114 / 108
+     - 330 / 306
+     - 225 / 212
+     - 165 / 159
    * - ``scan_in`` setup / hold (test)
      - ``cfg_clk``
-     - -156 / 334
-     - -142 / 253
-     - -131 / 210
+     - -193 / 319
+     - -168 / 245
+     - -146 / 205
    * - ``scan_out`` late / early (test)
      - ``cfg_clk``
-     - 1,153 / 669
-     - 809 / 488
-     - 617 / 384
+     - 1,134 / 638
+     - 798 / 463
+     - 612 / 363
    * - ``scan_en`` setup / hold (test)
      - ``cfg_clk``
-     - 2,018 / 371
-     - 1,290 / 281
-     - 898 / 232
+     - 1,920 / 292
+     - 1,240 / 224
+     - 873 / 191
    * - insertion delay, least / most
      - ``fabric_clk``
-     - 357 / 636
-     - 265 / 467
-     - 214 / 371
+     - 340 / 635
+     - 254 / 461
+     - 206 / 363
    * - insertion delay (functional)
      - ``cfg_clk``
-     - 431 / 614
-     - 326 / 452
-     - 264 / 364
+     - 427 / 615
+     - 320 / 452
+     - 259 / 361
    * - insertion delay
      - ``tck``
-     - 53 / 63
-     - 41 / 49
-     - 34 / 40
+     - 66 / 78
+     - 52 / 61
+     - 43 / 50
 
 In the functional views ``scan_in``, ``scan_out`` and the three resets
 carry the arcs of the paths that the functional constraints bound by one
@@ -210,8 +216,8 @@ ports) in the routed top under the view's constraints, each from the ideal
 edge of its clock, and compares the worst path with the view's arc at the
 port slew and load. The two must agree within 2 ps, about twice the error
 of reading a view's tables between their points. On the views committed
-here all 146 checks pass, and the largest difference is 1.3 ps
-(``scan_out[31]`` early at SS).
+here (commit 7cc3086) all 146 checks pass, and the largest difference is
+1.2 ps (``scan_out[31]`` early at SS).
 
 Netlists, parasitics, GDS and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,10 +303,16 @@ so each rail has 20 bumps.
      - VDD
      - VSS
 
-The figures below come from the sign-off run signoff-2 of both levels
-("Second sign-off pass of both levels" in ``runs/``), on the bench's peak
-workload at TT with ``cfg_clk`` at 5 ns. The register files count with
-1.2 mW each, so power and drop are estimates.
+The figures below come from the sign-off runs in "Closure: whole sign-off
+of both levels on one commit" (``runs/``), on the bench's peak workload at
+TT with ``cfg_clk`` at 5 ns. The register files count with 1.2 mW each, so
+power and drop are estimates. The tile's figures are those of its whole
+run there, on the tile's layout of commit 67942b1.
+
+The top's whole run on its new layout has no figures recorded yet. The rows
+marked **pending** still give the figures of the second pass ("Second
+sign-off pass of both levels" in ``runs/``), on the top's layout before the
+BIST sequencer change, and must be replaced with those of the new run.
 
 .. list-table::
    :header-rows: 1
@@ -309,19 +321,20 @@ workload at TT with ``cfg_clk`` at 5 ns. The register files count with
      - measured
      - limit
    * - power of the macro at TT
-     - 67.1 mW, of which 63.6 mW in the tile and register-file macros
+     - **pending** (second pass: 67.1 mW, of which 63.6 mW in the tile and
+       register-file macros)
      - none
    * - power of one tile at TT
-     - 4.98 mW
+     - 4.95 mW
      - none
    * - static drop in the top, VDD / VSS
-     - 1.12% (7.9 mV) / 0.99% (7.0 mV)
+     - **pending** (second pass: 1.12% (7.9 mV) / 0.99% (7.0 mV))
      - 2.0%
    * - static drop in the tile
-     - 0.061%
+     - 0.061% (0.43 mV)
      - 0.4%
    * - both levels together
-     - 1.18%
+     - **pending** (second pass: 1.18%)
      - 2.4% (3% at 1.25 times the workload)
 
 The drop is measured from ideal supplies at the bump pads, so the drop in
@@ -421,8 +434,9 @@ Ports
        - 2.0 ns
 
 * Sign-off drove every input from a ``BUFx2_ASAP7_75t_R`` and loaded every
-  output with 4 fF. The views allow a transition of up to 320 ps at an input
-  and 92 fF on an output.
+  output with 4 fF. The views allow a transition of up to 298 ps at
+  ``tck``, 305 ps at ``cfg_clk`` and 318 ps at every other input, and a
+  load of up to 92 fF on an output.
 
 JTAG and test
 ~~~~~~~~~~~~~
@@ -454,10 +468,12 @@ Physical
 Open points
 -----------
 
-* The top is not signed off yet (see the README), so the views come from a
-  routed top whose whole sign-off has not passed in one run. They must be
-  written again from the final layouts, committed, and compared by
-  sign-off.
+* The top is not signed off yet (see the README). The views were written
+  again from the top's final layout after the BIST sequencer change and
+  committed (commit 7cc3086), but the top's whole run, which compares them
+  with those it builds, has not been recorded yet.
+* The top's power and drop figures above are those of the second pass and
+  must be replaced with the new run's.
 * The view check samples a dozen ports of each view, not all 349.
 * Sign-off holds ``scan_en`` constant in its shift and capture modes, so the
   ``scan_en`` arcs of the test views were judged only by the view check,
