@@ -12,8 +12,8 @@ TAP and its registers in "Cesme-EFPGA interface", section JTAG TAP.
 
 A tester applies one file per level, written in a subset of STIL (IEEE
 1450-1999). The top's file is the production test. The tile's file tests
-the hardened tile alone, in the same way, and is replayed on its netlist
-at sign-off.
+the hardened tile alone in the same way, and both are replayed on their
+final netlists.
 
 Chains
 ------
@@ -550,10 +550,10 @@ the subset, on a simulator error and on a time-out (``REPLAY_TIMEOUT``,
 7,200 s a level by default). It also fails when the number of cycles applied or bits
 compared differs from the file's.
 
-These are the replays of the final netlists from one run of
-``make scan-replay``. The time is the simulator's wall time for one level,
-with one thread, and varies by about half with the machine's load.
-Expanding the tile's file into cycles takes about another minute.
+These are the replays of the final netlists by ``make scan-replay``. The
+time is the simulator's wall time for one level, with one thread, on a
+loaded machine, over four runs of the tile's file and one of the top's.
+Expanding a file into cycles takes about another minute.
 
 .. list-table::
    :header-rows: 1
@@ -569,13 +569,13 @@ Expanding the tile's file into cycles takes about another minute.
      - 877,035
      - 14,083,971
      - 0
-     - 68.5 s
+     - 68 to 88 s
    * - top
-     - 3 flush, 64 capture
-     - 109,244
-     - 3,432,144
+     - 3 flush, 528 capture
+     - 854,428
+     - 27,242,416
      - 0
-     - 18.1 s
+     - 160 s
 
 The flipped-bit replay reports exactly the flipped bit on both levels.
 
@@ -618,7 +618,7 @@ flush pattern.
      - 10 of 10
      - 10 of 10
      - 0 and 0
-     - 50 to 90 s
+     - 56 to 91 s
    * - top
      - 10 of 10
      - 10 of 10
