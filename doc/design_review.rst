@@ -4,10 +4,10 @@ Design review
 The plan was read against the requirements before design work, with only
 the requirements and the plan at hand. Concrete cases were worked through
 it, and only faults that a case could show are listed. A second reading of
-the plan against the requirements added cases S1 to S6. Each
-row gives the failing case, its severity, the fix now in the plan or the
-reason for none, and the test or run that covers it. Bench runs are named
-by their ``+test`` argument.
+the plan against the requirements added cases S1 to S6, and the memory
+fault runs after layout added S7. Each row gives the failing case, its
+severity, the fix now in the plan or the reason for none, and the test or
+run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,15 @@ by their ``+test`` argument.
      - The fabric domain keeps the hold while BIST runs, and RUN answers
        only after both are released.
      - bench ``bist`` (RUN during a test)
+   * - S7
+     - An ignored mask on an even byte, and a read port whose address bit
+       0 is stuck, pass the BIST: the mask pass wrote each even byte outside
+       its mask with the value it held, and with solid data the
+       neighbouring word holds the expected value. Found by the memory
+       fault runs after layout.
+     - serious
+     - A mask element writes the even bytes against their mask while they
+       hold ones, and March C- writes odd words inverted (interface, BIST
+       data register).
+     - ``make bist-faults`` (every fault kind fails its macro alone);
+       sign-off's planted faults

@@ -164,3 +164,59 @@ run.
      - -
      - -
      - ``signoff_2.rst``
+   * - density-1
+     - e685df8
+     - tile
+     - routed with a placement density of 0.55, compared with 0.62
+     - +5.9 (flow)
+     - 0
+     - +4.3 (flow)
+     - none
+     - 0
+     - 4,425 cells (54%)
+     - ``signoff_4.rst``
+   * - top-5
+     - e549f62
+     - top
+     - routed after the BIST sequencer change (layout of 13eef81),
+       sign-off less the function group (partial)
+     - 0 at latches, met (105 of 105 slack items)
+     - 0
+     - +16.7 (sign-off)
+     - none
+     - 0
+     - 3,856 cells, 421.2 x 261.36 die
+     - ``signoff_4.rst``
+   * - signoff-4
+     - 7e73d63
+     - tile
+     - routed (layout of 67942b1), whole sign-off, SIGNOFF PASS
+     - +31.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - none
+     - 0
+     - 4,330 cells (53.0%)
+     - ``signoff_4.rst``
+   * - signoff-4
+     - 7e73d63
+     - top
+     - routed (layout of 13eef81), whole sign-off, SIGNOFF PASS
+     - 0 at latches, met (105 of 105 slack items)
+     - 0
+     - +16.7 (sign-off)
+     - none
+     - 0
+     - 3,856 cells, 421.2 x 261.36 die
+     - ``signoff_4.rst``
+   * - flat-4
+     - 7e73d63
+     - both
+     - flat timing of the final netlists, 5 modes, SS and FF
+     - met
+     - 0
+     - +9
+     - -
+     - -
+     - -
+     - ``signoff_4.rst``

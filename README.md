@@ -15,52 +15,62 @@ registers, commands and the outcome wherever requests meet). The design
 review is `doc/design_review.rst`, the integration notes
 `doc/integration.rst`, and the runs that decided something are in `runs/`.
 
-**Status.** Both levels are routed at full size on their designed
-floorplans, with no router DRC marker, on the layouts of commit 67942b1.
-The tile is signed off: its whole run gives SIGNOFF PASS (run signoff-3,
-commit 216788e for the bench). The top's whole run (signoff-2) passed every
-check but `levels`, which failed only because the tile's run of the time
-had failed its mutants; after the tile's pass, `--only levels` passes. A
-whole top run with all checks passing in one run has not been made yet, so
-the top is not signed off. The project's own checks (flat timing of both
-levels with their parasitics, scan shift, four-state reset, BIST on the
-netlist, SLVT share, IR split, floorplan and chains) all pass on the final
-netlists. `signoff/pending` lists what is known to fail.
+**Status.** Both levels are signed off on commit 7e73d63: the tile's whole
+run (signoff-4) and the top's whole run (signoff-4) each end with SIGNOFF
+PASS, on the tile's layout of 67942b1 and the top's layout after the BIST
+sequencer change. The project's own checks (flat timing of both levels with
+their parasitics, scan shift, four-state reset, BIST on the netlist, SLVT
+share, IR split, hand-off views, floorplan and chains) pass on that
+commit's final netlists. The scan patterns and the BIST vectors replay on
+the final netlists without a mismatch. `signoff/pending` lists the one
+miss, the spine's stuck-at coverage (68.6% against the usual 95%), which
+the register files limit. Run records are in `runs/signoff_4.rst`.
 
-**RTL freeze.** The RTL is frozen at commit 79189de; no RTL file has changed
-since. From here an RTL change needs a reason from a report, a review or a
-failing test. The tile's outline is a 95.04 um square (90.72 um core) with
-4,330 um2 of cells, 53.0% of the core, after routing (signoff-2).
+**RTL freeze.** The RTL was frozen at commit 79189de. It changed once
+since, at 1927378, in the BIST sequencer alone: the memory fault runs
+showed that an ignored mask on an even byte and a read address bit 0 stuck
+at either value escaped the test. The tile's RTL is unchanged. The tile's
+outline is a 95.04 um square (90.72 um core) with 4,330 um2 of cells, 53.0%
+of the core, after routing.
 
 ## Targets
 
+Figures from the whole runs name their run; signoff-4 is at commit 7e73d63
+for both levels, and own checks ran on that commit's final netlists.
+
 | target | limit | measured | from |
 |---|---|---|---|
-| element evaluations per cycle | 1,024 | 1,024 | signoff-2 (bench `workload`), commit 67942b1 |
-| element to element inside a tile | 1 cycle | 1 | signoff-2 (top bench `latency`), commit 67942b1 |
-| element to element across tiles | at most 5 cycles | 4 | signoff-2 (top bench `latency`), commit 67942b1 |
-| BIST, all 8 macros, both ports and masks | under 3,000 cycles | 1,684 (upper bound seen from the TAP) | signoff-2 (top bench `bist`), commit 67942b1 |
-| coverage of lines and branches | 90% | 100% and 100%, tile and top | signoff-2, commit 67942b1 |
-| mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% (18 of 20) | signoff-2 (top), commit 67942b1 |
-| mutants caught in the tile | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | signoff-3 (tile), commit 216788e |
-| tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | signoff-2 and signoff-3 (tile `size`, `placement`), commits 67942b1 and 216788e |
-| spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 14,429 synthesized (30,826 placed with scan, trees and repair) | signoff-2 (top `size`, `placement`), commit 67942b1 |
-| tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps at sign-off | signoff-2 (tile), commit 67942b1 |
-| router DRC and sign-off DRC, both levels | 0 | 0 markers, 0 violations | signoff-2 (top), signoff-3 (tile) |
-| tile hold at FF, every mode | >= 0 | +3.7 ps at sign-off, beyond a 75 ps test-mode pin-skew budget between its trees | signoff-2 (tile), commit 67942b1 |
-| tile utilization | 52% routed | 53.0% (4,330 of 8,230 um2) | signoff-2 (tile), commit 67942b1 |
-| tile static IR drop | 0.4% per rail | 0.061% | signoff-2 (tile), commit 67942b1 |
-| tile power, bench workload at TT | - | 4.98 mW | signoff-2 (tile), commit 67942b1 |
-| top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +16.6 ps) | signoff-2 (top), commit 67942b1 |
-| top static IR drop | 2.0% per rail | 1.12% (7.9 mV), fed from the 50 um bump array | signoff-2 (top), commit 67942b1 |
-| top power, bench workload at TT | - | 67.1 mW, of which the tiles 63.6 | signoff-2 (top), commit 67942b1 |
-| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.18% (tile 0.061% + top 1.123%) | own check `check-ir-split`, commit 67942b1 |
-| flat timing across the hierarchy, 5 modes, SS and FF | >= 0 | setup met, hold +9 ps at FF and +34 ps at SS; tile pin skew 47 ps at FF and 65 ps at SS against 75 | own check `check-flat-timing`, commit 67942b1 |
-| SLVT share | at most 35% | 0% (RVT and LVT only; LVT 7.8% of all cells) | own check `check-vt-share`, commit 67942b1 |
-| scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,598 to 1,603 (0.3%) | own checks `check-scan-shift` and `check_floorplan.py`, commit 67942b1 |
-| scan shift through every chain | all chains | passes on the final tile and top netlists | own check `check-scan-shift`, commit 67942b1 |
-| control outputs known after reset | all | passes on the RTL and the final netlists | own check `check-reset-x`, commit 67942b1 |
-| BIST on the final netlist | passes | passes, all 8 macros | own check `check-bist-netlist`, commit 67942b1 |
+| element evaluations per cycle | 1,024 | 1,024 | signoff-4 (bench `workload`) |
+| element to element inside a tile | 1 cycle | 1 | signoff-4 (top bench `latency`) |
+| element to element across tiles | at most 5 cycles | 4 | signoff-4 (top bench `latency`) |
+| BIST, all 8 macros, both ports and masks | under 3,000 cycles | 1,555 from the start request to done on the final netlist (the bench's TAP polling sees done within 1,684) | own check `bist-replay`, commit 7e73d63; signoff-4 (top bench `bist`) |
+| BIST fault detection | each planted fault fails its macro alone | 96 of 96 cases: 9 fault kinds on all 8 macros of the RTL and 2 of the netlist | `make bist-faults`, commit 7e73d63 |
+| coverage of lines and branches | 90% | 100% and 100%, tile and top | signoff-4 |
+| mutants caught in the tile | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff-4 (tile) |
+| mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); both survivors are argued equivalent in the run record | signoff-4 (top) |
+| tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | signoff-4 (tile `size`, `placement`) |
+| spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 14,432 synthesized (30,905 placed with scan, trees and repair) | signoff-4 (top `size`, `placement`) |
+| tile outline | 9,000 to 9,100 um2 | 9,032.6 um2 (95.04 um square) | signoff-4 (tile `goals`) |
+| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | signoff-4 (top `goals`) |
+| tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps | signoff-4 (tile) |
+| tile hold at FF, every mode | >= 0 | +3.7 ps, beyond a 75 ps test-mode pin-skew budget between its trees | signoff-4 (tile) |
+| tile utilization | 52% routed | 53.0% (4,330 of 8,230 um2) | signoff-4 (tile) |
+| tile static IR drop | 0.4% per rail | 0.061% | signoff-4 (tile) |
+| tile power, bench workload at TT | - | 4.95 mW | signoff-4 (tile) |
+| top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +16.7 ps) | signoff-4 (top) |
+| top static IR drop | 2.0% per rail | 1.13% (7.9 mV) on VDD, 0.99% on VSS, fed from the 50 um bump array | signoff-4 (top) |
+| top power, bench workload at TT | - | 66.7 mW, of which the tiles and register files 63.6 | signoff-4 (top) |
+| router DRC and sign-off DRC, both levels | 0 | 0 markers, 0 violations | signoff-4 |
+| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.19% (tile 0.061% + top 1.129%) | own check `check-ir-split` on the signoff-4 reports |
+| flat timing across the hierarchy, 5 modes, SS and FF | >= 0 | setup met, hold +9 ps at FF and +33 ps at SS; tile pin skew at most 53 ps at FF and 73.7 ps at SS against 75 | own check `check-flat-timing`, commit 7e73d63 |
+| SLVT share | at most 35% | 0% (RVT and LVT only; LVT 8.2% of all cells) | own check `check-vt-share`, commit 7e73d63 |
+| scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,598 to 1,603 (0.3%) | own checks `check-scan-shift` and `check_floorplan.py` on the routed DEFs, chain lists in `handoff/scan`, commit 7e73d63 |
+| scan shift through every chain | all chains | passes on the final tile and top netlists | own check `check-scan-shift`, commit 7e73d63 |
+| scan patterns on the final netlists | no mismatch | tile 2,306 patterns, top 530, every scan-out bit compared, no mismatch | `make scan-replay`, commit fde4a87 |
+| stuck-at coverage | 95%, the usual hand-off aim | tile 97.70%; spine 68.59% (pending: 26.6% of its faults lie at the register files) | `make scan-coverage`, commit fde4a87 |
+| control outputs known after reset | all | passes on the RTL and the final netlists | own check `check-reset-x`, commit 7e73d63 |
+| BIST on the final netlist | passes | passes, all 8 macros | own checks `check-bist-netlist` and `bist-replay`, commit 7e73d63 |
+| hand-off timing views against the routed top | within 2 ps | 146 of 146 arcs | own check `check-views`, commit 7cc3086 |
 
 ## Using the repository
 
@@ -74,9 +84,20 @@ equivalence and the flat-timing check are named in `tools/README.rst`.
 | `scripts/check.sh` | the test command that CI runs: the model's and scripts' own tests, the bench, coverage and mutants, the tile through global placement with its equivalence and floorplan checks, and the early sign-off of both levels |
 | `make place` | both levels through detailed placement |
 | `make final` | both levels routed, through the ECO stage, filled, with GDS |
-| `make signoff` | the whole sign-off of the tile and the top, then the project's own checks (`make own-checks`) |
+| `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of the tile and the top, then the project's own checks (`make own-checks`) |
+| `make handoff` | writes the hand-off views of `efpga_top` from the final layouts into `build/handoff`: abstract, Liberty at SS, TT and FF for the functional and test modes, the SDC of each mode, both netlists, parasitics and the GDS; `make handoff-update` copies the abstract and Liberty into `handoff/` |
+| `make check-views` | compares port arcs of every timing view with the routed top's own timing |
+| `make scan-patterns`, `make scan-replay` | writes the flush and capture patterns of both levels with their expected responses, the tester files, and replays them on the final netlists |
+| `make scan-coverage` | stuck-at fault simulation of the tile and the spine with the capture patterns |
+| `make scan-chains` | writes the chain lists in `handoff/scan` from the final netlists |
+| `make bist-vectors`, `make bist-replay`, `make bist-faults` | writes the BIST's TAP vectors, replays them on the final netlists, and plants each memory fault kind one macro at a time |
 | `make bump-sources` | regenerates the top's bump feed points for sign-off's IR drop (`signoff/efpga_top.sources.toml`) |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
+
+The hand-off is `handoff/` (the abstract, the timing views and the chain
+lists, each written by its make target), the views that `make handoff`
+builds, the production test in `doc/production_test.rst` with its pattern
+and vector files from the make targets above, and the integration notes.
 
 `build/` holds every result and is never committed. Each stage reruns when
 the content of its inputs changes.
