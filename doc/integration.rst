@@ -306,13 +306,8 @@ so each rail has 20 bumps.
 The figures below come from the sign-off runs in "Closure: whole sign-off
 of both levels on one commit" (``runs/``), on the bench's peak workload at
 TT with ``cfg_clk`` at 5 ns. The register files count with 1.2 mW each, so
-power and drop are estimates. The tile's figures are those of its whole
-run there, on the tile's layout of commit 67942b1.
-
-The top's whole run on its new layout has no figures recorded yet. The rows
-marked **pending** still give the figures of the second pass ("Second
-sign-off pass of both levels" in ``runs/``), on the top's layout before the
-BIST sequencer change, and must be replaced with those of the new run.
+power and drop are estimates. Both whole runs are at commit 7e73d63, the
+tile's on its layout of commit 67942b1.
 
 .. list-table::
    :header-rows: 1
@@ -321,20 +316,19 @@ BIST sequencer change, and must be replaced with those of the new run.
      - measured
      - limit
    * - power of the macro at TT
-     - **pending** (second pass: 67.1 mW, of which 63.6 mW in the tile and
-       register-file macros)
+     - 66.7 mW, of which 63.6 mW in the tile and register-file macros
      - none
    * - power of one tile at TT
      - 4.95 mW
      - none
    * - static drop in the top, VDD / VSS
-     - **pending** (second pass: 1.12% (7.9 mV) / 0.99% (7.0 mV))
+     - 1.13% (7.9 mV) / 0.99% (7.0 mV)
      - 2.0%
    * - static drop in the tile
      - 0.061% (0.43 mV)
      - 0.4%
    * - both levels together
-     - **pending** (second pass: 1.18%)
+     - 1.19%
      - 2.4% (3% at 1.25 times the workload)
 
 The drop is measured from ideal supplies at the bump pads, so the drop in
@@ -468,12 +462,9 @@ Physical
 Open points
 -----------
 
-* The top is not signed off yet (see the README). The views were written
-  again from the top's final layout after the BIST sequencer change and
-  committed (commit 7cc3086), but the top's whole run, which compares them
-  with those it builds, has not been recorded yet.
-* The top's power and drop figures above are those of the second pass and
-  must be replaced with the new run's.
+* The views were written again from the top's final layout after the BIST
+  sequencer change (commit 7cc3086), and the top's whole run compares them
+  with those it builds (``rebuilt``, 7 of 7).
 * The view check samples a dozen ports of each view, not all 349.
 * Sign-off holds ``scan_en`` constant in its shift and capture modes, so the
   ``scan_en`` arcs of the test views were judged only by the view check,
