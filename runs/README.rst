@@ -220,3 +220,25 @@ run.
      - -
      - -
      - ``signoff_4.rst``
+   * - release-1.0
+     - e26d92f
+     - tile
+     - ``--release``, SIGNOFF PASS
+     - +31.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - none
+     - 0
+     - 4,330 cells (53.0%)
+     - ``release_1_0.rst``
+   * - release-1.0
+     - e26d92f
+     - top
+     - ``--release``, SIGNOFF PASS
+     - 0 at latches, met (105 of 105 slack items)
+     - 0
+     - +16.7 (sign-off)
+     - none
+     - 0
+     - 3,856 cells, 421.2 x 261.36 die
+     - ``release_1_0.rst``

@@ -26,6 +26,11 @@ the final netlists without a mismatch. `signoff/pending` lists the one
 miss, the spine's stuck-at coverage (68.6% against the usual 95%), which
 the register files limit. Run records are in `runs/signoff_4.rst`.
 
+**Release 1.0** is commit e26d92f, whose design files equal 7e73d63's:
+`signoff run --release` gives SIGNOFF PASS on both levels there, with the
+release-only memory fault planted at the top. The release record
+(`runs/release_1_0.rst`) lists what is delivered and the misses above.
+
 **RTL freeze.** The RTL was frozen at commit 79189de. It changed once
 since, at 1927378, in the BIST sequencer alone: the memory fault runs
 showed that an ignored mask on an even byte and a read address bit 0 stuck
@@ -66,7 +71,7 @@ for both levels, and own checks ran on that commit's final netlists.
 | SLVT share | at most 35% | 0% (RVT and LVT only; LVT 8.2% of all cells) | own check `check-vt-share`, commit 7e73d63 |
 | scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,598 to 1,603 (0.3%) | own checks `check-scan-shift` and `check_floorplan.py` on the routed DEFs, chain lists in `handoff/scan`, commit 7e73d63 |
 | scan shift through every chain | all chains | passes on the final tile and top netlists | own check `check-scan-shift`, commit 7e73d63 |
-| scan patterns on the final netlists | no mismatch | tile 2,306 patterns, top 530, every scan-out bit compared, no mismatch | `make scan-replay`, commit fde4a87 |
+| scan patterns on the final netlists | no mismatch | tile 2,306 patterns (14,083,971 bits), top 531 (27,242,416 bits), every scan-out bit compared, no mismatch | `make scan-replay`, commit 5110f60 |
 | stuck-at coverage | 95%, the usual hand-off aim | tile 97.70%; spine 68.59% (pending: 26.6% of its faults lie at the register files) | `make scan-coverage`, commit fde4a87 |
 | control outputs known after reset | all | passes on the RTL and the final netlists | own check `check-reset-x`, commit 7e73d63 |
 | BIST on the final netlist | passes | passes, all 8 macros | own checks `check-bist-netlist` and `bist-replay`, commit 7e73d63 |
