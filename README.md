@@ -41,7 +41,9 @@ of the core, after routing.
 ## Targets
 
 Figures from the whole runs name their run; signoff-4 is at commit 7e73d63
-for both levels, and own checks ran on that commit's final netlists.
+for both levels. The own checks named with 7e73d63 ran at e26d92f, whose
+design files equal 7e73d63's, on the final netlists and parasitics of that
+design.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -75,7 +77,7 @@ for both levels, and own checks ran on that commit's final netlists.
 | stuck-at coverage | 95%, the usual hand-off aim | tile 97.70%; spine 68.59% (pending: 26.6% of its faults lie at the register files) | `make scan-coverage`, commit fde4a87 |
 | control outputs known after reset | all | passes on the RTL and the final netlists | own check `check-reset-x`, commit 7e73d63 |
 | BIST on the final netlist | passes | passes, all 8 macros | own checks `check-bist-netlist` and `bist-replay`, commit 7e73d63 |
-| hand-off timing views against the routed top | within 2 ps | 146 of 146 arcs | own check `check-views`, commit 7cc3086 |
+| hand-off timing views against the routed top | within 2 ps | 146 of 146 arcs | own check `check-views`, commit 7e73d63 (views of 7cc3086) |
 
 ## Using the repository
 
