@@ -81,7 +81,19 @@ Listed misses
 * Two top mutants survive, argued equivalent in "Closure: whole sign-off of
   both levels on one commit"; sign-off's own proof of them did not run.
 * The tile's test-mode pin skew at SS is 73.7 ps against a 75 ps budget.
-* ``make signoff`` from a clean checkout has not been timed; the release
-  runs used the saved, content-stamped stage databases.
+* ``make signoff`` from a clean checkout was not run whole. Its layout part
+  was: see Rebuild below.
 * Power and IR drop rest on the register file's 1.2 mW estimate, and its
   timing on a typical view with a 10% derate.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A fresh clone of commit 72b172b with an empty ``build/`` ran ``make
+THREADS=8 final`` in 682 s on this machine (15 cores). Both levels' final
+DEF, netlist and parasitics are byte for byte those that the release runs
+signed off. Each GDS has the same records, and differs only in the date
+fields of its library and structure headers (1 and 111 records in the
+tile's, 1 and 176 in the top's). Sign-off reads these files, so a whole
+run on the rebuilt layouts would give the same figures; it was not run,
+since the two whole runs and the two release runs take about 2.5 hours.

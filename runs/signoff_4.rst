@@ -389,5 +389,6 @@ Not run or still open
   ring controller that releases the fabric after one quiet cycle instead
   of four is caught by no bench run.
 * The tile's pin skew margin of 1.3 ps at SS, above.
-* ``make signoff`` from a clean checkout was not run in this pass; the
-  layouts came from the stages' saved databases, each stage content-stamped.
+* ``make signoff`` from a clean checkout was not run whole. A fresh clone
+  rebuilt both layouts with ``make final`` in 682 s, byte for byte equal
+  but for the GDS date fields (release record).
