@@ -29,7 +29,11 @@ the register files limit. Run records are in `runs/signoff_4.rst`.
 **Release 1.0** is commit e26d92f, whose design files equal 7e73d63's:
 `signoff run --release` gives SIGNOFF PASS on both levels there, with the
 release-only memory fault planted at the top. The release record
-(`runs/release_1_0.rst`) lists what is delivered and the misses above.
+(`runs/release_1_0.rst`) lists what is delivered and the misses above. A
+clean checkout rebuilds both layouts with `make final` in 682 s, with the
+same DEF, netlists and parasitics as those signed off; the whole
+`make signoff` after it (about 2.5 hours more) was not run from a clean
+checkout.
 
 **RTL freeze.** The RTL was frozen at commit 79189de. It changed once
 since, at 1927378, in the BIST sequencer alone: the memory fault runs
