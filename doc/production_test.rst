@@ -618,19 +618,20 @@ flush pattern.
      - 10 of 10
      - 10 of 10
      - 0 and 0
-     - 56 to 91 s
+     - 70 to 85 s
    * - top
      - 10 of 10
      - 10 of 10
-     - 2 and 2
-     - 16 to 30 s
+     - 0 and 3
+     - 117 to 197 s
 
-At the top, two faults that the generator lists as undetected, one on a
-path from the register files and one that needs state outside the chains,
-do change a bit in the simulator. Two detected faults show a wrong bit
-some patterns before the generator's first certain detection. In all four
-the generator has an unknown difference at or before that pattern, so its
-coverage is pessimistic there rather than wrong.
+The tile's undetected samples are all faults that the generator proves
+untestable with one capture pulse, and none of them mismatches. At the top,
+three faults that the generator lists as undetected because they need
+known register-file outputs do change a bit in the simulator. In all three
+the generator states an unknown difference at or before that pattern, so
+the simulator decides a bit that the generator leaves unknown, and the
+generator's coverage is pessimistic there rather than wrong.
 
 Coverage
 --------
