@@ -52,4 +52,7 @@ scan-fault-confirm: $(REPLAY_LEVELS:%=$(REPLAY_DIR)/%.stil) $(CELL_MODELS)
 	    $(foreach level,$(REPLAY_LEVELS),--level $(level) $(REPLAY_DIR)/$(level).stil $(subst {level},$(level),$(REPLAY_FAULTS))) \
 	    $(replay_inputs) --output $(REPLAY_DIR)/faults | tee $(REPLAY_DIR)/faults.txt
 
+# The scan test must pass on the final netlists before a hand-off.
+OWN_CHECKS += scan-replay
+
 .DEFAULT_GOAL := $(scan_replay_default_goal)
