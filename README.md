@@ -20,8 +20,9 @@ run (signoff-4) and the top's whole run (signoff-4) each end with SIGNOFF
 PASS, on the tile's layout of 67942b1 and the top's layout after the BIST
 sequencer change. The project's own checks (flat timing of both levels with
 their parasitics, scan shift, four-state reset, BIST on the netlist, SLVT
-share, IR split, hand-off views, floorplan and chains) pass on that
-commit's final netlists. The scan patterns and the BIST vectors replay on
+share, IR split, hand-off views, BIST vectors, floorplan and chains) pass
+on that commit's final netlists, and `make own-checks` now also replays
+the scan tester files, which passed on their own run. The scan patterns and the BIST vectors replay on
 the final netlists without a mismatch. `signoff/pending` lists the one
 miss, the spine's stuck-at coverage (68.6% against the usual 95%), which
 the register files limit. Run records are in `runs/signoff_4.rst`.
