@@ -51,6 +51,21 @@ Runs behind the release
      - e26d92f and 7e73d63
      - 111 ``tdo`` bits, 1,555 cycles; 96 of 96 fault cases
 
+The last lines of the two release runs:
+
+::
+
+    tile  PASS  mutants      2 of 2 items passed (30 of 30, 20 of 20)
+          PASS  record       16 of 16 items passed
+          SIGNOFF PASS efpga_tile: 28 passed; not applicable: frozen,
+                macros, antenna, rebuilt, levels, faults
+    top   PASS  mutants      2 of 2 items passed (29 of 30, 19 of 20)
+          PASS  faults       5 of 5 items passed
+                sram_read_address: the command exited with 2 and printed
+                '(result.fail[3]): expected 0, got 1'
+          PASS  record       19 of 19 items passed
+          SIGNOFF PASS efpga_top: 32 passed; not applicable: frozen, antenna
+
 The top's release run plants the fifth memory fault too (a stuck read
 address bit in block RAM 3, replayed on the final netlists), which only a
 release runs.

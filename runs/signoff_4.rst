@@ -344,6 +344,14 @@ chain, in ``shift`` at FF, both behind the root clock gate:
      - 1,425
      - 1,555
 
+Pictures
+--------
+
+``efpga_top_routed.png`` is the top's final layout that signoff-4 signed
+off (written by ``make final``, reduced to 1000 pixels).
+``efpga_tile_routed.png`` is the tile's layout of 67942b1, the one that
+signoff-4 signed off, unchanged since.
+
 Own checks
 ----------
 

@@ -52,28 +52,28 @@ design.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| element evaluations per cycle | 1,024 | 1,024 | signoff-4 (bench `workload`) |
-| element to element inside a tile | 1 cycle | 1 | signoff-4 (top bench `latency`) |
-| element to element across tiles | at most 5 cycles | 4 | signoff-4 (top bench `latency`) |
+| element evaluations per cycle | 1,024 | 1,024 | signoff-4 (bench `workload`), commit 7e73d63 |
+| element to element inside a tile | 1 cycle | 1 | signoff-4 (top bench `latency`), commit 7e73d63 |
+| element to element across tiles | at most 5 cycles | 4 | signoff-4 (top bench `latency`), commit 7e73d63 |
 | BIST, all 8 macros, both ports and masks | under 3,000 cycles | 1,555 from the start request to done on the final netlist (the bench's TAP polling sees done within 1,684) | own check `bist-replay`, commit 7e73d63; signoff-4 (top bench `bist`) |
 | BIST fault detection | each planted fault fails its macro alone | 96 of 96 cases: 9 fault kinds on all 8 macros of the RTL and 2 of the netlist | `make bist-faults`, commit 7e73d63 |
-| coverage of lines and branches | 90% | 100% and 100%, tile and top | signoff-4 |
-| mutants caught in the tile | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff-4 (tile) |
-| mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); both survivors are argued equivalent in the run record | signoff-4 (top) |
-| tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | signoff-4 (tile `size`, `placement`) |
-| spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 14,432 synthesized (30,905 placed with scan, trees and repair) | signoff-4 (top `size`, `placement`) |
-| tile outline | 9,000 to 9,100 um2 | 9,032.6 um2 (95.04 um square) | signoff-4 (tile `goals`) |
-| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | signoff-4 (top `goals`) |
-| tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps | signoff-4 (tile) |
-| tile hold at FF, every mode | >= 0 | +3.7 ps, beyond a 75 ps test-mode pin-skew budget between its trees | signoff-4 (tile) |
-| tile utilization | 52% routed | 53.0% (4,330 of 8,230 um2) | signoff-4 (tile) |
-| tile static IR drop | 0.4% per rail | 0.061% | signoff-4 (tile) |
-| tile power, bench workload at TT | - | 4.95 mW | signoff-4 (tile) |
-| top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +16.7 ps) | signoff-4 (top) |
-| top static IR drop | 2.0% per rail | 1.13% (7.9 mV) on VDD, 0.99% on VSS, fed from the 50 um bump array | signoff-4 (top) |
-| top power, bench workload at TT | - | 66.7 mW, of which the tiles and register files 63.6 | signoff-4 (top) |
-| router DRC and sign-off DRC, both levels | 0 | 0 markers, 0 violations | signoff-4 |
-| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.19% (tile 0.061% + top 1.129%) | own check `check-ir-split` on the signoff-4 reports |
+| coverage of lines and branches | 90% | 100% and 100%, tile and top | signoff-4, commit 7e73d63 |
+| mutants caught in the tile | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff-4 (tile), commit 7e73d63 |
+| mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); both survivors are argued equivalent in the run record | signoff-4 (top), commit 7e73d63 |
+| tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | signoff-4 (tile `size`, `placement`), commit 7e73d63 |
+| spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 14,432 synthesized (30,905 placed with scan, trees and repair) | signoff-4 (top `size`, `placement`), commit 7e73d63 |
+| tile outline | 9,000 to 9,100 um2 | 9,032.6 um2 (95.04 um square) | signoff-4 (tile `goals`), commit 7e73d63 |
+| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | signoff-4 (top `goals`), commit 7e73d63 |
+| tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps | signoff-4 (tile), commit 7e73d63 |
+| tile hold at FF, every mode | >= 0 | +3.7 ps, beyond a 75 ps test-mode pin-skew budget between its trees | signoff-4 (tile), commit 7e73d63 |
+| tile utilization | 52% routed | 53.0% (4,330 of 8,230 um2) | signoff-4 (tile), commit 7e73d63 |
+| tile static IR drop | 0.4% per rail | 0.061% | signoff-4 (tile), commit 7e73d63 |
+| tile power, bench workload at TT | - | 4.95 mW | signoff-4 (tile), commit 7e73d63 |
+| top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +16.7 ps) | signoff-4 (top), commit 7e73d63 |
+| top static IR drop | 2.0% per rail | 1.13% (7.9 mV) on VDD, 0.99% on VSS, fed from the 50 um bump array | signoff-4 (top), commit 7e73d63 |
+| top power, bench workload at TT | - | 66.7 mW, of which the tiles and register files 63.6 | signoff-4 (top), commit 7e73d63 |
+| router DRC and sign-off DRC, both levels | 0 | 0 markers, 0 violations | signoff-4, commit 7e73d63 |
+| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.19% (tile 0.061% + top 1.129%) | own check `check-ir-split` on the signoff-4 reports, commit 7e73d63 |
 | flat timing across the hierarchy, 5 modes, SS and FF | >= 0 | setup met, hold +9 ps at FF and +33 ps at SS; tile pin skew at most 53 ps at FF and 73.7 ps at SS against 75 | own check `check-flat-timing`, commit 7e73d63 |
 | SLVT share | at most 35% | 0% (RVT and LVT only; LVT 8.2% of all cells) | own check `check-vt-share`, commit 7e73d63 |
 | scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,598 to 1,603 (0.3%) | own checks `check-scan-shift` and `check_floorplan.py` on the routed DEFs, chain lists in `handoff/scan`, commit 7e73d63 |
