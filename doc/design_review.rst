@@ -4,10 +4,11 @@ Design review
 The plan was read against the requirements before design work, with only
 the requirements and the plan at hand. Concrete cases were worked through
 it, and only faults that a case could show are listed. A second reading of
-the plan against the requirements added cases S1 to S6, and the memory
-fault runs after layout added S7. Each row gives the failing case, its
-severity, the fix now in the plan or the reason for none, and the test or
-run that covers it. Bench runs are named by their ``+test`` argument.
+the plan against the requirements added cases S1 to S6, the memory fault
+runs after layout added S7, and the ring controller's unit bench S8. Each
+row gives the failing case, its severity, the fix now in the plan or the
+reason for none, and the test or run that covers it. Bench runs are named
+by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -65,11 +66,11 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - Readback rotates the ring under a running fabric, so user state
        cannot be resumed.
      - serious
-     - Shifting only with the fabric held or its root clock gated; restart
-       and release 4 ``cfg_clk`` cycles after the last shift; a load waits
-       for the hold acknowledge.
+     - Shifting only with the fabric held or its root clock gated; the
+       fabric freed 4 ``cfg_clk`` cycles after the last shift at the
+       earliest; a load waits for the hold acknowledge.
      - bench ``readback`` (stop, capture, readback twice, resume against
-       the model)
+       the model); ``make check-settle`` (the controller's unit bench)
    * - R7
      - ``tdo`` launched on the falling edge leaves no time inside the
        macro against the 10 ns budget.
@@ -190,3 +191,16 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        data register).
      - ``make bist-faults`` (every fault kind fails its macro alone);
        sign-off's planted faults
+   * - S8
+     - The plan said that the clock restarts at least 4 ``cfg_clk`` cycles
+       after the last shift. A readback under a hold and a stop restarts
+       the clock as the readback begins, since the pending restart waits
+       only for the hold acknowledge and the quiet count. Found by the
+       controller's unit bench.
+     - minor
+     - None in the design: the fabric is held and acknowledged then, so
+       its flops take their reset value. The plan and interface now state
+       the rule as the design keeps it: the fabric is freed (clock running
+       and hold released) at least 4 cycles after the last shift.
+     - ``make check-settle`` (a shift only while held or stopped, and the
+       fabric freed 4 cycles after the last shift at the earliest)

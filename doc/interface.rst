@@ -347,8 +347,9 @@ It reaches the tiles through two registers, and the acknowledge returns only
 after the hold has reached every tile and the block RAM enable register. The
 stop gates the fabric root clock, so user state is kept. RUN after a STOP
 resumes the user design exactly where it stopped; RUN after a LOAD or HOLD
-starts it from reset. The clock restart and the hold release both come at
-least 4 ``cfg_clk`` cycles after the last shift.
+starts it from reset. The fabric is freed (clock running and hold released)
+at least 4 ``cfg_clk`` cycles after the last shift; the clock may restart
+earlier under an acknowledged hold, as during a load.
 
 While BIST runs, the fabric domain keeps the fabric held and its clock
 running, whatever the controller asks. A RUN during BIST therefore answers

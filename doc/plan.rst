@@ -245,10 +245,18 @@ with tile (x, 1), block RAM 2x + 1 and ``soc_out[64]`` to ``soc_out[127]``.
 
 Configuration bits drive fabric logic continuously. The controller shifts
 only with the fabric held in reset (clock running) or with its root clock
-gated, and restarts or releases it at least 4 ``cfg_clk`` cycles after the
-last shift. In normal operation the bits are therefore quasi-static: a path
-from a configuration flop into a ``fabric_clk`` flop is never captured
-within 4 ``cfg_clk`` cycles (20 ns) of a change. This is the one written
+gated, and frees the fabric (clock running and hold released) at least 4
+``cfg_clk`` cycles after the last shift. The clock may restart under an
+acknowledged hold at any time, even as a readback begins, since held flops
+take their reset value whatever the configuration. In normal operation the
+bits are therefore quasi-static: a path from a configuration flop into a
+``fabric_clk`` flop is never captured within 4 ``cfg_clk`` cycles (20 ns) of
+a change. Two parts of the controller each keep the 4 cycles alone: the
+settling count of 4 quiet cycles, and the flush of command bytes sent before
+an answer, which lets a RUN act no earlier than 4 cycles after the last
+shift of a load or readback. With both, the fabric is freed 5 cycles after
+the last shift at the earliest. The unit bench of ``make check-settle``
+asserts the rule from random command sequences. This is the one written
 reason for the ``set_max_delay`` bound of 5.0 ns with hold cut on those
 paths in ``func``, ``config`` and ``bist``. In ``shift`` and ``capture`` both
 trees run from ``cfg_clk``, and those paths are timed as ordinary

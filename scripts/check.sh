@@ -27,6 +27,9 @@ for test in tests/test_*.py; do
     step "$(basename "$test" .py)" python3 "$test"
 done
 
+# THE RING CONTROLLER'S SETTLING RULE (unit bench, a second)
+step settle make check-settle
+
 # SPECIFICATION, BENCH, COVERAGE AND MUTANTS
 step function signoff run signoff/efpga_top.toml -j "$JOBS" --only lock,design,bench,coverage,mutants
 

@@ -25,7 +25,7 @@ TILE_REPORT ?= build/signoff/efpga_tile/report.json
 TOP_REPORT ?= build/signoff/efpga_top/report.json
 CELL_MODELS := $(CHECKS)/models/cells.f
 
-OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-bist-netlist check-vt-share check-ir-split check-views
+OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-bist-netlist check-vt-share check-ir-split check-views check-settle
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check runs, and the target fails at the end if one did.
@@ -76,6 +76,11 @@ check-bist-netlist: $(TOP_NETLIST) $(TILE_NETLIST) $(CELL_MODELS)
 check-vt-share: $(TOP_NETLIST) $(TILE_NETLIST)
 	$(PYTHON) scripts/vt_share.py $(TOP_NETLIST) --block efpga_tile=$(TILE_NETLIST) --macro fakeregfile_128x64 \
 	    | tee $(CHECKS)/vt_share.txt
+
+# The ring controller's settling rule, on its RTL, from a unit bench.
+check-settle:
+	$(PYTHON) scripts/settle_check.py --simulate '$(SIMULATE_CHECK)' --output $(CHECKS)/settle \
+	    | tee $(CHECKS)/settle.txt
 
 check-ir-split:
 	@mkdir -p $(CHECKS)
