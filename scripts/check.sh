@@ -30,6 +30,9 @@ done
 # THE RING CONTROLLER'S SETTLING RULE (unit bench, a second)
 step settle make check-settle
 
+# EQUIVALENCE OF THE TOP'S SURVIVING MUTANTS (about 20 s)
+step mutant-equivalence make check-mutant-equivalence
+
 # SPECIFICATION, BENCH, COVERAGE AND MUTANTS
 step function signoff run signoff/efpga_top.toml -j "$JOBS" --only lock,design,bench,coverage,mutants
 

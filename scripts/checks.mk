@@ -25,7 +25,7 @@ TILE_REPORT ?= build/signoff/efpga_tile/report.json
 TOP_REPORT ?= build/signoff/efpga_top/report.json
 CELL_MODELS := $(CHECKS)/models/cells.f
 
-OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-bist-netlist check-vt-share check-ir-split check-views check-settle
+OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-bist-netlist check-vt-share check-ir-split check-views check-settle check-mutant-equivalence
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check runs, and the target fails at the end if one did.

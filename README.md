@@ -99,6 +99,7 @@ equivalence and the flat-timing check are named in `tools/README.rst`.
 | `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of the tile and the top, then the project's own checks (`make own-checks`) |
 | `make handoff` | writes the hand-off views of `efpga_top` from the final layouts into `build/handoff`: abstract, Liberty at SS, TT and FF for the functional and test modes, the SDC of each mode, both netlists, parasitics and the GDS; `make handoff-update` copies the abstract and Liberty into `handoff/` |
 | `make check-views` | compares port arcs of every timing view with the routed top's own timing |
+| `make check-mutant-equivalence` | proves the top's two surviving mutants equivalent at the ports that `tests/cases/mutant_equivalence/cases.toml` names, and two changed copies different |
 | `make check-settle` | the ring controller's unit bench: from random command sequences, resets and acknowledge delays, the ring shifts only while the fabric is held or stopped, and the fabric is freed at least 4 `cfg_clk` cycles after the last shift; two broken copies of the controller must fail it |
 | `make scan-patterns`, `make scan-replay` | writes the flush and capture patterns of both levels with their expected responses, the tester files, and replays them on the final netlists |
 | `make scan-coverage` | stuck-at fault simulation of the tile and the spine with the capture patterns |
