@@ -242,3 +242,25 @@ run.
      - 0
      - 3,856 cells, 421.2 x 261.36 die
      - ``release_1_0.rst``
+   * - clean-1
+     - 3bc0a79
+     - tile
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +31.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - none
+     - 0
+     - 4,330 cells (53.0%)
+     - ``clean_1.rst``
+   * - clean-1
+     - 3bc0a79
+     - top
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS; own checks pass
+     - 0 at latches, met (105 of 105 slack items)
+     - 0
+     - +16.7 (sign-off)
+     - none
+     - 0
+     - 3,856 cells, 421.2 x 261.36 die
+     - ``clean_1.rst``

@@ -95,9 +95,15 @@ Listed misses
   untestable in one capture cycle.
 * Two top mutants survive, argued equivalent in "Closure: whole sign-off of
   both levels on one commit"; sign-off's own proof of them did not run.
+  Both were proven equivalent after the release, by ``make
+  check-mutant-equivalence`` (commit 8f03048; "Clean checkout: make
+  signoff, and the last answers of closure").
 * The tile's test-mode pin skew at SS is 73.7 ps against a 75 ps budget.
-* ``make signoff`` from a clean checkout was not run whole. Its layout part
-  was: see Rebuild below.
+* ``make signoff`` from a clean checkout was not run whole for the
+  release. Its layout part was: see Rebuild below. It ran whole afterwards
+  as clean-1, on commit 3bc0a79, whose design files are the release's: 110
+  minutes, SIGNOFF PASS on both levels and every own check passing ("Clean
+  checkout: make signoff, and the last answers of closure").
 * Power and IR drop rest on the register file's 1.2 mW estimate, and its
   timing on a typical view with a 10% derate.
 

@@ -393,10 +393,18 @@ Not run or still open
   cycle. The production test document gives the classes.
 * The equivalence of the two surviving top mutants rests on written
   arguments and bench runs on mutated copies, not on a proof.
+  (Proven since, by ``make check-mutant-equivalence``: "Clean checkout:
+  make signoff, and the last answers of closure".)
 * A probe of the bench found one more weakness, not a sign-off mutant: a
   ring controller that releases the fabric after one quiet cycle instead
   of four is caught by no bench run.
+  (Answered since by the ring controller's unit bench, ``make
+  check-settle``: with a one-cycle count the fabric is still freed 4
+  cycles after the last shift at the earliest, since the flush of command
+  bytes sent before an answer keeps the rule alone, so that mutant is
+  equivalent with respect to the rule.)
 * The tile's pin skew margin of 1.3 ps at SS, above.
 * ``make signoff`` from a clean checkout was not run whole. A fresh clone
   rebuilt both layouts with ``make final`` in 682 s, byte for byte equal
-  but for the GDS date fields (release record).
+  but for the GDS date fields (release record). (Run whole since, as
+  clean-1.)
