@@ -18,7 +18,8 @@ module bram_macro (
     input  logic [7:0]  bist_write_mask,
     input  logic        bist_compare_valid,
     input  logic [7:0]  bist_compare_expect,
-    output logic        bist_mismatch
+    output logic        bist_mismatch,
+    input  logic        test_mode             // scan test: the test points below act
 );
 
     logic        user_write;
@@ -33,6 +34,10 @@ module bram_macro (
     logic [63:0] macro_read_data;
     logic [63:0] compare_word;
     logic        collision_q;
+    logic [87:0] macro_inputs;
+    logic [7:0]  observe_fold;
+    logic [7:0]  observe_q;
+    logic [63:0] macro_word;
 
     // USER PORT
 
@@ -66,6 +71,31 @@ module bram_macro (
         .rdata_out (macro_read_data)
     );
 
+    // TEST POINTS
+    // Scan can neither observe the register file's inputs nor set its read
+    // data. In test mode the inputs are folded by XOR into an observation
+    // register, which the scan chains unload, and the read data is replaced
+    // by that register, which they load. In functional use the register
+    // holds and the read data comes from the macro.
+    assign macro_inputs = {macro_write_enable, macro_read_enable, macro_write_address, macro_read_address,
+                           macro_write_data, macro_byte_mask};
+
+    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_fold
+        logic [10:0] fold_bits;
+        for (genvar term = 0; term < 11; term++) begin : g_term
+            assign fold_bits[term] = macro_inputs[8 * term + bit_index];
+        end
+        assign observe_fold[bit_index] = ^fold_bits;
+    end
+
+    always_ff @(posedge fabric_clk) begin
+        if (test_mode) begin
+            observe_q <= observe_fold;
+        end
+    end
+
+    assign macro_word = test_mode ? {8{observe_q}} : macro_read_data;
+
     // COLLISION ZEROS
 
     // The macro's read is undefined when the same edge writes the word, so that
@@ -77,7 +107,7 @@ module bram_macro (
         end
     end
 
-    assign read_data = collision_q ? '0 : macro_read_data;
+    assign read_data = collision_q ? '0 : macro_word;
 
     // BIST COMPARE
     for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_expect
@@ -85,7 +115,7 @@ module bram_macro (
     end
 
     always_ff @(posedge fabric_clk) begin
-        bist_mismatch <= bist_compare_valid & (macro_read_data != compare_word);
+        bist_mismatch <= bist_compare_valid & (macro_word != compare_word);
     end
 
 endmodule

@@ -284,7 +284,8 @@ module efpga_top (
             .bist_write_mask     (bist_write_mask),
             .bist_compare_valid  (bist_compare_valid),
             .bist_compare_expect (bist_compare_expect),
-            .bist_mismatch       (bist_mismatch[bram])
+            .bist_mismatch       (bist_mismatch[bram]),
+            .test_mode           (test_mode)
         );
     end
 
