@@ -5,10 +5,10 @@ The plan was read against the requirements before design work, with only
 the requirements and the plan at hand. Concrete cases were worked through
 it, and only faults that a case could show are listed. A second reading of
 the plan against the requirements added cases S1 to S6, the memory fault
-runs after layout added S7, and the ring controller's unit bench S8. Each
-row gives the failing case, its severity, the fix now in the plan or the
-reason for none, and the test or run that covers it. Bench runs are named
-by their ``+test`` argument.
+runs after layout added S7, the ring controller's unit bench S8, and the
+scan fault simulation S9. Each row gives the failing case, its severity,
+the fix now in the plan or the reason for none, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +204,14 @@ by their ``+test`` argument.
        and hold released) at least 4 cycles after the last shift.
      - ``make check-settle`` (a shift only while held or stopped, and the
        fabric freed 4 cycles after the last shift at the earliest)
+   * - S9
+     - Scan reaches 68.6% of the spine's stuck-at faults: 26.6% lie in
+       front of the register files, which scan does not observe, or behind
+       their read data, which scan does not set. Found by the fault
+       simulation of the final netlist.
+     - serious
+     - Two test points in each block RAM wrapper, active only in test
+       mode: an observation register that takes the XOR fold of the
+       memory's input pins, and a multiplexer that replaces the read data
+       with that register (plan, Test; interface, Block RAM).
+     - ``make scan-coverage``; ``make scan-replay`` on the final netlists

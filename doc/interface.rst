@@ -448,6 +448,15 @@ field from configured candidates (the plan lists them).
 * Contents after power-up are unknown. A hold or reset does not clear the
   read data either, which keeps the last word read. After a BIST the read
   data shows the BIST's last read, which is a word of zeros.
+* In test mode (``test_mode`` = 1, scan test only) the memory is still
+  written and read, but its read data is replaced by the block RAM's
+  8-bit observation register repeated eight times (bits 8i to 8i + 7 of
+  the word are the register), and the BIST compare sees that word too.
+  At each ``fabric_clk`` edge in test mode the register takes, as bit k,
+  the XOR of bits k, k + 8, ..., k + 80 of the 88-bit word {write enable,
+  read enable, write address, read address, write data, byte mask} that
+  the memory's pins see, with the byte mask as bits 0 to 7 and the write
+  enable as bit 87. In functional use the register holds.
 
 From an element driving a read address to an element receiving the data
 takes 5 advancing edges. From written data to an element reading it back

@@ -462,3 +462,15 @@ then a segment of the spine's own flops, and leaves on ``scan_out[j]``. No
 chain ends on the first stage of a synchronizer. The test protocol, the
 chain lists and the tester files are specified in "Cesme-EFPGA production
 test".
+
+Scan can neither load a register file nor observe one in a single capture
+cycle, so each block RAM wrapper has two test points, active only with
+``test_mode`` set. An 8-bit observation register takes the XOR fold of the
+88 bits at the memory's input pins, and the read data is replaced by that
+register repeated eight times. The observation register is scanned like
+every other flop, so it both observes the logic in front of the memory and
+sets the logic behind it. In functional mode it holds and the multiplexer
+passes the memory's read data; the functional constraints hold
+``test_mode`` at 0, so the test points add one multiplexer to the read
+path and a fan-out to each memory input. The memory itself is tested by
+the BIST.
