@@ -303,11 +303,11 @@ so each rail has 20 bumps.
      - VDD
      - VSS
 
-The figures below come from the sign-off runs in "Closure: whole sign-off
-of both levels on one commit" (``runs/``), on the bench's peak workload at
-TT with ``cfg_clk`` at 5 ns. The register files count with 1.2 mW each, so
-power and drop are estimates. Both whole runs are at commit 7e73d63, the
-tile's on its layout of commit 67942b1.
+The figures below come from the whole sign-off runs in "Block RAM test
+points: layout, whole sign-off and scan coverage" (``runs/``), on the
+bench's peak workload at TT with ``cfg_clk`` at 5 ns. The register files
+count with 1.2 mW each, so power and drop are estimates. Both whole runs
+are at commit 964b554, the tile's on its layout of commit 67942b1.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +316,8 @@ tile's on its layout of commit 67942b1.
      - measured
      - limit
    * - power of the macro at TT
-     - 66.7 mW, of which 63.6 mW in the tile and register-file macros
+     - 66.9 mW, with each tile at its own 4.95 mW and each register file
+       at 1.2 mW
      - none
    * - power of one tile at TT
      - 4.95 mW

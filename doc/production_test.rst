@@ -60,225 +60,225 @@ below includes the eight of the four tile chains.
    * - 0
      - ``scan_in[0]`` / ``scan_out[0]``
      - 0 of tiles 0 to 3
-     - 94
-     - 1,598
+     - 96
+     - 1,600
      - 9
      - no
    * - 1
      - ``scan_in[1]`` / ``scan_out[1]``
      - 1 of tiles 0 to 3
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 9
      - yes
    * - 2
      - ``scan_in[2]`` / ``scan_out[2]``
      - 2 of tiles 0 to 3
-     - 94
-     - 1,598
+     - 96
+     - 1,600
      - 10
      - no
    * - 3
      - ``scan_in[3]`` / ``scan_out[3]``
      - 3 of tiles 0 to 3
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 11
      - yes
    * - 4
      - ``scan_in[4]`` / ``scan_out[4]``
      - 4 of tiles 0 to 3
-     - 94
-     - 1,598
+     - 96
+     - 1,600
      - 11
      - no
    * - 5
      - ``scan_in[5]`` / ``scan_out[5]``
      - 5 of tiles 0 to 3
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 11
      - yes
    * - 6
      - ``scan_in[6]`` / ``scan_out[6]``
      - 6 of tiles 0 to 3
-     - 94
-     - 1,598
+     - 97
+     - 1,601
      - 10
-     - no
+     - yes
    * - 7
      - ``scan_in[7]`` / ``scan_out[7]``
      - 7 of tiles 0 to 3
-     - 95
-     - 1,599
-     - 11
-     - yes
+     - 96
+     - 1,600
+     - 10
+     - no
    * - 8
      - ``scan_in[8]`` / ``scan_out[8]``
      - 8 of tiles 0 to 3
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 10
      - yes
    * - 9
      - ``scan_in[9]`` / ``scan_out[9]``
      - 9 of tiles 0 to 3
-     - 94
-     - 1,598
+     - 96
+     - 1,600
      - 10
      - no
    * - 10
      - ``scan_in[10]`` / ``scan_out[10]``
      - 10 of tiles 0 to 3
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 10
      - yes
    * - 11
      - ``scan_in[11]`` / ``scan_out[11]``
      - 11 of tiles 0 to 3
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 9
      - yes
    * - 12
      - ``scan_in[12]`` / ``scan_out[12]``
      - 12 of tiles 0 to 3
-     - 94
-     - 1,598
+     - 96
+     - 1,600
      - 10
      - no
    * - 13
      - ``scan_in[13]`` / ``scan_out[13]``
      - 13 of tiles 0 to 3
-     - 95
-     - 1,599
-     - 11
+     - 97
+     - 1,601
+     - 10
      - yes
    * - 14
      - ``scan_in[14]`` / ``scan_out[14]``
      - 14 of tiles 0 to 3
-     - 94
-     - 1,598
-     - 11
+     - 96
+     - 1,600
+     - 10
      - no
    * - 15
      - ``scan_in[15]`` / ``scan_out[15]``
      - 15 of tiles 0 to 3
-     - 95
-     - 1,603
-     - 11
+     - 97
+     - 1,605
+     - 10
      - yes
    * - 16
      - ``scan_in[16]`` / ``scan_out[16]``
      - 0 of tiles 4 to 7
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 10
      - yes
    * - 17
      - ``scan_in[17]`` / ``scan_out[17]``
      - 1 of tiles 4 to 7
-     - 94
-     - 1,598
-     - 10
+     - 96
+     - 1,600
+     - 11
      - no
    * - 18
      - ``scan_in[18]`` / ``scan_out[18]``
      - 2 of tiles 4 to 7
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 11
      - yes
    * - 19
      - ``scan_in[19]`` / ``scan_out[19]``
      - 3 of tiles 4 to 7
-     - 94
-     - 1,598
+     - 96
+     - 1,600
      - 11
      - no
    * - 20
      - ``scan_in[20]`` / ``scan_out[20]``
      - 4 of tiles 4 to 7
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 11
      - yes
    * - 21
      - ``scan_in[21]`` / ``scan_out[21]``
      - 5 of tiles 4 to 7
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 10
      - yes
    * - 22
      - ``scan_in[22]`` / ``scan_out[22]``
      - 6 of tiles 4 to 7
-     - 94
-     - 1,598
+     - 96
+     - 1,600
      - 10
      - no
    * - 23
      - ``scan_in[23]`` / ``scan_out[23]``
      - 7 of tiles 4 to 7
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 11
      - yes
    * - 24
      - ``scan_in[24]`` / ``scan_out[24]``
      - 8 of tiles 4 to 7
-     - 94
-     - 1,598
+     - 96
+     - 1,600
      - 10
      - no
    * - 25
      - ``scan_in[25]`` / ``scan_out[25]``
      - 9 of tiles 4 to 7
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 10
      - yes
    * - 26
      - ``scan_in[26]`` / ``scan_out[26]``
      - 10 of tiles 4 to 7
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 10
      - yes
    * - 27
      - ``scan_in[27]`` / ``scan_out[27]``
      - 11 of tiles 4 to 7
-     - 94
-     - 1,598
-     - 9
+     - 96
+     - 1,600
+     - 10
      - no
    * - 28
      - ``scan_in[28]`` / ``scan_out[28]``
      - 12 of tiles 4 to 7
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 10
      - yes
    * - 29
      - ``scan_in[29]`` / ``scan_out[29]``
      - 13 of tiles 4 to 7
-     - 94
-     - 1,598
+     - 96
+     - 1,600
      - 10
      - no
    * - 30
      - ``scan_in[30]`` / ``scan_out[30]``
      - 14 of tiles 4 to 7
-     - 95
-     - 1,599
+     - 97
+     - 1,601
      - 10
      - yes
    * - 31
      - ``scan_in[31]`` / ``scan_out[31]``
      - 15 of tiles 4 to 7
-     - 95
-     - 1,603
+     - 97
+     - 1,605
      - 9
      - yes
 
@@ -445,7 +445,7 @@ A pattern is applied in these steps:
 
 #. One cycle with ``scan_en`` at 1, the free inputs at 0 and no clock pulse.
 #. N shift cycles, where N is the longest chain of the level (377 on the
-   tile, 1,603 at the top). In each cycle the next bit of every chain is
+   tile, 1,605 at the top). In each cycle the next bit of every chain is
    applied to its ``scan_in``, the bit leaving every chain is strobed at its
    ``scan_out``, and ``cfg_clk`` pulses once. The bits strobed are the
    unload of the pattern before.
@@ -571,11 +571,11 @@ Expanding a file into cycles takes about another minute.
      - 0
      - 68 to 88 s
    * - top
-     - 3 flush, 528 capture
-     - 854,428
-     - 27,242,416
+     - 3 flush, 392 capture
+     - 636,804
+     - 20,300,952
      - 0
-     - 160 s
+     - 113 s
 
 The flipped-bit replay reports exactly the flipped bit on both levels.
 
@@ -625,6 +625,12 @@ flush pattern.
      - 0 and 3
      - 117 to 197 s
 
+These confirmations ran on the final netlists and patterns of commit
+7e73d63, before the block RAM test points. They were not run again on
+those of commit 964b554: a top replay there took 5 to 8 minutes beside the
+sign-off runs, and the run was stopped after 9 of its 20 samples, without a
+verdict. The tile's netlist and patterns are unchanged since.
+
 The tile's undetected samples are all faults that the generator proves
 untestable with one capture pulse, and none of them mismatches. At the top,
 three faults that the generator lists as undetected because they need
@@ -643,7 +649,7 @@ tiles' cells are counted in the tile's figure.
 
 The tile's capture patterns are random. The top keeps random patterns 64 at
 a time while a step still finds 0.5% of its faults, which gives 320, and
-then adds 208 patterns built by a SAT solver for the faults left. For each
+then adds 72 patterns built by a SAT solver for the faults left. For each
 such fault we solve a miter of the good and faulty logic of one capture
 cycle, with the scan flops and free inputs as variables, and merge the
 answers that agree into one pattern. The fault simulator must confirm every
@@ -665,10 +671,10 @@ pattern sets are seeded and repeat exactly.
      - 190,017
      - 97.70%
    * - top, spine cells
-     - 2 flush, 528 capture (320 random, 208 SAT)
-     - 209,054 (130,993)
-     - 89,842
-     - 68.59%
+     - 2 flush, 392 capture (320 random, 72 SAT)
+     - 219,084 (140,504)
+     - 125,681
+     - 89.45%
 
 The faults left undetected fall into these classes, as shares of the
 collapsed faults:
@@ -681,23 +687,23 @@ collapsed faults:
      - top, spine cells
    * - reach only register-file inputs, which scan does not observe
      - 0
-     - 19.28%
+     - 0.53%
    * - need known register-file outputs
      - 0
-     - 7.35%
+     - 0.38%
    * - need state outside the chains (TAP, synchronizers)
      - 0
-     - 0.15%
+     - 0.01%
    * - no scanned flop in the fan-out, or only a flop outside the chains
      - 0.09%
-     - 1.88%
+     - 2.20%
    * - tied or blocked by the test-mode constants, or a lockup latch left
        open
      - 0.02%
-     - 0.13%
+     - 1.61%
    * - proven untestable with one capture pulse
      - 2.06%
-     - 2.61%
+     - 5.81%
    * - aborted (no solver answer within 20 s, or a miter too large)
      - 0.02%
      - 0.02%
@@ -707,35 +713,35 @@ collapsed faults:
 
 At the top the SAT solver found a pattern for, or proved untestable with
 the register files unknown, every fault that the random patterns left,
-apart from 85 on which it gave up. 21 of these are counted as aborted, and
+apart from 98 on which it gave up. 28 of these are counted as aborted, and
 the coverage run puts the others in the classes that it decides first.
 
-The rest of the gap to the usual 95% lies at the register files. 26.63% of
-the spine's collapsed faults sit on the field and BIST muxes in front of
-the register files or on their read-data paths, and a stuck-at pattern with
-one capture pulse can neither observe the first nor load the second. Closing that gap
-needs a capture sequence through the register files (write, read, then
-capture) or test points at their ports, which the frozen RTL does not have.
-The top's coverage is therefore an open item. The tile's figure is
-unchanged, and its missed faults were not targeted.
+Before the block RAM test points (plan, section Test), the spine's figure
+was 68.59% of 130,993 collapsed faults, and 26.63% of them sat in front of
+the register files or on their read-data paths, which one capture pulse
+could neither observe nor load. With the test points 0.91% are left there.
+The spine's figure is still below the usual 95%; 89.45% of all faults and
+96.62% of the 130,083 testable ones are detected. What is left:
 
-These are the wall times of one run of ``make scan-coverage`` with two
-threads, 21 minutes in all, in at most 1.3 GB. The top's pattern generation
-includes 280 s of SAT top-up, and each coverage run includes the SAT proofs
-of the faults that it leaves (340 s on the tile, 48 s at the top).
+* 5.81% are proven untestable with one capture pulse. The read data that
+  the test point sets repeats one 8-bit register eight times, so logic that
+  needs two bits of one byte lane to differ within one word is not tested.
+* 1.61% are tied or blocked by the test-mode constants, against 0.13%
+  before the test points. Among the new ones is the register files' own
+  read data in front of the test multiplexer, which only functional mode
+  selects; the memory BIST reads through that leg (its compare takes the
+  multiplexer's output in functional mode), but the stuck-at figure does
+  not count it.
+* 2.20% have no scanned flop in their fan-out, or only a flop outside the
+  chains (the TAP's own flops and the first stages of the synchronizers).
 
-.. list-table::
-   :header-rows: 1
+The tile's figure is unchanged, and its missed faults were not targeted.
 
-   * - level
-     - pattern generation
-     - coverage run
-   * - tile
-     - 33 s
-     - 408 s
-   * - top
-     - 345 s
-     - 475 s
+The coverage runs of ``make scan-coverage`` with three threads took 321 s
+on the tile and 373 s at the top, each including the SAT proofs of the
+faults that it leaves (286 s on the tile, 113 s at the top), in at most
+1.3 GB. The top's patterns were generated with four threads, with 187 s of
+SAT top-up; the tile's random patterns take under a minute.
 
 Memory BIST
 -----------
@@ -993,8 +999,10 @@ RTL, and in two macros per kind of the final netlists, moving the word,
 bit, byte and address bit from macro to macro. A case passes when the
 result read shows fail for its macro alone and pass for the other seven.
 The fault-free replay passes on both. The table lists the cases and the
-simulator's time for one replay. The whole run of 96 replays took 3.5
-minutes, one at a time, on the final netlists of commit 7e73d63.
+simulator's time for one replay, from the run on the final netlists of
+commit 7e73d63 (3.5 minutes, one replay at a time). The 96 replays ran
+again on the final netlists of commit 964b554, with the block RAM test
+points, in about 4 minutes, and every case passed again.
 
 .. list-table::
    :header-rows: 1
