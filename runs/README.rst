@@ -264,3 +264,36 @@ run.
      - 0
      - 3,856 cells, 421.2 x 261.36 die
      - ``clean_1.rst``
+   * - signoff-5
+     - 964b554
+     - tile
+     - whole run, SIGNOFF PASS (layout of 67942b1)
+     - +31.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - none
+     - 0
+     - 4,330 cells (53.0%)
+     - ``signoff_5.rst``
+   * - signoff-5
+     - 964b554
+     - top
+     - whole run with ``--record``, SIGNOFF PASS; block RAM test points
+     - 0 at latches, met (105 of 105 slack items)
+     - 0
+     - +5.4 (sign-off)
+     - none
+     - 0
+     - 4,023 cells, 421.2 x 261.36 die
+     - ``signoff_5.rst``
+   * - flat-5
+     - 964b554
+     - both
+     - flat timing of the final netlists, 5 modes, SS and FF
+     - met
+     - 0
+     - +6
+     - -
+     - -
+     - -
+     - ``signoff_5.rst``
