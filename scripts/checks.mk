@@ -79,6 +79,7 @@ check-vt-share: $(TOP_NETLIST) $(TILE_NETLIST)
 
 # The ring controller's settling rule, on its RTL, from a unit bench.
 check-settle:
+	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/settle_check.py --simulate '$(SIMULATE_CHECK)' --output $(CHECKS)/settle \
 	    | tee $(CHECKS)/settle.txt
 
