@@ -98,7 +98,7 @@ equivalence and the flat-timing check are named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `scripts/check.sh` | the test command that CI runs: the model's and scripts' own tests, the ring controller's settling rule, the mutant equivalence proofs, the bench, coverage and mutants, the tile through global placement with its equivalence and floorplan checks, and the early sign-off of both levels (about 31 minutes on this machine, a clean clone of db6e785 with the settle step's folder fixed since) |
+| `scripts/check.sh` | the test command that CI runs: the model's and scripts' own tests, the ring controller's settling rule, the mutant equivalence proofs, the bench, coverage and mutants, the tile through global placement with its equivalence and floorplan checks, and the early sign-off of both levels (31 minutes in a clean clone of db6e785 on this machine, where only the settle step failed, on its missing output folder, which 0a196c1 mends) |
 | `make place` | both levels through detailed placement |
 | `make final` | both levels routed, through the ECO stage, filled, with GDS |
 | `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of the tile and the top, then the project's own checks (`make own-checks`) |
