@@ -577,7 +577,7 @@ Expanding a file into cycles takes about another minute.
      - 0
      - 113 s
 
-The flipped-bit replay reports exactly the flipped bit on both levels.
+The flipped-bit replay reports exactly the flipped bit on both levels, on the top's file also after the block RAM test points (commit 964b554's netlists).
 
 Fault confirmation
 ------------------

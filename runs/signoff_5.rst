@@ -147,6 +147,10 @@ Own checks on the final netlists of 964b554
      - 10 of 10; 4 of 4
    * - scan replay of the top
      - 636,804 cycles, 20,300,952 bits compared, 0 mismatches, 113 s
+   * - flipped-bit replay of the top (``make scan-replay-flip``, at
+       185e205 on the same netlists)
+     - ``PASS efpga_top flip: bit 0 of scan_out[3] flipped in the last
+       unload, reported as the one mismatch``
    * - chain lists
      - ``handoff/scan`` written again (commit 964b554) and matching the
        netlist
@@ -192,5 +196,3 @@ Not run
   commit e26d92f, without the test points.
 * ``make signoff`` from a clean checkout was run on 3bc0a79 (clean-1), not
   on this commit.
-* ``make scan-replay-flip`` (the flipped-bit replay) was not run on the new
-  top file.
