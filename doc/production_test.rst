@@ -577,7 +577,9 @@ Expanding a file into cycles takes about another minute.
      - 0
      - 113 s
 
-The flipped-bit replay reports exactly the flipped bit on both levels, on the top's file also after the block RAM test points (commit 964b554's netlists).
+The flipped-bit replay reports exactly the flipped bit on both levels,
+and on the top's file again after the block RAM test points (final
+netlists of commit 964b554).
 
 Fault confirmation
 ------------------
