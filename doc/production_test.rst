@@ -626,12 +626,17 @@ flush pattern.
      - 10 of 10
      - 0 and 3
      - 117 to 197 s
+   * - top, with the test points
+     - 10 of 10
+     - 10 of 10
+     - 0 and 0
+     - 77 to 104 s
 
-These confirmations ran on the final netlists and patterns of commit
-7e73d63, before the block RAM test points. They were not run again on
-those of commit 964b554: a top replay there took 5 to 8 minutes beside the
-sign-off runs, and the run was stopped after 9 of its 20 samples, without a
-verdict. The tile's netlist and patterns are unchanged since.
+The tile's row and the first top row are from the final netlists and
+patterns of commit 7e73d63, before the block RAM test points; the tile's
+are unchanged since. The second top row is from those of commit 964b554,
+with the test points (``make scan-fault-confirm``, run at 185e205 on the
+same netlists).
 
 The tile's undetected samples are all faults that the generator proves
 untestable with one capture pulse, and none of them mismatches. At the top,

@@ -183,11 +183,18 @@ one 8-bit register over the 64 read data bits, so logic that needs two bits
 of one byte lane to differ is not tested. A wider register, or the write
 data version above with its timing mended, would reach further.
 
-``make scan-fault-confirm`` was not run again on the new top netlist: its
-replays took 5 to 8 minutes each beside the sign-off runs, and the run was
-stopped after 9 of 20 samples, without a verdict. The top's scan replay
-itself passed (above), and the confirmations of 7e73d63 stand for that
-netlist only.
+``make scan-fault-confirm`` on the new top netlist and patterns (run at
+185e205, on the netlists of 964b554; a first attempt beside the sign-off
+runs was stopped after 9 of its 20 samples, without a verdict):
+
+::
+
+    PASS efpga_top _28762_/Y stuck at 1 (unobserved), forced: no mismatch,
+         as stated, 77.0 s
+    NOTE efpga_top: the replay agrees on 10 of 10 detected and 10 of 10
+         undetected samples; it resolves an unknown difference of the
+         generator to a wrong bit in 0 and 0 of them
+    fault_confirm: 20 checks, 0 failed
 
 Not run
 -------
