@@ -639,9 +639,10 @@ with the test points (``make scan-fault-confirm``, run at 185e205 on the
 same netlists).
 
 The tile's undetected samples are all faults that the generator proves
-untestable with one capture pulse, and none of them mismatches. At the top,
-three faults that the generator lists as undetected because they need
-known register-file outputs do change a bit in the simulator. In all three
+untestable with one capture pulse, and none of them mismatches. At the top
+before the test points, three faults that the generator lists as
+undetected because they need known register-file outputs do change a bit
+in the simulator; with the test points no sample does. In all three
 the generator states an unknown difference at or before that pattern, so
 the simulator decides a bit that the generator leaves unknown, and the
 generator's coverage is pessimistic there rather than wrong.
