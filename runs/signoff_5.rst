@@ -119,6 +119,14 @@ sign-off's 2% record tolerance (15,801 cells against 14,432), so its
 figures from this run on. The tile's figures are those of signoff-4, and
 its ``record`` passed.
 
+Pictures
+--------
+
+``runs/efpga_top_routed.png`` is the routed top of this commit (the flow's
+final picture of 964b554's layout, scaled to 1,000 pixels wide).
+``runs/efpga_tile_routed.png`` stays the tile's layout of 67942b1, which
+this run signed off unchanged.
+
 Own checks on the final netlists of 964b554
 --------------------------------------------
 
