@@ -352,7 +352,7 @@ registers are specified in "Cesme-EFPGA interface", section JTAG TAP.
      - length
    * - ``0001``
      - IDCODE (after reset)
-     - identification, ``0x1CE51001``
+     - identification, ``0x2CE51001`` (release 1.1; release 1.0 answers ``0x1CE51001``)
      - 32
    * - ``1000``
      - BIST

@@ -450,13 +450,23 @@ field from configured candidates (the plan lists them).
   data shows the BIST's last read, which is a word of zeros.
 * In test mode (``test_mode`` = 1, scan test only) the memory is still
   written and read, but its read data is replaced by the block RAM's
-  8-bit observation register repeated eight times (bits 8i to 8i + 7 of
-  the word are the register), and the BIST compare sees that word too.
-  At each ``fabric_clk`` edge in test mode the register takes, as bit k,
-  the XOR of bits k, k + 8, ..., k + 80 of the 88-bit word {write enable,
-  read enable, write address, read address, write data, byte mask} that
-  the memory's pins see, with the byte mask as bits 0 to 7 and the write
-  enable as bit 87. In functional use the register holds.
+  64-bit control register, with its 8-bit observation register XOR the
+  low byte (bit k of the word, k < 8, is control bit k XOR observation
+  bit k; bits 8 to 63 are control bits 8 to 63), and the BIST compare sees
+  that word too.
+
+  * At each ``fabric_clk`` edge in test mode the observation register
+    takes, as bit k, the XOR of bits k, k + 8, ..., k + 80 of the 88-bit
+    word {write enable, read enable, write address, read address, write
+    data, byte mask} that the memory's pins see, with the byte mask as
+    bits 0 to 7 and the write enable as bit 87. In functional use it holds.
+  * The control register holds in test mode; only the scan chains change
+    it there. In functional use it takes the memory's read data at each
+    ``fabric_clk`` edge. On entry to test mode it therefore holds the
+    memory's read data as of the last functional edge.
+  * The collision zeros still apply: after a read and a write of one
+    address at one edge, the read data is zero until the next user read,
+    in test mode too.
 
 From an element driving a read address to an element receiving the data
 takes 5 advancing edges. From written data to an element reading it back
@@ -498,9 +508,25 @@ outside the Shift states, as the standard requires at a pin.
      - 1
 
 The instruction register captures ``0001``. The IDCODE value is
-``0x1CE51001`` (version 1, part number ``0xCE51``, manufacturer field 0, to
-be replaced by the integrator's code, and the mandatory 1). BYPASS captures
-0. Every register shifts least significant bit first.
+``0x2CE51001``: version 2, part number ``0xCE51``, manufacturer field 0, to
+be replaced by the integrator's code, and the mandatory 1. The version
+field names the release, since a tester picks its scan patterns by it and
+the block RAM test points change the capture responses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - IDCODE
+     - what differs
+   * - 1.0
+     - ``0x1CE51001`` (version 1)
+     - no block RAM test points
+   * - 1.1
+     - ``0x2CE51001`` (version 2)
+     - block RAM observation and control registers (section Block RAM)
+
+BYPASS captures 0. Every register shifts least significant bit first.
 
 BIST data register
 ~~~~~~~~~~~~~~~~~~

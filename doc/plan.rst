@@ -465,12 +465,26 @@ test".
 
 Scan can neither load a register file nor observe one in a single capture
 cycle, so each block RAM wrapper has two test points, active only with
-``test_mode`` set. An 8-bit observation register takes the XOR fold of the
-88 bits at the memory's input pins, and the read data is replaced by that
-register repeated eight times. The observation register is scanned like
-every other flop, so it both observes the logic in front of the memory and
-sets the logic behind it. In functional mode it holds and the multiplexer
-passes the memory's read data; the functional constraints hold
-``test_mode`` at 0, so the test points add one multiplexer to the read
-path and a fan-out to each memory input. The memory itself is tested by
-the BIST.
+``test_mode`` set.
+
+* An 8-bit observation register takes, at each ``fabric_clk`` edge in test
+  mode, the XOR fold of the 88 bits at the memory's input pins. It observes
+  the logic in front of the memory; its flops are scanned like every other,
+  and in functional mode it holds.
+* A 64-bit control register sets the logic behind the memory. In test mode
+  it holds, so a capture keeps what the chains shifted in, and the read
+  data (and the BIST compare) take the control register, with the
+  observation register XOR its low byte. Every read-data bit thus has a
+  scanned flop of its own, and the observation register is unloaded
+  through the read data as well as through its own chains. In functional
+  mode the control register follows the memory's read data one edge
+  behind and drives nothing; the read data is the memory's.
+
+The functional constraints hold ``test_mode`` at 0, so in functional mode
+the test points add one multiplexer to the read path and a fan-out to each
+memory input and read-data pin; no cell is added between the fabric and
+the memory's input pins (an XOR there, tried first, cost 48 ps of setup on
+the write-data path). Eight wrappers add 512 control flops to the 64
+observation flops already in the spine's chains, 16 a chain at the top.
+The cells and area they add are in "Cesme-EFPGA design review", row S10.
+The memory itself is tested by the BIST.

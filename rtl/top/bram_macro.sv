@@ -37,6 +37,7 @@ module bram_macro (
     logic [87:0] macro_inputs;
     logic [7:0]  observe_fold;
     logic [7:0]  observe_q;
+    logic [63:0] control_q;
     logic [63:0] macro_word;
 
     // USER PORT
@@ -73,10 +74,13 @@ module bram_macro (
 
     // TEST POINTS
     // Scan can neither observe the register file's inputs nor set its read
-    // data. In test mode the inputs are folded by XOR into an observation
-    // register, which the scan chains unload, and the read data is replaced
-    // by that register, which they load. In functional use the register
-    // holds and the read data comes from the macro.
+    // data. In test mode the inputs are folded by XOR into an 8-bit
+    // observation register, and the read data is replaced by a 64-bit control
+    // register, which holds in test mode so that the scan chains set every
+    // bit. The observation register enters the low read-data byte by XOR, so
+    // that it drives logic. In functional use the observation register
+    // holds, the control register follows the macro's read data, and the
+    // read data comes from the macro.
     assign macro_inputs = {macro_write_enable, macro_read_enable, macro_write_address, macro_read_address,
                            macro_write_data, macro_byte_mask};
 
@@ -94,7 +98,13 @@ module bram_macro (
         end
     end
 
-    assign macro_word = test_mode ? {8{observe_q}} : macro_read_data;
+    always_ff @(posedge fabric_clk) begin
+        if (!test_mode) begin
+            control_q <= macro_read_data;
+        end
+    end
+
+    assign macro_word = test_mode ? {control_q[63:8], control_q[7:0] ^ observe_q} : macro_read_data;
 
     // COLLISION ZEROS
 

@@ -18,7 +18,9 @@ module jtag_tap (
     localparam logic [3:0] INSTRUCTION_BIST = 4'b1000;
     localparam logic [3:0] INSTRUCTION_SCAN_SEL = 4'b1001;
     localparam logic [3:0] INSTRUCTION_CAPTURE = 4'b0001;
-    localparam logic [31:0] IDCODE_VALUE = 32'h1CE51001;
+    // Version 2 (bits 31:28) is release 1.1, with the block RAM control
+    // registers; release 1.0 answered version 1, 32'h1CE51001.
+    localparam logic [31:0] IDCODE_VALUE = 32'h2CE51001;
 
     typedef enum logic [3:0] {
         TEST_LOGIC_RESET,
