@@ -12,6 +12,7 @@ try:
     from netlist import ParseError, read_netlist
 except ImportError:
     from scan_shift import ParseError, read_netlist
+from idcode import hex_word
 from simulation import ROOT
 
 TILE = "efpga_tile"
@@ -19,6 +20,8 @@ TOP = "efpga_top"
 PLAYER = os.path.join(ROOT, "tests", "scan_replay", "vector_player.sv")
 SRAM_MODEL = os.path.join(ROOT, "tb", "models", "fakeregfile_128x64.sv")
 REPORT_LIMIT = 20
+IDCODE_BITS = 32
+IDCODE_NOTE = re.compile(r"IDCODE (0x[0-9A-Fa-f]{8})\b")
 
 
 class StilError(Exception):
@@ -256,6 +259,8 @@ class Compiler:
         self.label = "pattern block"
         self.current = None
         self.unloaded = None
+        self.idcode = None  # the IDCODE read: expected value, macro, its tdo cycles, and the cycle it ends
+        self.first_call = None
         for index, (name, (period, waveforms)) in enumerate(stil.tables.items()):
             self.timing[name] = (index, self.table_timing(name, period, waveforms))
 
@@ -329,6 +334,9 @@ class Compiler:
                 raise StilError(f"{self.label}: {name} is '{character}', which table {self.table} does not define")
             outputs.append(character)
             self.compared += character in "LH"
+        read = self.idcode
+        if read and read["end"] is None and len(read["cycles"]) < IDCODE_BITS and self.state.get("tdo", "X") in "LH":
+            read["cycles"].append((self.cycles, self.state["tdo"]))
         self.handle.write(f"{index} {''.join(inputs)} {''.join(outputs)}\n")
         self.cycles += 1
 
@@ -359,6 +367,8 @@ class Compiler:
                 name, assignments = value
                 if name not in self.stil.procedures:
                     raise StilError(f"unknown procedure {name}")
+                if self.first_call is None:
+                    self.first_call = self.cycles
                 arguments = {}
                 for signal, data in assignments:
                     members = self.stil.members(signal)
@@ -381,7 +391,17 @@ class Compiler:
                 self.run(self.stil.macros[name])
                 self.regions.append((start, self.cycles, name))
                 self.label = saved
+                if self.idcode and self.idcode["macro"] == name and self.idcode["end"] is None:
+                    self.close_idcode()
             elif kind == "Ann":
+                read = IDCODE_NOTE.match(value)
+                if read:
+                    if self.idcode is not None:
+                        raise StilError(f"{self.label}: a second IDCODE read")
+                    if "tdo" not in self.output_index:
+                        raise StilError(f"{self.label}: an IDCODE read without a tdo signal")
+                    self.idcode = {"expected": int(read.group(1), 16), "macro": self.label, "cycles": [],
+                                   "end": None}
                 found = re.match(r"pattern (\S+)", value)
                 if found:
                     # The load_unload after this note loads the pattern and unloads the one before.
@@ -389,8 +409,24 @@ class Compiler:
                     self.current = found.group(1)
                     self.label = f"pattern {self.current}"
 
+    def close_idcode(self):
+        """Ends the IDCODE read with its macro. The bench stops there if any bit so far mismatched."""
+        read = self.idcode
+        bits = "".join("1" if character == "H" else "0" for _, character in read["cycles"])
+        if len(bits) != IDCODE_BITS or int(bits[::-1], 2) != read["expected"]:
+            raise StilError(f"{read['macro']}: the IDCODE read strobes {len(bits)} tdo bits spelling "
+                            f"{hex_word(bits) if len(bits) == IDCODE_BITS else 'no word'}, where its note says "
+                            f"0x{read['expected']:08X}")
+        read["end"] = self.cycles
+        read["compared"] = self.compared
+        self.handle.write("stop\n")
+
     def place(self, cycle):
         """Pattern, output and bit of a cycle, or the procedure it lies in."""
+        if self.idcode:
+            for bit, (first, _) in enumerate(self.idcode["cycles"]):
+                if cycle == first:
+                    return "IDCODE read", bit
         for first, count, unloaded in self.segments:
             if first <= cycle < first + count:
                 return f"unload of pattern {unloaded}" if unloaded else "first load", cycle - first
@@ -410,6 +446,11 @@ def compile_stil(path, vectors):
         for name, (index, (period, input_time, strobe, rise, fall, _)) in compiler.timing.items():
             handle.write(f"timing {index} {period} {input_time} {strobe} {rise} {fall}\n")
         compiler.run(next(iter(stil.patterns.values())))
+    read = compiler.idcode
+    if read and read["end"] is None:
+        raise StilError(f"the IDCODE read in {read['macro']} is not inside a macro")
+    if read and compiler.first_call is not None and compiler.first_call < read["end"]:
+        raise StilError("a procedure is called before the IDCODE read ends")
     return compiler
 
 
@@ -494,6 +535,8 @@ def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output
                 raise StilError(f"no tester file {stil_path}")
             vectors = os.path.join(output, f"{name}.cycles")
             compiler = compile_stil(stil_path, vectors)
+        if level == TOP and compiler.idcode is None:
+            raise StilError("no IDCODE read ahead of the patterns")
         netlist = tile_netlist if level == TILE else top_netlist
         if not netlist or not os.path.isfile(netlist):
             raise StilError(f"no netlist for {level}")
@@ -516,7 +559,9 @@ def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output
     with open(file_list, "w") as handle:
         handle.write("".join(f"{path}\n" for path in files))
     command = shlex.split(simulate.format(top="scan_replay_tb", files=file_list))
-    command += [f"+vectors={os.path.abspath(vectors)}", f"+report_limit={report_limit}"]
+    # Every bit up to the IDCODE read is reported, so that a failing read can be shown whole.
+    limit = max(report_limit, compiler.idcode["compared"]) if compiler.idcode else report_limit
+    command += [f"+vectors={os.path.abspath(vectors)}", f"+report_limit={limit}"]
 
     log = os.path.join(output, f"{name}.log")
     start = time.monotonic()
@@ -534,8 +579,12 @@ def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output
     summary["seconds"] = round(time.monotonic() - start, 1)
 
     done = None
+    stopped = None
     with open(log, errors="replace") as handle:
         for text in handle:
+            found = re.match(r"STOPPED at cycle (\d+)", text)
+            if found:
+                stopped = int(found.group(1))
             found = re.match(r"REPLAY DONE: (\d+) cycles, (\d+) bits compared, (\d+) mismatches, (\d+) failures", text)
             if found:
                 done = [int(number) for number in found.groups()]
@@ -559,7 +608,10 @@ def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output
         bit = f" bit {mismatch['bit']}" if mismatch["bit"] is not None else ""
         lines.append(f"NOTE {name} mismatch at cycle {mismatch['cycle']}, {where}, {mismatch['signal']}{bit}: "
                      f"expected {mismatch['expected']}, observed {mismatch['observed']}")
-    complete = cycles == compiler.cycles and compared == compiler.compared
+    read = compiler.idcode
+    if stopped is not None and read and stopped == read["end"] == cycles and not failures:
+        return idcode_failure(summary, compiler, cycles, compared, mismatches)
+    complete = cycles == compiler.cycles and compared == compiler.compared and stopped is None
     if failures or not complete:
         lines.append(f"FAIL {name} bench: {cycles} of {compiler.cycles} cycles applied, {compared} of "
                      f"{compiler.compared} bits compared, {failures} bench failures")
@@ -568,6 +620,25 @@ def replay(level, stil_path, tile_netlist, top_netlist, models, simulate, output
     lines.append(f"{verdict} {name} replay: {cycles} cycles, {compared} bits compared, {mismatches} mismatches, "
                  f"{summary['seconds']} s")
     summary["passed"] = verdict == "PASS"
+    return summary
+
+
+def idcode_failure(summary, compiler, cycles, compared, mismatches):
+    """The verdict of a replay that stopped after the IDCODE read, with the word that the part answered."""
+    read = compiler.idcode
+    observed = {mismatch["cycle"]: mismatch["observed"] for mismatch in summary["mismatches"]
+                if mismatch["signal"] == "tdo"}
+    bits = "".join(observed.get(cycle, "1" if character == "H" else "0") for cycle, character in read["cycles"])
+    answered = hex_word(bits)
+    expected = f"0x{read['expected']:08X}"
+    summary.update(stopped="IDCODE read", idcode_read=answered, idcode_expected=expected)
+    stop = (f"the replay stops there, after {cycles} of {compiler.cycles} cycles, {compared} bits compared, "
+            f"{mismatches} mismatches")
+    if answered != expected:
+        summary["lines"].append(f"FAIL {summary['name']} replay: IDCODE read {answered}, expected {expected}; {stop}")
+    else:
+        summary["lines"].append(f"FAIL {summary['name']} replay: IDCODE read {answered} as expected, but the TAP "
+                                f"reset before it mismatched; {stop}")
     return summary
 
 
@@ -608,7 +679,7 @@ def flip_check(level, stil_path, signal, arguments):
     except (StilError, OSError) as error:
         return [f"FAIL {level} flip: {error}"]
     summary = replay(level, copy, arguments.tile_netlist, arguments.top_netlist, arguments.models,
-                     arguments.simulate, output, arguments.timeout)
+                     arguments.simulate, output, arguments.timeout, extra_files=arguments.extra)
     found = [(mismatch["signal"], mismatch["bit"]) for mismatch in summary["mismatches"]]
     lines = [line for line in summary["lines"] if line.startswith("NOTE")]
     if summary.get("mismatch_count") == 1 and found == [(signal, bit)]:
@@ -616,6 +687,32 @@ def flip_check(level, stil_path, signal, arguments):
                         f"reported as the one mismatch"]
     return summary["lines"] + [f"FAIL {level} flip: bit {bit} of {signal} flipped, but the replay reported "
                                f"{summary.get('mismatch_count', 'no count')} mismatches"]
+
+
+def expected_failure(summary, expect):
+    """The verdict of a negative case: the replay must fail in the one way that the case names."""
+    name = summary["name"]
+    lines = summary["lines"]
+    verdicts = [line for line in lines if re.match(rf"(PASS|FAIL) {re.escape(name)} replay: ", line)]
+    if any(line.startswith("FAIL") and line not in verdicts for line in lines) or not verdicts:
+        return lines + [f"FAIL {name} case {expect}: the replay did not run to a verdict"]
+    notes = [line for line in lines if line.startswith("NOTE")] + [f"NOTE {line[5:]}" for line in verdicts]
+    stopped = summary.get("stopped")
+    if summary.get("passed"):
+        found = "passes"
+    elif stopped and summary["idcode_read"] == summary["idcode_expected"]:
+        found = "stops at the TAP reset, whose IDCODE read matched"
+    elif stopped:
+        found = f"fails at the IDCODE read ({summary['idcode_read']} where {summary['idcode_expected']} is expected)"
+    else:
+        found = f"reports {summary.get('mismatch_count')} mismatches over the whole file"
+    if expect == "idcode" and stopped and summary["idcode_read"] != summary["idcode_expected"]:
+        return notes + [f"PASS {name} case idcode: the replay {found} and applies nothing after it"]
+    if expect == "mismatches" and not stopped and summary.get("mismatch_count", 0) > 0:
+        return notes + [f"PASS {name} case mismatches: the replay {found}"]
+    wanted = {"idcode": "fail at the IDCODE read and nowhere else",
+              "mismatches": "run the whole file and report mismatches"}[expect]
+    return notes + [f"FAIL {name} case {expect}: the replay {found}, where it must {wanted}"]
 
 
 def main():
@@ -629,6 +726,11 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each replay")
     parser.add_argument("--summary", help="JSON file of the results")
     parser.add_argument("--flip", metavar="SIGNAL", help="replay copies with one bit of SIGNAL flipped instead")
+    parser.add_argument("--expect", choices=("idcode", "mismatches"),
+                        help="a negative case: pass only if the replay fails at the IDCODE read, or only if it runs "
+                             "the whole file and reports mismatches")
+    parser.add_argument("--extra", action="append", default=[],
+                        help="another design source, such as an RTL module that a small netlist instantiates")
     arguments = parser.parse_args()
 
     results = []
@@ -641,9 +743,10 @@ def main():
             results += flip_check(level, stil_path, arguments.flip, arguments)
             continue
         summary = replay(level, stil_path, arguments.tile_netlist, arguments.top_netlist, arguments.models,
-                         arguments.simulate, os.path.abspath(arguments.output), arguments.timeout)
+                         arguments.simulate, os.path.abspath(arguments.output), arguments.timeout,
+                         extra_files=arguments.extra)
         summaries.append(summary)
-        results += summary["lines"]
+        results += expected_failure(summary, arguments.expect) if arguments.expect else summary["lines"]
     if arguments.summary:
         with open(arguments.summary, "w") as handle:
             json.dump([{key: value for key, value in summary.items() if key not in ("lines", "compiled")}

@@ -6,6 +6,8 @@ import re
 import shlex
 import sys
 
+from idcode import design_idcode
+
 try:
     from netlist import ParseError, read_netlist
 except ImportError:
@@ -25,6 +27,7 @@ TAP_TIMING = {"period": 20000, "input": 0, "strobe": 8000, "rise": 12000, "fall"
 
 INSTRUCTION_SCAN_SEL = "1001"
 INSTRUCTION_CAPTURE = "0001"
+IDCODE_BITS = 32
 
 
 class PatternError(Exception):
@@ -121,9 +124,9 @@ def group(names):
     return "'" + " + ".join(f'"{name}"' for name in names) + "'"
 
 
-def tap_cycles(held_tdi):
-    """TMS, TDI and expected TDO of each TCK cycle that takes the TAP from reset to test mode and back."""
-    enter = []
+def tap_cycles(held_tdi, idcode):
+    """TMS, TDI and expected TDO of each TCK cycle that resets the TAP and reads IDCODE, enters test mode and
+    leaves it. A string in the list is a note for the cycles after it."""
 
     def scan(prefix, bits, captured):
         cycles = [(tms, held_tdi, "L") for tms in prefix]
@@ -134,16 +137,21 @@ def tap_cycles(held_tdi):
         cycles += [(1, held_tdi, "L"), (0, held_tdi, "L")]
         return cycles
 
-    enter += [(1, held_tdi, "L")] * 5 + [(0, held_tdi, "L")]
-    enter += scan([1, 1, 0, 0], [int(bit) for bit in reversed(INSTRUCTION_SCAN_SEL)],
-                  "".join(reversed(INSTRUCTION_CAPTURE)))
+    # IDCODE is the instruction after the reset, so the first DR scan reads it.
+    identify = [(1, held_tdi, "L")] * 5 + [(0, held_tdi, "L")]
+    read = scan([1, 0, 0], [held_tdi] * IDCODE_BITS, "".join(str(idcode >> bit & 1) for bit in range(IDCODE_BITS)))
+    identify += read[:3] + [f"IDCODE 0x{idcode:08X} on tdo in the next {IDCODE_BITS} vectors, bit 0 first; "
+                            f"a part that answers another value is of another revision, and the test stops here"]
+    identify += read[3:]
+    enter = scan([1, 1, 0, 0], [int(bit) for bit in reversed(INSTRUCTION_SCAN_SEL)],
+                 "".join(reversed(INSTRUCTION_CAPTURE)))
     enter += scan([1, 0, 0], [1], "0")
     enter += scan([1, 0, 0], [1], "1")
     leave = scan([1, 0, 0], [0], "1") + [(1, held_tdi, "L")] * 5
-    return enter, leave
+    return identify, enter, leave
 
 
-def write_stil(handle, level, chains, lengths, held, reasons, patterns, ports, sources, command):
+def write_stil(handle, level, chains, lengths, held, reasons, patterns, ports, sources, command, idcode=None):
     inputs = [name for name, direction in ports if direction == "input"]
     outputs = [name for name, direction in ports if direction == "output"]
     scan_inputs = [scan_in for _, scan_in, _ in chains]
@@ -179,6 +187,10 @@ def write_stil(handle, level, chains, lengths, held, reasons, patterns, ports, s
     stil.line("Header {")
     stil.line(f'Title "{level} scan test";', 1)
     stil.line(f'Source "{command}";', 1)
+    if level == TOP:
+        stil.line(f"Ann {{* read_idcode reads IDCODE 0x{idcode:08X} after the TAP reset, ahead of every pattern *}}", 1)
+    else:
+        stil.line(f"Ann {{* no IDCODE read: {level} has no TAP *}}", 1)
     for source in sources:
         stil.line(f"Ann {{* patterns from {source} *}}", 1)
     for port, value in sorted(held.items()):
@@ -261,16 +273,29 @@ def write_stil(handle, level, chains, lengths, held, reasons, patterns, ports, s
     # MACROS
     first = [("data_inputs", levels(dict(quiet, trst_n="0") if level == TOP else quiet, data_inputs)),
              ("test_clocks", "0" * len(clocks)), ("all_outputs", repeat("X", len(outputs)))]
+
+    def tap_vectors(cycles):
+        for cycle in cycles:
+            if isinstance(cycle, str):
+                stil.line(f"Ann {{* {cycle} *}}", 2)
+                continue
+            tms, tdi, tdo = cycle
+            stil.vector([("tms", str(tms)), ("tdi", str(tdi)), ("tck", "P"), ("tdo", tdo)], 2)
+
     stil.line("MacroDefs {")
-    stil.line('"test_setup" {', 1)
     if level == TOP:
-        enter, leave = tap_cycles(quiet["tdi"])
+        identify, enter, leave = tap_cycles(quiet["tdi"], idcode)
+        stil.line('"read_idcode" {', 1)
         stil.line('W "tap";', 2)
         stil.vector(first, 2)
         stil.vector([("trst_n", "0")], 2)
         stil.vector([("trst_n", "1")], 2)
-        for tms, tdi, tdo in enter:
-            stil.vector([("tms", str(tms)), ("tdi", str(tdi)), ("tck", "P"), ("tdo", tdo)], 2)
+        tap_vectors(identify)
+        stil.line("}", 1)
+    stil.line('"test_setup" {', 1)
+    if level == TOP:
+        stil.line('W "tap";', 2)
+        tap_vectors(enter)
         stil.vector([("tms", quiet["tms"]), ("tdi", quiet["tdi"]), ("tck", "0"), ("tdo", "X")], 2)
     else:
         stil.line('W "shift";', 2)
@@ -281,8 +306,7 @@ def write_stil(handle, level, chains, lengths, held, reasons, patterns, ports, s
     stil.line('W "shift";' if level == TILE else 'W "tap";', 2)
     stil.vector([("scan_en", "0"), ("test_clocks", "0" * len(clocks)), ("all_outputs", repeat("X", len(outputs)))], 2)
     if level == TOP:
-        for tms, tdi, tdo in leave:
-            stil.vector([("tms", str(tms)), ("tdi", str(tdi)), ("tck", "P"), ("tdo", tdo)], 2)
+        tap_vectors(leave)
     stil.line("}", 1)
     stil.line("}")
     stil.line()
@@ -290,6 +314,8 @@ def write_stil(handle, level, chains, lengths, held, reasons, patterns, ports, s
     # PATTERNS
     stil.line('Pattern "scan" {')
     stil.line('W "shift";', 1)
+    if level == TOP:
+        stil.line('Macro "read_idcode";', 1)
     stil.line('Macro "test_setup";', 1)
     previous = None
     for pattern in patterns + [None]:
@@ -343,16 +369,18 @@ def main():
         module = modules[level]
         ports = [(bit, module.ports[name][0]) for name in module.ports for bit in module.port_bits(name)]
         os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
+        idcode = design_idcode() if level == TOP else None
         with open(arguments.output, "w") as handle:
             free, captures = write_stil(handle, level, chains, lengths, held, reasons, patterns, ports, sources,
-                                        command)
-    except (PatternError, ParseError) as error:
+                                        command, idcode)
+    except (PatternError, ParseError, ValueError) as error:
         print(f"FAIL scan_tester: {error}")
         if os.path.exists(arguments.output):
             os.remove(arguments.output)
         return 2
     print(f"NOTE {level}: {len(patterns)} patterns ({captures} with capture), {len(chains)} chains of "
-          f"{min(lengths.values())} to {max(lengths.values())} bits, {free} free inputs, written to {arguments.output}")
+          f"{min(lengths.values())} to {max(lengths.values())} bits, {free} free inputs, "
+          f"{f'IDCODE 0x{idcode:08X} read first' if idcode else 'no IDCODE read'}, written to {arguments.output}")
     return 0
 
 

@@ -1,6 +1,7 @@
 import json
 import os
 import random
+import re
 import subprocess
 import sys
 import tempfile
@@ -9,6 +10,13 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "scan_replay")
 SCRIPTS = os.path.join(ROOT, "scripts")
 NETLIST = os.path.join(CASES, "tile_small.v")
+TOP_NETLIST = os.path.join(ROOT, "tests", "cases", "tester_idcode", "top_small.v")
+TAP_SOURCES = [os.path.join(ROOT, "rtl", "top", "jtag_tap.sv"), os.path.join(ROOT, "rtl", "common", "synchronizer.sv")]
+sys.path.insert(0, SCRIPTS)
+
+from idcode import design_idcode  # noqa: E402
+import scan_tester  # noqa: E402
+from netlist import read_netlist  # noqa: E402
 
 
 def simulator_command():
@@ -200,6 +208,157 @@ def test_other_shift_levels_fail():
                      "drives 0"], lines
 
 
+# SMALL TOP
+# The TAP's RTL behind one chain of two scan flops: first takes data_in,
+# second takes first's QN, and scan_out is second's QN. A load "ab" leaves
+# first at b and second at not a; a capture of d then unloads "b d".
+TOP_PATTERNS = {
+    "level": "efpga_top", "generated_by": "tests/test_scan_replay.py",
+    "chains": [{"index": 0, "scan_in": "scan_in[0]", "scan_out": "scan_out[0]"}],
+    "held": {"fabric_clk": "0", "tck": "0", "trst_n": "1", "tms": "0", "tdi": "0", "scan_en": "0"},
+    "patterns": [{"flush": True, "load": {"0": "10"}, "unload": {"0": "10"}, "inputs": {}},
+                 {"load": {"0": "01"}, "inputs": {"data_in": "1"}, "unload": {"0": "11"}, "outputs": {}}],
+}
+
+
+def top_tester_file(folder, idcode=None):
+    """The small top's tester file, for the design's IDCODE or, as a file of another release, for another."""
+    patterns = os.path.join(folder, "efpga_top.patterns.json")
+    with open(patterns, "w") as handle:
+        json.dump(TOP_PATTERNS, handle)
+    stil = os.path.join(folder, "efpga_top.stil")
+    if idcode is None:
+        code, lines = script("scan_tester.py", patterns, "--netlist", TOP_NETLIST, "--output", stil)
+        assert code == 0, lines
+        return stil
+    level, chains, held, reasons, patterns, sources = scan_tester.read_patterns([patterns])
+    module = read_netlist(TOP_NETLIST)[level]
+    ports = [(bit, module.ports[name][0]) for name in module.ports for bit in module.port_bits(name)]
+    with open(stil, "w") as handle:
+        scan_tester.write_stil(handle, level, chains, scan_tester.chain_lengths(chains, patterns), held, reasons,
+                               patterns, ports, sources, "tests/test_scan_replay.py", idcode)
+    return stil
+
+
+def replay_top(folder, stil, *options, netlist=TOP_NETLIST):
+    models = os.path.join(folder, "models")
+    if not os.path.isdir(models):
+        subprocess.run([sys.executable, os.path.join(SCRIPTS, "cell_models.py"), models], cwd=ROOT,
+                       capture_output=True, check=True)
+    extra = [argument for path in TAP_SOURCES for argument in ("--extra", path)]
+    return script("scan_replay.py", "--level", "efpga_top", stil, "--tile-netlist", NETLIST, "--top-netlist", netlist,
+                  "--models", os.path.join(models, "cells.f"), "--simulate", simulator_command(),
+                  "--output", os.path.join(folder, "replay"), "--timeout", "120", *extra, *options)
+
+
+def test_top_file_reads_idcode_first():
+    with tempfile.TemporaryDirectory() as folder:
+        with open(top_tester_file(folder)) as handle:
+            text = handle.read()
+    idcode = design_idcode()
+    pattern = text[text.index('Pattern "scan" {'):]
+    assert (pattern.index('Macro "read_idcode";') < pattern.index('Macro "test_setup";')
+            < pattern.index('Call "load_unload"')), pattern
+    macro = text[text.index('"read_idcode" {'):text.index('"test_setup" {')]
+    assert macro.index('"trst_n" = 0;') < macro.index('"trst_n" = 1;') < macro.index(f"IDCODE 0x{idcode:08X} on tdo")
+    strobes = re.findall(r'"tdo" = ([LH]);', macro[macro.index("IDCODE 0x"):])[:32]
+    assert sum((strobe == "H") << bit for bit, strobe in enumerate(strobes)) == idcode, strobes
+
+
+def test_tile_file_has_no_idcode_read():
+    with tempfile.TemporaryDirectory() as folder:
+        stil = os.path.join(folder, "efpga_tile.stil")
+        code, lines = script("scan_tester.py", *write_cases(folder, patterns=1), "--netlist", NETLIST, "--output", stil)
+        with open(stil) as handle:
+            text = handle.read()
+    assert code == 0 and lines[0].endswith(f"no IDCODE read, written to {stil}"), lines
+    assert "Ann {* no IDCODE read: efpga_tile has no TAP *}" in text
+    assert "read_idcode" not in text and "IDCODE 0x" not in text
+
+
+def test_top_replay_passes_the_idcode_read():
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines = replay_top(folder, top_tester_file(folder))
+    assert code == 0, lines
+    assert lines[0].startswith("PASS efpga_top replay: 92 cycles, 80 bits compared, 0 mismatches"), lines
+
+
+def test_other_release_fails_at_the_idcode_read():
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines = replay_top(folder, top_tester_file(folder, idcode=0x1CE51001))
+    assert code == 1, lines
+    assert lines == ["NOTE efpga_top mismatch at cycle 40, IDCODE read, tdo bit 28: expected 1, observed 0",
+                     "NOTE efpga_top mismatch at cycle 41, IDCODE read, tdo bit 29: expected 0, observed 1",
+                     f"FAIL efpga_top replay: IDCODE read 0x{design_idcode():08X}, expected 0x1CE51001; the replay "
+                     "stops there, after 46 of 92 cycles, 43 bits compared, 2 mismatches",
+                     "scan_replay: 1 checks, 1 failed"], lines
+
+
+def test_idcode_case_passes_only_on_a_failed_read():
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines = replay_top(folder, top_tester_file(folder, idcode=0x1CE51001), "--expect", "idcode")
+        assert code == 0, lines
+        assert lines[-2].startswith("PASS efpga_top case idcode: the replay fails at the IDCODE read (0x"), lines
+        code, lines = replay_top(folder, top_tester_file(folder), "--expect", "idcode")
+        assert code == 1, lines
+        assert lines[-2] == ("FAIL efpga_top case idcode: the replay passes, where it must fail at the IDCODE read "
+                             "and nowhere else"), lines
+        code, lines = replay_top(folder, top_tester_file(folder, idcode=0x1CE51001), "--expect", "mismatches")
+        assert code == 1, lines
+        assert lines[-2].startswith("FAIL efpga_top case mismatches: the replay fails at the IDCODE read"), lines
+
+
+def test_top_file_without_a_right_idcode_read_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        stil = top_tester_file(folder)
+        with open(stil) as handle:
+            text = handle.read()
+        with open(stil, "w") as handle:
+            handle.write(text.replace("Ann {* IDCODE 0x", "Ann {* identification 0x"))
+        code, lines = replay_top(folder, stil)
+        assert code == 1, lines
+        assert lines[0] == "FAIL efpga_top tester file: no IDCODE read ahead of the patterns", lines
+        note = text.index("IDCODE 0x")
+        with open(stil, "w") as handle:
+            handle.write(text[:note] + text[note:].replace('"tdo" = H;', '"tdo" = L;', 1))
+        code, lines = replay_top(folder, stil)
+    assert code == 1, lines
+    assert lines[0].startswith("FAIL efpga_top tester file: read_idcode: the IDCODE read strobes 32 tdo bits "
+                               "spelling 0x"), lines
+
+
+def test_hold_case_needs_mismatches():
+    with tempfile.TemporaryDirectory() as folder:
+        files = write_cases(folder)
+        stil = os.path.join(folder, "efpga_tile.stil")
+        script("scan_tester.py", *files, "--netlist", NETLIST, "--output", stil)
+        copy = os.path.join(folder, "held.v")
+        code, lines = script("netlist_edit.py", "hold", NETLIST, "--module", "efpga_tile", "--register", "second_3",
+                             "--output", copy)
+        assert code == 0 and lines == [f"PASS netlist_edit: 1 flops of second_3 take their own output as their data, "
+                                       f"written to {copy}"], lines
+        code, lines = script("netlist_edit.py", "hold", NETLIST, "--module", "efpga_tile", "--register", "third",
+                             "--output", os.path.join(folder, "none.v"))
+        assert code == 1 and lines == [f"FAIL netlist_edit: no flop of third in {NETLIST}"], lines
+        models = os.path.join(folder, "models")
+        subprocess.run([sys.executable, os.path.join(SCRIPTS, "cell_models.py"), models], cwd=ROOT,
+                       capture_output=True, check=True)
+        results = {}
+        for name, netlist in (("held", copy), ("unchanged", NETLIST)):
+            results[name] = script("scan_replay.py", "--level", "efpga_tile", stil, "--tile-netlist", netlist,
+                                   "--models", os.path.join(models, "cells.f"), "--simulate", simulator_command(),
+                                   "--output", os.path.join(folder, name), "--expect", "mismatches")
+    code, lines = results["held"]
+    assert code == 0, lines
+    assert any(line.startswith("NOTE efpga_tile mismatch at cycle ") and "scan_out[3] bit 0" in line
+               for line in lines), lines
+    assert lines[-2].startswith("PASS efpga_tile case mismatches: the replay reports "), lines
+    code, lines = results["unchanged"]
+    assert code == 1, lines
+    assert lines[-2] == ("FAIL efpga_tile case mismatches: the replay passes, where it must run the whole file and "
+                         "report mismatches"), lines
+
+
 # FAULTS
 def fault(pin, stuck, detection, kind="capture"):
     if detection == "undetected":
@@ -297,7 +456,11 @@ if __name__ == "__main__":
              test_flush_and_capture_patterns_pass, test_flipped_unload_bit_fails, test_flipped_output_fails,
              test_missing_tester_file_fails, test_statement_outside_the_subset_fails,
              test_simulator_failure_and_time_out_fail, test_conflicting_held_port_fails, test_other_shift_levels_fail,
-             test_injected_faults_agree_with_their_samples, test_wrong_fault_samples_fail]
+             test_top_file_reads_idcode_first, test_tile_file_has_no_idcode_read,
+             test_top_replay_passes_the_idcode_read, test_other_release_fails_at_the_idcode_read,
+             test_idcode_case_passes_only_on_a_failed_read, test_top_file_without_a_right_idcode_read_fails,
+             test_hold_case_needs_mismatches, test_injected_faults_agree_with_their_samples,
+             test_wrong_fault_samples_fail]
     for test in tests:
         test()
         print(f"ok {test.__name__}")

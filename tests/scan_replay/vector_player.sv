@@ -22,7 +22,8 @@ module vector_player #(
     // A timing line gives a table's period and the times of the input
     // changes, the strobe, and the rise and fall of a pulse, in ps. A cycle
     // line gives the table, one character per input (0, 1, P for a pulse)
-    // and one per output (L, H, X).
+    // and one per output (L, H, X). A stop line ends the run there if any
+    // bit so far mismatched, as a tester stops on a failed IDCODE read.
     task automatic run(input string path, input int report_limit, output longint cycles,
                        output longint compared, output longint mismatches, output int failures);
         int          file;
@@ -59,6 +60,14 @@ module vector_player #(
                 if (fields != 6) begin
                     $display("FAIL bench: bad timing line: %s", line);
                     failures++;
+                    break;
+                end
+                continue;
+            end
+
+            if (line.len() >= 4 && line.substr(0, 3) == "stop") begin
+                if (mismatches > 0) begin
+                    $display("STOPPED at cycle %0d after %0d mismatches", cycles, mismatches);
                     break;
                 end
                 continue;
