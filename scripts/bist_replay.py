@@ -8,6 +8,7 @@ import sys
 import time
 
 from bist_vectors import read_vectors
+from idcode import hex_word
 from simulation import ROOT, design_files, verdict
 
 BENCH = os.path.join(ROOT, "tests", "bist_replay", "bist_replay_tb.sv")
@@ -51,6 +52,10 @@ def netlist_register(sources, register):
             raise ValueError(f"no Q or QN pin on the flop of {register} in {source}")
         return output.group(2), output.group(1) == "QN"
     raise ValueError("no module efpga_top among the netlist sources")
+
+
+def idcode_rows(vectors):
+    return [row for row in vectors["rows"] if row["note"].startswith("idcode.bit")]
 
 
 # STIMULUS
@@ -98,7 +103,7 @@ def replay(name, sources, vectors, arguments, plusargs=()):
     folder = os.path.join(os.path.abspath(arguments.output), name)
     os.makedirs(folder, exist_ok=True)
     result = {"samples": {}, "cycles": None, "log": os.path.join(folder, "replay.log"), "error": None,
-              "seconds": 0.0, "lines": []}
+              "seconds": 0.0, "lines": [], "stopped": None}
     try:
         rtl = any(source.endswith(".json") for source in sources)
         files = [os.path.abspath(arguments.sram_model)] + design_files(sources)
@@ -113,8 +118,9 @@ def replay(name, sources, vectors, arguments, plusargs=()):
         file_list = os.path.join(folder, "files.f")
         with open(file_list, "w") as handle:
             handle.write("".join(f"{path}\n" for path in models + files + [probe, BENCH]))
+        stop = [f"+stop_row={idcode_rows(vectors)[-1]['row']}"] if idcode_rows(vectors) else []
         command = (shlex.split(arguments.simulate.format(top="bist_replay_tb", files=file_list))
-                   + bench_plusargs(vectors, stimulus) + list(plusargs))
+                   + bench_plusargs(vectors, stimulus) + stop + list(plusargs))
     except (OSError, ValueError, KeyError) as error:
         result["error"] = f"set-up: {error}"
         return result
@@ -142,6 +148,9 @@ def replay(name, sources, vectors, arguments, plusargs=()):
             figure = re.match(r"FIGURE bist_cycles (\d+|none)$", line.strip())
             if figure and figure.group(1) != "none":
                 result["cycles"] = int(figure.group(1))
+            stopped = re.match(r"STOPPED after row (\d+)$", line.strip())
+            if stopped:
+                result["stopped"] = int(stopped.group(1))
             if line.startswith("REPLAY DONE"):
                 done = True
     if process.returncode != 0 or not done:
@@ -165,6 +174,18 @@ def judge(name, vectors, result):
     lines = []
     if result["error"]:
         return [f"FAIL {name} replay: {result['error']}"]
+
+    # IDCODE comes first, and a part of another revision fails there alone.
+    identification = idcode_rows(vectors)
+    if len(identification) != 32:
+        return [f"FAIL {name} IDCODE: the vectors read {len(identification)} IDCODE bits ahead of the start, not 32"]
+    read = hex_word("".join(result["samples"].get(row["row"], "x") for row in identification))
+    expected = hex_word("".join(row["tdo"] for row in identification))
+    if read != expected or result["stopped"] is not None:
+        last = identification[-1]["row"]
+        stop = (f"the replay stops there, after row {last} of {len(vectors['rows'])}" if result["stopped"] == last
+                else "the replay went on past it")
+        return [f"FAIL {name} IDCODE read {read}, expected {expected}; {stop}"]
 
     compared = [row for row in vectors["rows"] if row["tdo"] != "X"]
     mismatches = 0
@@ -198,6 +219,17 @@ def judge(name, vectors, result):
     return lines
 
 
+def expected_failure(name, lines):
+    failed = [line for line in lines if line.startswith("FAIL")]
+    if len(failed) == 1 and re.match(rf"FAIL {re.escape(name)} IDCODE read (\S+), expected (?!\1\b)\S+; the replay "
+                                     rf"stops there", failed[0]):
+        return [f"NOTE {failed[0][5:]}", f"PASS {name} case idcode: the replay fails at the IDCODE read and "
+                                         f"applies no row after it"]
+    found = "passes" if not failed else "fails elsewhere" if "IDCODE read" not in failed[0] else "does not stop there"
+    return ([f"NOTE {line[5:]}" if line.startswith("PASS") else line for line in lines]
+            + [f"FAIL {name} case idcode: the replay {found}, where it must fail at the IDCODE read alone"])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Replays the memory BIST vectors on the top and compares tdo.")
     parser.add_argument("vectors", help="vector table written by bist_vectors.py")
@@ -208,6 +240,8 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command with {top} and {files}")
     parser.add_argument("--output", required=True)
     parser.add_argument("--timeout", type=float, default=900, help="seconds a run may take")
+    parser.add_argument("--expect", choices=("idcode",),
+                        help="a negative case: pass only if each run fails at the IDCODE read and nowhere else")
     arguments = parser.parse_args()
 
     try:
@@ -218,7 +252,8 @@ def main():
     results = []
     for name, *sources in arguments.run:
         result = replay(name, sources, vectors, arguments)
-        results += judge(name, vectors, result)
+        lines = judge(name, vectors, result)
+        results += expected_failure(name, lines) if arguments.expect else lines
         if result["cycles"] is not None:
             print(f"FIGURE {name} bist_cycles {result['cycles']}")
     return verdict("bist_replay", results)

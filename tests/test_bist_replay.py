@@ -6,6 +6,10 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 VECTORS = os.path.join(ROOT, "scripts", "bist_vectors.py")
 SCRIPT = os.path.join(ROOT, "scripts", "bist_replay.py")
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+import bist_vectors  # noqa: E402
+from idcode import design_idcode  # noqa: E402
 
 
 def simulator_command():
@@ -15,14 +19,14 @@ def simulator_command():
 
 
 # Each replay runs the design's RTL, which takes about a second.
-def replay(folder, vectors, simulate=None, timeout="300"):
+def replay(folder, vectors, simulate=None, timeout="300", options=()):
     models = os.path.join(folder, "models")
     if not os.path.isdir(models):
         subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "cell_models.py"), models],
                        cwd=ROOT, capture_output=True, check=True)
     result = subprocess.run([sys.executable, SCRIPT, vectors, "--run", "rtl", "designs/efpga_top.json",
                              "--models", os.path.join(models, "cells.f"), "--simulate", simulate or simulator_command(),
-                             "--output", os.path.join(folder, "run"), "--timeout", timeout],
+                             "--output", os.path.join(folder, "run"), "--timeout", timeout, *options],
                             cwd=ROOT, capture_output=True, text=True)
     return result.returncode, result.stdout.splitlines()
 
@@ -68,6 +72,33 @@ def test_short_wait_fails():
     assert any(line.startswith("FAIL rtl bist_cycles: ") for line in lines), lines
 
 
+def other_release(folder):
+    """Vectors written for release 1.0's IDCODE, as a tester would apply them to a part of this release."""
+    path = os.path.join(folder, "release_1_0.vectors")
+    bist_vectors.write_vectors(path, bist_vectors.build(3000, 0x1CE51001), 3000, 0x1CE51001)
+    return path
+
+
+def test_other_release_fails_at_the_idcode_read():
+    with tempfile.TemporaryDirectory() as folder:
+        status, lines = replay(folder, other_release(folder))
+    assert status == 1, lines
+    assert lines == [f"FAIL rtl IDCODE read 0x{design_idcode():08X}, expected 0x1CE51001; the replay stops there, "
+                     "after row 45 of 307", "bist_replay: 1 checks, 1 failed"], lines
+
+
+def test_idcode_case_passes_only_on_a_failed_read():
+    with tempfile.TemporaryDirectory() as folder:
+        status, lines = replay(folder, other_release(folder), options=["--expect", "idcode"])
+        assert status == 0, lines
+        assert lines[-2] == ("PASS rtl case idcode: the replay fails at the IDCODE read and applies no row "
+                             "after it"), lines
+        status, lines = replay(folder, generate(folder), options=["--expect", "idcode"])
+    assert status == 1, lines
+    assert lines[-2] == "FAIL rtl case idcode: the replay passes, where it must fail at the IDCODE read alone", lines
+    assert not any(line.startswith("PASS") for line in lines), lines
+
+
 def test_missing_vectors_fail():
     with tempfile.TemporaryDirectory() as folder:
         status, lines = replay(folder, os.path.join(folder, "none.vectors"))
@@ -91,8 +122,9 @@ def test_timeout_fails():
 
 
 if __name__ == "__main__":
-    tests = [test_replay_passes_on_rtl, test_flipped_tdo_bit_fails, test_short_wait_fails, test_missing_vectors_fail,
-             test_simulator_error_fails, test_timeout_fails]
+    tests = [test_replay_passes_on_rtl, test_flipped_tdo_bit_fails, test_short_wait_fails,
+             test_other_release_fails_at_the_idcode_read, test_idcode_case_passes_only_on_a_failed_read,
+             test_missing_vectors_fail, test_simulator_error_fails, test_timeout_fails]
     for test in tests:
         test()
         print(f"ok {test.__name__}")

@@ -6,8 +6,9 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
-from bist_vectors import IDCODE, TAP_NEXT, read_vectors  # noqa: E402
+from bist_vectors import TAP_NEXT, read_vectors  # noqa: E402
 from bist_replay import wait_cycles  # noqa: E402
+from idcode import design_idcode  # noqa: E402
 
 SCRIPT = os.path.join(ROOT, "scripts", "bist_vectors.py")
 
@@ -48,7 +49,7 @@ def test_expected_values():
     with tempfile.TemporaryDirectory() as folder:
         vectors = read_vectors(generate(folder))
     idcode = sum(int(row["tdo"]) << index for index, row in enumerate(shifted(vectors, "idcode.")))
-    assert idcode == IDCODE
+    assert idcode == design_idcode()
     instruction = shifted(vectors, "instruction.")
     assert [row["tdi"] for row in instruction] == [0, 0, 0, 1]
     assert [row["tdo"] for row in instruction] == ["1", "0", "0", "0"]
@@ -61,6 +62,33 @@ def test_expected_values():
                and result[f"result.fail[{macro}]"] == "0" for macro in range(8))
     assert result["result.refused"] == "0"
     assert sum(row["tdo"] != "X" for row in vectors["rows"]) == 32 + 4 + 3 * 25
+
+
+def test_idcode_is_read_first():
+    with tempfile.TemporaryDirectory() as folder:
+        vectors = read_vectors(generate(folder))
+    rows = vectors["rows"]
+    compared = [row for row in rows if row["tdo"] != "X"]
+    assert [row["note"] for row in compared[:32]] == [f"idcode.bit{bit}" for bit in range(32)]
+    first_scan = next(row for row in rows if row["state"] in ("Capture-DR", "Capture-IR"))
+    assert first_scan["note"] == "idcode.capture", first_scan
+
+
+def test_idcode_comes_from_the_rtl():
+    with tempfile.TemporaryDirectory() as folder:
+        rtl = os.path.join(folder, "jtag_tap.sv")
+        with open(rtl, "w") as handle:
+            handle.write("localparam logic [31:0] IDCODE_VALUE = 32'h1CE51001;\n")
+        assert design_idcode(rtl) == 0x1CE51001
+        for text in ("", "localparam logic [31:0] IDCODE_VALUE = 32'h1CE51000;\n",
+                     "localparam logic [31:0] IDCODE_VALUE = 32'h1;\nlocalparam logic [31:0] IDCODE_VALUE = 32'h3;\n"):
+            with open(rtl, "w") as handle:
+                handle.write(text)
+            try:
+                design_idcode(rtl)
+            except ValueError:
+                continue
+            raise AssertionError(f"IDCODE read from '{text}'")
 
 
 def test_wait_covers_bound():
@@ -95,8 +123,8 @@ def test_reader_rejects_damaged_tables():
 
 
 if __name__ == "__main__":
-    tests = [test_states_follow_tms, test_reset_releases_with_tck_idle, test_expected_values, test_wait_covers_bound,
-             test_reader_rejects_damaged_tables]
+    tests = [test_states_follow_tms, test_reset_releases_with_tck_idle, test_expected_values, test_idcode_is_read_first,
+             test_idcode_comes_from_the_rtl, test_wait_covers_bound, test_reader_rejects_damaged_tables]
     for test in tests:
         test()
         print(f"ok {test.__name__}")

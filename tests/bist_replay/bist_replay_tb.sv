@@ -26,6 +26,8 @@ module bist_replay_tb;
     int          fall_ps;
     int          fabric_period_ps;
     int          cfg_period_ps;
+    int          stop_row;
+    bit          mismatched;
 
     logic        start_request;
     logic        bist_done;
@@ -69,6 +71,11 @@ module bist_replay_tb;
                 || !$value$plusargs("fabric_period_ps=%d", fabric_period_ps)
                 || !$value$plusargs("cfg_period_ps=%d", cfg_period_ps)) begin
             $fatal(1, "FAIL bench: a setting plusarg is missing");
+        end
+        // A mismatch up to this row ends the replay after it, as a tester
+        // stops on a failed IDCODE read.
+        if (!$value$plusargs("stop_row=%d", stop_row)) begin
+            stop_row = -1;
         end
         if (rows < 1 || rows > MAX_ROWS) begin
             $fatal(1, "FAIL bench: %0d rows, at most %0d", rows, MAX_ROWS);
@@ -132,6 +139,9 @@ module bist_replay_tb;
             #(strobe_ps - input_ps);
             if (table_rows[row][4]) begin
                 $display("SAMPLE %0d %b", row, tdo);
+                if (tdo !== table_rows[row][3]) begin
+                    mismatched = 1'b1;
+                end
             end
 
             #(rise_ps - strobe_ps);
@@ -142,6 +152,10 @@ module bist_replay_tb;
             #(fall_ps - rise_ps);
             tck = 1'b0;
             #(period_ps - fall_ps);
+            if (row == stop_row && mismatched) begin
+                $display("STOPPED after row %0d", row);
+                break;
+            end
         end
 
         if (counted) begin
