@@ -153,6 +153,15 @@ class Design:
     def add(self, cell, name, pins):
         self.added.append((cell, name, pins))
 
+    def prefix(self, base):
+        """A name prefix that no net or instance of the netlist uses, so that a copy can be edited again."""
+        number = 1
+        name = base
+        while re.search(rf"\b{name}_", self.text):
+            number += 1
+            name = f"{base}{number}"
+        return name
+
     def write(self, path, note):
         text = self.text
         for start, end, value in sorted(self.edits, reverse=True):
@@ -253,13 +262,14 @@ def edit_idcode(design, answer):
     if not changed:
         raise EditError(f"the netlist already answers 0x{value:08X}; nothing to change")
     inverted = {}
+    base = design.prefix("idcode_edit")
     for bit in changed:
         _, root, cells, data, _, _ = bits[bit]
         flop = flops[bit]
-        prefix = f"idcode_edit_{bit}"
+        prefix = f"{base}_{bit}"
         for net in data:
             if net not in inverted:
-                inverted[net] = f"idcode_edit_data_{len(inverted)}"
+                inverted[net] = f"{base}_data_{len(inverted)}"
                 design.add(INVERTER, f"{inverted[net]}_inverter", {"A": net, "Y": inverted[net]})
         dependent = {}
         for number, instance in enumerate(cells):
@@ -293,12 +303,13 @@ def edit_hold(design, register):
                    and design.model(name) is not None and design.model(name).kind == "ff")
     if not flops:
         raise EditError(f"no flop of {register} in {design.path}")
+    base = design.prefix("hold_edit")
     for number, flop in enumerate(flops):
         pins = design.instances[flop][1]
         if pins.get("Q", ("",))[0]:
             design.replace(flop, "D", net_name(pins["Q"][0]))
         elif pins.get("QN", ("",))[0]:
-            net = f"hold_edit_{number}"
+            net = f"{base}_{number}"
             design.add(INVERTER, f"{net}_inverter", {"A": net_name(pins["QN"][0]), "Y": net})
             design.replace(flop, "D", net)
         else:

@@ -80,6 +80,10 @@ def test_copy_answers_the_other_idcode():
                          f"bits 29, 28 changed, written to {copy}"], lines
         assert read_back(folder, netlist) == ("2CE51001", "2CE51001")
         assert read_back(folder, copy) == ("1CE51001", "1CE51001")
+        back = os.path.join(folder, "back.v")
+        code, lines = edit("idcode", copy, "--answer", "0x2CE51001", "--output", back)
+        assert code == 0, lines
+        assert read_back(folder, back) == ("2CE51001", "2CE51001")
 
 
 def test_every_bit_can_change():
