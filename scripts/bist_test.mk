@@ -13,7 +13,7 @@ BIST_SIMULATION = --models $(BIST_MODELS) --simulate '$(SIMULATE_CHECK)'
 
 bist-vectors: $(BIST_VECTORS)
 
-$(BIST_VECTORS): scripts/bist_vectors.py
+$(BIST_VECTORS): scripts/bist_vectors.py scripts/idcode.py rtl/top/jtag_tap.sv
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/bist_vectors.py --output $@
 
@@ -37,6 +37,19 @@ bist-faults: $(BIST_VECTORS) $(BIST_MODELS)
 	    --run netlist $(TOP_NETLIST) $(TILE_NETLIST) --share netlist=2 \
 	    $(BIST_SIMULATION) --output $(BIST)/faults | tee $(BIST)/faults.txt
 
-OWN_CHECKS += bist-replay
+# A part of another release must fail at the IDCODE read and nowhere else:
+# a copy of the top netlist that answers release 1.0's IDCODE, from the
+# interface's table of releases.
+BIST_OTHER_IDCODE ?= 0x1CE51001
+
+.PHONY: bist-replay-idcode
+bist-replay-idcode: $(BIST_VECTORS) $(BIST_MODELS)
+	@mkdir -p $(BIST)/idcode
+	$(PYTHON) scripts/netlist_edit.py idcode $(TOP_NETLIST) --answer $(BIST_OTHER_IDCODE) \
+	    --output $(BIST)/idcode/efpga_top.idcode.v | tee $(BIST)/idcode.txt
+	$(PYTHON) scripts/bist_replay.py $(BIST_VECTORS) --run other_release $(BIST)/idcode/efpga_top.idcode.v \
+	    $(TILE_NETLIST) --expect idcode $(BIST_SIMULATION) --output $(BIST)/idcode | tee -a $(BIST)/idcode.txt
+
+OWN_CHECKS += bist-replay bist-replay-idcode
 
 .DEFAULT_GOAL := $(bist_test_default_goal)

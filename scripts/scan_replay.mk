@@ -52,7 +52,37 @@ scan-fault-confirm: $(REPLAY_LEVELS:%=$(REPLAY_DIR)/%.stil) $(CELL_MODELS)
 	    $(foreach level,$(REPLAY_LEVELS),--level $(level) $(REPLAY_DIR)/$(level).stil $(subst {level},$(level),$(REPLAY_FAULTS))) \
 	    $(replay_inputs) --output $(REPLAY_DIR)/faults | tee $(REPLAY_DIR)/faults.txt
 
+# NEGATIVE CASES
+# Copies of the final top netlist with one known change. Each target passes
+# only if the replay of the top's tester file fails in the way that the
+# change must make it fail, and fails if the edit finds nothing to change.
+REPLAY_CASES := $(REPLAY_DIR)/cases
+# Release 1.0's IDCODE, from the interface's table of releases
+OTHER_RELEASE_IDCODE ?= 0x1CE51001
+# The test-point mutant of run signoff-5: block RAM 4's observation register
+# with its capture enable tied off, so that it holds in test mode
+HOLD_REGISTER ?= g_bram[4].u_bram.observe_q
+case_replay = $(PYTHON) scripts/scan_replay.py --level efpga_top $(REPLAY_DIR)/efpga_top.stil \
+    --tile-netlist $(TILE_NETLIST) --models $(CELL_MODELS) --simulate '$(SIMULATE_CHECK)' --timeout $(REPLAY_TIMEOUT)
+
+.PHONY: scan-replay-idcode scan-replay-observe-hold
+
+# A part of another release must fail at the IDCODE read and nowhere else.
+scan-replay-idcode: $(REPLAY_DIR)/efpga_top.stil $(CELL_MODELS)
+	@mkdir -p $(REPLAY_CASES)
+	$(PYTHON) scripts/netlist_edit.py idcode $(TOP_NETLIST) --answer $(OTHER_RELEASE_IDCODE) \
+	    --output $(REPLAY_CASES)/efpga_top.idcode.v | tee $(REPLAY_CASES)/idcode.txt
+	$(case_replay) --top-netlist $(REPLAY_CASES)/efpga_top.idcode.v --expect idcode \
+	    --output $(REPLAY_CASES)/idcode | tee -a $(REPLAY_CASES)/idcode.txt
+
+scan-replay-observe-hold: $(REPLAY_DIR)/efpga_top.stil $(CELL_MODELS)
+	@mkdir -p $(REPLAY_CASES)
+	$(PYTHON) scripts/netlist_edit.py hold $(TOP_NETLIST) --register '$(HOLD_REGISTER)' \
+	    --output $(REPLAY_CASES)/efpga_top.observe_hold.v | tee $(REPLAY_CASES)/observe_hold.txt
+	$(case_replay) --top-netlist $(REPLAY_CASES)/efpga_top.observe_hold.v --expect mismatches \
+	    --output $(REPLAY_CASES)/observe_hold | tee -a $(REPLAY_CASES)/observe_hold.txt
+
 # The scan test must pass on the final netlists before a hand-off.
-OWN_CHECKS += scan-replay
+OWN_CHECKS += scan-replay scan-replay-idcode scan-replay-observe-hold
 
 .DEFAULT_GOAL := $(scan_replay_default_goal)
