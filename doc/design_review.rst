@@ -6,9 +6,15 @@ the requirements and the plan at hand. Concrete cases were worked through
 it, and only faults that a case could show are listed. A second reading of
 the plan against the requirements added cases S1 to S6, the memory fault
 runs after layout added S7, the ring controller's unit bench S8, and the
-scan fault simulation S9. Each row gives the failing case, its severity,
-the fix now in the plan or the reason for none, and the test or run that
-covers it. Bench runs are named by their ``+test`` argument.
+scan fault simulation S9. The block RAM control registers and IDCODE
+version 2 were read the same way against their first layout, which added
+S10 to S21. Each row gives the failing case, its severity, the fix now in
+the plan or the reason for none, and the test or run that covers it.
+Severity "none" marks a case that was worked and holds. Bench runs are
+named by their ``+test`` argument. Path figures are worst slacks at SS for
+setup and at FF for hold, from sign-off's timing of the layout, or from a
+path query on its parasitics where the path is not its register's worst.
+Figures given as before are those of the layout of run signoff-5.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +221,158 @@ covers it. Bench runs are named by their ``+test`` argument.
        memory's input pins, and a multiplexer that replaces the read data
        with that register (plan, Test; interface, Block RAM).
      - ``make scan-coverage``; ``make scan-replay`` on the final netlists
+   * - S10
+     - Cells and area of the control registers. Synthesis of the top
+       gives 16,378 cells, 3,705 registers and 39,228.7 um2, against
+       15,801, 3,193 and 39,067.2 um2 with the observation registers
+       alone, so 577 cells, 512 registers and 161.6 um2 more (149.3 um2 of
+       it in flops). After detailed placement the top's own cells take
+       3,161.9 um2 against 2,961.2 um2 (200.7 um2 or 6.8% more, scan flops
+       included), and the core utilization goes from 74.6% to 74.8%. The
+       spine stays under its planned 17,000 cells.
+     - none
+     - None needed.
+     - first synthesis and detailed placement of the top; sign-off
+       ``size`` and ``placement`` in the next whole top run
+   * - S11
+     - IDCODE version 2 (``0x2CE51001``) is in the TAP's RTL, the
+       interface and the integration notes, but the bench of the same
+       commit expects ``0x1CE51001``. Bench ``tap`` fails with 8 errors and
+       ``bist`` with 1, each "IDCODE read 2ce51001", so the bench check of
+       CI fails. The BIST vectors of that commit failed on the RTL at
+       IDCODE bits 28 and 29, and production test's IDCODE scan row still
+       reads ``0x1CE51001``. The fields themselves hold: version 2 in bits
+       31 to 28, part number ``0xCE51``, manufacturer 0 and bit 0 set.
+     - serious
+     - The BIST vectors and the top's tester file take the IDCODE from
+       the TAP's RTL. The bench's expected IDCODE and production test's
+       IDCODE rows must follow version 2.
+     - bench ``tap`` and ``bist``; ``make bist-replay`` and ``make
+       bist-replay-idcode``
+   * - S12
+     - Functional read path. On bits 0 to 7 the test leg carries the XOR
+       of the two registers, and synthesis builds the multiplexer with the
+       collision zeros as an AND2 and an AO331, where bits 8 to 63 have one
+       AO32. The worst read path in ``func``, register file to a spine
+       register, falls from 249.2 ps (bit 26 of block RAM 3) to 167.2 ps
+       (bit 2 of block RAM 3 to ``u_spine.soc_out_q[66]``), and from
+       581.9 ps to 547.0 ps of setup at FF. It is met, but the plan counts
+       one multiplexer, which holds for bits 8 to 63 only. The read data to
+       the BIST compare keeps 251.9 ps (259.3 ps before).
+     - minor
+     - None in the design. The plan (Test) should state the low byte's
+       second level and the 82 ps it costs at SS.
+     - sign-off ``slack`` in ``func``, ``config`` and ``bist`` (105 of 105
+       items on this layout)
+   * - S13
+     - Other functional paths at the wrappers. Fabric to the register
+       files' input pins, where no cell was added: 132.2 ps of setup at a
+       write enable and 37.6 ps of hold at write data (122.0 and 30.8 ps
+       before). The BIST's ports: 178.7 ps and 59.8 ps (150.4 and 44.0 ps
+       before). The new load, read data to the control register: 702.7 ps
+       of setup, and 82.0 ps of hold at SS and 116.9 ps at FF.
+     - none
+     - None needed.
+     - sign-off ``slack`` in ``func``, ``config`` and ``bist``
+   * - S14
+     - Test-mode paths (``shift`` and ``capture``, 5.0 ns). Control
+       register to the down-link and ``soc_out`` registers: 4,156.7 ps of
+       setup and 119.9 ps of hold. Control register to the BIST compare:
+       4,209.5 ps and 93.8 ps. Observation register: hold of 121.6 ps to
+       the spine registers and 97.0 ps to the compare (140.8 and 115.4 ps
+       before). The new chain links hold by 14.9 ps at FF (block RAM 5,
+       control bit 51 to bit 35), next to the layout's worst hold of
+       13.8 ps (5.4 ps in signoff-5).
+     - none
+     - None needed.
+     - sign-off ``slack`` in ``shift`` and ``capture`` at FF; ``make
+       check-scan-shift``
+   * - S15
+     - Values in each mode, for a block RAM that returns word A at edge
+       N-1 and word B at edge N. In ``func`` and ``bist`` the read data
+       and the BIST compare see the memory's word, and the control
+       register takes A at edge N while the memory shows B. With
+       ``fabric_clk`` low, ``test_mode`` rises, and the read data steps
+       back from B to A with its low byte XOR the observation register.
+       The interface says that the register then holds "the memory's read
+       data as of the last functional edge", which reads as B. In test mode
+       the observation register takes the fold at every edge, the control
+       register changes only by shifting, and a capture sees the control
+       word (low byte XOR the observation register) on the read data and
+       at the compare, so each read-data bit has a flop of its own.
+     - minor
+     - Interface (Block RAM): the control register holds the read data
+       that the memory showed before the last functional edge, one read
+       behind when that edge reads.
+     - no bench run of this commit reads the read data in test mode (its
+       one test-mode stretch holds the fabric), so a fault in the control
+       register's enable or XOR shows only in ``make scan-replay`` on the
+       final netlists
+   * - S16
+     - Collision in test mode. A user read and write of one address at
+       one edge set the collision flag whatever ``test_mode`` is, so the
+       read data is zero from the next edge until the next user read, as
+       the interface says. The BIST compare takes the word ahead of the
+       zeros and still sees the control word.
+     - none
+     - None needed.
+     - bench ``collision`` in functional mode; ``make scan-replay`` in
+       test mode
+   * - S17
+     - BIST in functional mode. With ``test_mode`` at 0 the compare takes
+       the memory's word as before, and the control register only follows
+       it. The BIST vectors ran on the RTL of this commit in 1,555
+       ``fabric_clk`` cycles, with every result bit as expected (only the
+       IDCODE failed, row S11), and bench ``fault`` passes with exactly
+       block RAMs 2 and 5 failing. In test mode each of the 64 bit
+       comparisons is set by its own control flop.
+     - none
+     - None needed.
+     - bench ``bist`` and ``fault``; ``make bist-replay``; ``make
+       bist-faults``
+   * - S18
+     - Scan chain lengths. The stitch report and the routed netlist both
+       give 3,603 spine scan flops, in spine segments of 112 to 113 flops
+       (96 to 97 before). With tile chains of 376 flops (377 on chain 15),
+       the top's chains hold 1,616 to 1,621 flops, the longest being
+       chains 15 and 31. The spread is 5 flops, 0.31% of the longest,
+       against the specification's 2%.
+     - none
+     - None needed.
+     - chain check in ``scripts/check_floorplan.py``; ``make
+       scan-chains``; ``make check-scan-shift``
+   * - S19
+     - Reset. The control register has no reset, like the observation
+       register and the collision flag, and is unknown after power-up
+       until the memory's first read. ``trst_n`` clears ``test_mode``, so
+       the multiplexer passes the memory's read data and no other logic
+       reads the register. The four-state reset check passes 8 of 8 on the
+       RTL and on this layout's final netlist.
+     - none
+     - None needed.
+     - ``make check-reset-x``
+   * - S20
+     - Power in functional mode. The 512 control flops are clocked at
+       850 MHz and load the read data at every edge, and the gated fabric
+       tree grew from 185 to 234 buffers. On signoff-5's power workload a
+       fabric-tree scan flop of the spine takes 0.36 to 0.38 uW, and an
+       observation flop, which holds, 0.38 uW, so the clock pin dominates.
+       That estimates about 0.2 mW more, plus the tree, against 66.9 mW
+       for the top. The top's IR drop of 1.13% stays well inside its 2.0%
+       share.
+     - none
+     - None needed. A clock gate on read cycles would save nothing at the
+       peak workload, where every block RAM reads every cycle.
+     - sign-off ``power`` and ``ir`` in the next whole top run (estimate
+       until then)
+   * - S21
+     - The plan (Test) puts the first version's 48 ps miss on the
+       write-data path, but the run record of signoff-5 has it at the
+       register files' write enables (``wen_in``). Production test's
+       coverage text and the pending ``scan-coverage`` row still describe
+       one 8-bit register repeated over the read data, and its chain table
+       gives 1,600 to 1,605 flops.
+     - minor
+     - Plan: the write enables. Production test and the pending row
+       follow the next ``make scan-chains`` and ``make scan-coverage``.
+     - none; documents only
