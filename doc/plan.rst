@@ -481,10 +481,11 @@ cycle, so each block RAM wrapper has two test points, active only with
   behind and drives nothing; the read data is the memory's.
 
 The functional constraints hold ``test_mode`` at 0, so in functional mode
-the test points add one multiplexer to the read path and a fan-out to each
-memory input and read-data pin; no cell is added between the fabric and
-the memory's input pins (an XOR there, tried first, cost 48 ps of setup on
-the write-data path). Eight wrappers add 512 control flops to the 64
+the test points add a multiplexer to the read path (with the XOR on the
+low byte's test leg, which synthesis merges with the collision zeros into
+two cells there) and a fan-out to each memory input and read-data pin. No
+cell is added between the fabric and the memory's input pins, since an XOR
+there, tried first, cost 48 ps of setup at the write enables. Eight wrappers add 512 control flops to the 64
 observation flops already in the spine's chains, 16 a chain at the top.
 The cells and area they add are in "Cesme-EFPGA design review", row S10.
 The memory itself is tested by the BIST.
