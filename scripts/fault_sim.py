@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import heapq
 import json
 import os
@@ -38,6 +39,22 @@ CLASSES = {
     "macro": "blocked by unknown register-file outputs",
     "aborted": "aborted: no SAT answer in time, or a cone too large to solve",
     "undetected": "not detected by these patterns, though a pattern exists",
+}
+
+# Places of the unreachable faults ("outside" and "unobserved"), by what
+# their fan-out reaches. The TAP is found by its clock port and a
+# synchronizer by the name of its wrapper instance.
+UNREACHED = ("outside", "unobserved")
+TAP_CLOCK = "tck"
+SYNCHRONIZER_SUFFIX = "_sync"
+PLACES = {
+    "tap": f"the TAP: only flops on {TAP_CLOCK}, which are not scanned",
+    "first_stage": "synchronizer first stages outside the chains: only their data inputs",
+    "synchronizer": "other synchronizer stages outside the chains",
+    "outside": "other flops outside the chains",
+    "clock": "the clock network: only clock pins of flops, latches and register files",
+    "nothing": "nothing: no flop, latch, register file or output in the fan-out",
+    "other": "several of the places above together",
 }
 
 
@@ -809,6 +826,153 @@ def simulated_faults(model, faults, engine, status):
     return simulated
 
 
+# PLACES
+def clock_pins(flop):
+    return function_pins(flop.functions["clocked_on" if flop.kind == "ff" else "enable"])
+
+
+def asynchronous_pins(flop):
+    found = set()
+    for name in ("clear", "preset"):
+        if name in flop.functions:
+            function_pins(flop.functions[name], found)
+    return found
+
+
+def enclosing(path):
+    """The instances around a cell in a flattened name such as u_tap.u_ack_sync.stage1_q$_DFF_P_."""
+    return path.split(SEPARATOR)[-1].split("$")[0].split(".")[:-1]
+
+
+def fan_in_nets(model, nets):
+    """Nets in the comb and latch fan-in of nets, the nets themselves included."""
+    found = list(nets)
+    for index in fan_in(model, nets):
+        path, cell, pins = model.flat.instances[index]
+        found += [pins[pin] for pin in model.models[cell].inputs]
+    return found
+
+
+class Places:
+    """What the fan-out of an unreachable fault reaches, and the place that this gives it."""
+
+    def __init__(self, model):
+        self.model = model
+        flat = model.flat
+        self.scanned = {flop.index for flop in model.scan_flops}
+        self.outputs = set(flat.outputs.values())
+
+        # Flops outside the chains on the TAP's clock
+        self.tap = set()
+        for flop in model.other_flops:
+            nets = fan_in_nets(model, [flop.pins[pin] for pin in clock_pins(flop)])
+            if any(model.drivers[net] == ("input", TAP_CLOCK) for net in nets):
+                self.tap.add(flop.index)
+
+        # Synchronizer stages, the first one without a flop of its own
+        # synchronizer in its data fan-in
+        self.synchronizer = {}
+        members = defaultdict(set)
+        for flop in model.flops:
+            parts = enclosing(flop.path)
+            for depth in range(len(parts), 0, -1):
+                if parts[depth - 1].endswith(SYNCHRONIZER_SUFFIX):
+                    self.synchronizer[flop.index] = ".".join(parts[:depth])
+                    members[self.synchronizer[flop.index]].add(flop.index)
+                    break
+        self.first = set()
+        for flop in model.other_flops:
+            if flop.index not in self.synchronizer or flop.kind != "ff":
+                continue
+            control = clock_pins(flop) | asynchronous_pins(flop)
+            nets = fan_in_nets(model, [flop.pins[pin] for pin in flop.model.inputs if pin not in control])
+            sources = {model.flop_by_path[flat.instances[model.drivers[net][1]][0]].index for net in nets
+                       if model.drivers[net][0] == "ff"}
+            if not sources & members[self.synchronizer[flop.index]]:
+                self.first.add(flop.index)
+
+    def sink(self, flop, pin):
+        """(category, clock pin or not, instance named) of a flop or latch pin that a fault reaches."""
+        clock = pin in clock_pins(flop)
+        if flop.kind != "ff":
+            return ("latch", clock, None)
+        if flop.index in self.scanned:
+            return ("scanned", clock, None)
+        if flop.index in self.first and not clock and pin not in asynchronous_pins(flop):
+            return ("first_stage", clock, self.synchronizer[flop.index])
+        if flop.index in self.tap:
+            return ("tap", clock, ".".join(enclosing(flop.path)[:1]) or flop.path)
+        if flop.index in self.synchronizer:
+            return ("synchronizer", clock, self.synchronizer[flop.index])
+        return ("outside", clock, ".".join(enclosing(flop.path)[:1]) or flop.path)
+
+    def sinks(self, index, pin):
+        """Flop, latch, register-file and output pins in the comb fan-out of one fault site."""
+        model = self.model
+        flat = model.flat
+        path, cell, pins = flat.instances[index]
+        cell_model = model.models[cell]
+        flop = model.flop_by_path.get(path)
+        if pin not in cell_model.outputs and flop is not None and (flop.kind == "ff" or pin in clock_pins(flop)):
+            return {self.sink(flop, pin)}
+        pending = [pins[pin]] if pin in cell_model.outputs else \
+            [pins[name] for name in cell_model.outputs if name in pins]
+        found = set()
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in self.outputs:
+                found.add(("port", False, None))
+            for reader, reader_pin in model.readers.get(net, ()):
+                if model.cells[reader] == "macro":
+                    found.add(("macro", False, None))
+                    continue
+                reader_path, reader_cell, reader_pins = flat.instances[reader]
+                flop = model.flop_by_path.get(reader_path)
+                if flop is not None and (flop.kind == "ff" or reader_pin in clock_pins(flop)):
+                    found.add(self.sink(flop, reader_pin))
+                    continue
+                pending += [reader_pins[name] for name in model.models[reader_cell].outputs if name in reader_pins]
+        return found
+
+    def place(self, found):
+        categories = {category for category, _, _ in found}
+        if not found:
+            return "nothing"
+        for name in ("first_stage", "tap", "synchronizer", "outside"):
+            if categories == {name}:
+                return name
+        if all(clock or category == "macro" for category, clock, _ in found):
+            return "clock"
+        return "other"
+
+
+def unreached_places(model, faults, status):
+    """The place of every unreachable fault class, and for each place the instances or cell pins that it
+    names with their counts."""
+    places = Places(model)
+    result = {}
+    named = defaultdict(Counter)
+    for number, value in enumerate(status):
+        if value not in UNREACHED:
+            continue
+        found = set()
+        for member in faults.classes[number]:
+            index, pin, _ = faults.sites[member]
+            found |= places.sinks(index, pin)
+        result[number] = places.place(found)
+        if result[number] == "nothing":
+            index, pin, _ = faults.sites[faults.classes[number][0]]
+            named["nothing"][f"{model.flat.instances[index][1]}/{pin}"] += 1
+        else:
+            for name in {name for category, _, name in found if name and category == result[number]}:
+                named[result[number]][name] += 1
+    return result, named
+
+
 # COVERAGE
 def coverage(model, patterns, executable, folder, threads, log=print, solver=None):
     """Classifies every collapsed fault of the level for the capture patterns (flush first in patterns)."""
@@ -987,7 +1151,7 @@ def check_good_machine(model, engine, patterns, good):
                                  f"{start} to {start + WORD - 1}")
 
 
-def report(model, faults, status, patterns):
+def report(model, faults, status, patterns, places=None):
     counts = Counter(status)
     total = len(status)
     detected = sum(counts[name] for name in DETECTED)
@@ -997,11 +1161,69 @@ def report(model, faults, status, patterns):
              f"patterns, {len(faults.sites)} faults, {total} collapsed"]
     for key, text in CLASSES.items():
         lines.append(f"RESULT {model.level}: {counts[key]:7d} {100 * counts[key] / total:6.2f}%  {text}")
+    if places is not None:
+        place, named = places
+        unreached = sum(counts[key] for key in UNREACHED)
+        if len(place) != unreached:
+            raise ParseError(f"{len(place)} unreachable faults placed, {unreached} counted")
+        lines.append(f"PLACE {model.level}: the {unreached} unreachable faults by what their fan-out reaches")
+        split = Counter(place.values())
+        for key, text in PLACES.items():
+            if key == "nothing":
+                names = ", ".join(f"{item} {count}" for item, count in named[key].most_common(4))
+            else:
+                names = ", ".join(sorted(named[key]))
+            lines.append(f"PLACE {model.level}: {split[key]:7d} {100 * split[key] / total:6.2f}%  {text}"
+                         + (f" ({names})" if names else ""))
     untestable = counts["tied"] + counts["blocked"] + counts["timing"] + counts["proven"]
     lines.append(f"RESULT {model.level}: coverage {detected} of {total} = {100 * detected / total:.2f}% "
                  f"(all faults simulated); {100 * detected / (total - untestable):.2f}% of the "
                  f"{total - untestable} testable ones")
     return lines, detected / total
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def summary(model, faults, status, places, netlist):
+    """The level's counts for the macro total."""
+    counts = Counter(status)
+    return {"level": model.level, "netlist": netlist, "netlist_sha256": file_hash(netlist),
+            "instances": len(model.flat.instances), "faults": len(faults.sites), "collapsed": len(status),
+            "detected": sum(counts[name] for name in DETECTED), "classes": {key: counts[key] for key in CLASSES},
+            "places": {key: Counter(places[0].values())[key] for key in PLACES}}
+
+
+def macro_total(model, spine, tile_path, tile_netlist):
+    """The macro's faults: the spine's, and the tile's once for every tile instance in the top netlist.
+    Every instance is the tile netlist that the tile's figures were measured on."""
+    try:
+        with open(tile_path) as handle:
+            tile = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise ParseError(f"no tile coverage to add: {error}")
+    if tile.get("level") != TILE:
+        raise ParseError(f"{tile_path} is the coverage of {tile.get('level')}, not of {TILE}")
+    if tile.get("netlist_sha256") != file_hash(tile_netlist):
+        raise ParseError(f"{tile_path} was measured on another tile netlist than {tile_netlist}")
+    sizes = Counter(path.split(SEPARATOR)[0] for path, _, _ in model.flat.instances if SEPARATOR in path)
+    if not sizes:
+        raise ParseError("the top netlist has no tile instance")
+    wrong = sorted(name for name, size in sizes.items() if size != tile["instances"])
+    if wrong:
+        raise ParseError(f"tile instance {wrong[0]} has {sizes[wrong[0]]} cells, the tile netlist {tile['instances']}")
+    tiles = len(sizes)
+    total = tiles * tile["collapsed"] + spine["collapsed"]
+    detected = tiles * tile["detected"] + spine["detected"]
+    line = (f"RESULT macro: {tiles} tiles of {tile['collapsed']} and the spine's {spine['collapsed']} collapsed "
+            f"faults, {total} in all; detected {tiles} x {tile['detected']} + {spine['detected']} = {detected}, "
+            f"coverage {100 * detected / total:.2f}%")
+    return line, {"tiles": tiles, "collapsed": total, "detected": detected}
 
 
 def place(pattern, observer):
@@ -1086,36 +1308,60 @@ def main():
     parser.add_argument("--samples", type=int, default=48)
     parser.add_argument("--solver", default="z3", help="SAT solver that reads DIMACS, for the faults left")
     parser.add_argument("--target", type=float, default=95.0, help="coverage in percent below which the run fails")
+    parser.add_argument("--tile-coverage", help="the tile's coverage summary, to add the tiles to the top's figure")
     parser.add_argument("--output", required=True, help="folder for the report and the fault samples")
     arguments = parser.parse_args()
     try:
         with open(arguments.patterns) as handle:
             data = json.load(handle)
         level = data["level"]
+        # A report of an earlier run must not stand in for this one.
+        os.makedirs(arguments.output, exist_ok=True)
+        for suffix in ("coverage.txt", "coverage.json"):
+            if os.path.exists(os.path.join(arguments.output, f"{level}.{suffix}")):
+                os.remove(os.path.join(arguments.output, f"{level}.{suffix}"))
+        if arguments.tile_coverage and level == TILE:
+            raise ParseError("--tile-coverage adds the tiles to the top's figure, and this is the tile")
         model = TestModel(level, arguments.tile_netlist, arguments.top_netlist)
         if os.path.realpath(data["netlist"]) != os.path.realpath(model.netlist):
             print(f"NOTE {level}: the patterns name {data['netlist']}; their chains are checked against "
                   f"{model.netlist}")
         patterns = read_patterns(model, data)
-        os.makedirs(arguments.output, exist_ok=True)
         faults, status, detail, engine = coverage(model, patterns, arguments.engine, arguments.output,
                                                   arguments.threads, solver=arguments.solver)
+        places = unreached_places(model, faults, status)
+        lines, share = report(model, faults, status, patterns, places)
+        counts = summary(model, faults, status, places, model.netlist)
     except (ParseError, OSError, KeyError, ValueError) as error:
         print(f"FAIL coverage: {error}")
         print("fault_sim: could not run")
         return 2
-    lines, share = report(model, faults, status, patterns)
     entries = samples(model, faults, status, detail, patterns, arguments.samples, data["seed"])
     with open(os.path.join(arguments.output, f"{level}.fault_samples.json"), "w") as handle:
         json.dump({"generated_by": "scripts/fault_sim.py " + " ".join(sys.argv[1:]), "level": level,
                    "patterns": arguments.patterns, "hierarchy_separator": SEPARATOR,
                    "legend": LEGEND, "faults": entries}, handle, indent=1)
-    with open(os.path.join(arguments.output, f"{level}.coverage.txt"), "w") as handle:
-        handle.write("\n".join(lines) + "\n")
     for line in lines:
         print(line)
     verdict = "PASS" if 100 * share >= arguments.target else "FAIL"
-    print(f"{verdict} {level}: coverage {100 * share:.2f}% against {arguments.target:g}%")
+    status_line = f"{verdict} {level}: coverage {100 * share:.2f}% against {arguments.target:g}%"
+    failed = None
+    if arguments.tile_coverage:
+        try:
+            line, counts["macro"] = macro_total(model, counts, arguments.tile_coverage, arguments.tile_netlist)
+            lines.append(line)
+            print(line)
+        except (ParseError, OSError) as error:
+            failed = f"FAIL macro: {error}"
+    with open(os.path.join(arguments.output, f"{level}.coverage.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(arguments.output, f"{level}.coverage.json"), "w") as handle:
+        json.dump(dict(counts, generated_by="scripts/fault_sim.py " + " ".join(sys.argv[1:])), handle, indent=1)
+    print(status_line)
+    if failed:
+        print(failed)
+        print("fault_sim: could not run")
+        return 2
     return 0 if verdict == "PASS" else 1
 
 

@@ -45,7 +45,8 @@ $(SCAN_ENGINE_DIR)/efpga_top.patterns.json: $(SCAN_ENGINE_DIR)/efpga_top.inputs 
 	    --top-up --most 768 --solver $(SCAN_SOLVER) --engine $(SCAN_ENGINE) --threads $(SCAN_THREADS) --output $@
 
 # COVERAGE
-# Both levels run, and the target fails at the end if either missed.
+# Both levels run, and the target fails at the end if either missed. The
+# top's run adds the tile's figures once for every tile instance.
 scan-coverage: scan-patterns
 	@failed=""; \
 	$(PYTHON) scripts/fault_sim.py $(SCAN_ENGINE_DIR)/efpga_tile.patterns.json \
@@ -53,9 +54,9 @@ scan-coverage: scan-patterns
 	    --solver $(SCAN_SOLVER) --output $(SCAN_ENGINE_DIR) | tee $(SCAN_ENGINE_DIR)/efpga_tile.coverage.log || failed="$$failed efpga_tile"; \
 	$(PYTHON) scripts/fault_sim.py $(SCAN_ENGINE_DIR)/efpga_top.patterns.json \
 	    --tile-netlist $(SCAN_TILE_NETLIST) --top-netlist $(SCAN_TOP_NETLIST) --engine $(SCAN_ENGINE) \
-	    --threads $(SCAN_THREADS) --solver $(SCAN_SOLVER) --output $(SCAN_ENGINE_DIR) \
-	    | tee $(SCAN_ENGINE_DIR)/efpga_top.coverage.log || failed="$$failed efpga_top"; \
-	if [ -n "$$failed" ]; then echo "scan-coverage: below target:$$failed"; exit 1; fi; \
+	    --threads $(SCAN_THREADS) --solver $(SCAN_SOLVER) --tile-coverage $(SCAN_ENGINE_DIR)/efpga_tile.coverage.json \
+	    --output $(SCAN_ENGINE_DIR) | tee $(SCAN_ENGINE_DIR)/efpga_top.coverage.log || failed="$$failed efpga_top"; \
+	if [ -n "$$failed" ]; then echo "scan-coverage: below target or not run:$$failed"; exit 1; fi; \
 	echo "scan-coverage: both levels at target"
 
 .DEFAULT_GOAL := $(scan_test_default_goal)

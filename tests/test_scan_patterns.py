@@ -357,13 +357,154 @@ def test_missing_solver_fails():
     assert lines[-1] == "fault_sim: could not run", lines
 
 
+# UNREACHABLE FAULTS AND THE MACRO TOTAL
+PLACES_CELLS = """ // TAP, SYNCHRONIZER AND AN UNLOADED CARRY
+ NAND2xp5_ASAP7_75t_R tap_gate (.A(down_link[16]),
+    .B(tap_q),
+    .Y(tap_d));
+ DFFHQNx1_ASAP7_75t_R \\u_jtag_tap.state_q$_DFF_P_  (.CLK(tck),
+    .D(tap_d),
+    .QN(tap_q));
+ XOR2xp5_ASAP7_75t_R sync_gate (.A(a_q),
+    .B(down_link[17]),
+    .Y(sync_d));
+ DFFHQNx1_ASAP7_75t_R \\u_flag_sync.stage1_q$_DFF_P_  (.CLK(fabric_leaf),
+    .D(sync_d),
+    .QN(stage1_q));
+ DFFHQNx1_ASAP7_75t_R \\u_flag_sync.stage2_q$_DFF_P_  (.CLK(fabric_leaf),
+    .D(stage1_q),
+    .QN(stage2_q));
+ BUFx2_ASAP7_75t_R flag_out (.A(stage2_q),
+    .Y(up_link[1]));
+ FAx1_ASAP7_75t_R unloaded_adder (.A(down_link[18]),
+    .B(down_link[19]),
+    .CI(d_q),
+    .CON(unloaded_carry),
+    .SN(unloaded_sum));
+ BUFx2_ASAP7_75t_R sum_out (.A(unloaded_sum),
+    .Y(up_link[2]));
+endmodule
+"""
+
+
+def places_tile(folder):
+    """The small tile with a TAP flop on tck, a two-stage synchronizer outside the chains and a full adder
+    whose carry drives nothing."""
+    with open(SMALL_TILE) as handle:
+        text = handle.read()
+    text = text.replace("    up_link);", "    up_link,\n    tck);", 1).replace(" input test_mode;", " input test_mode;\n input tck;", 1)
+    text = text.replace("\nendmodule", "\n" + PLACES_CELLS, 1)
+    path = os.path.join(folder, "places.v")
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def test_unreachable_faults_are_placed():
+    import fault_sim
+    import scan_patterns
+
+    held = scan_patterns.LEVELS["efpga_tile"]["held"]
+    held["tck"] = ("0", "the TAP is not clocked")
+    try:
+        with tempfile.TemporaryDirectory() as folder:
+            model = scan_patterns.TestModel("efpga_tile", places_tile(folder), log=lambda line: None)
+            patterns = scan_patterns.flush_patterns(model, 3) + scan_patterns.random_patterns(model, 32, 3)[0]
+            faults, status, _, _ = fault_sim.coverage(model, patterns, engine(), folder, 1, log=lambda line: None,
+                                                      solver="z3")
+            places = fault_sim.unreached_places(model, faults, status)
+            lines, _ = fault_sim.report(model, faults, status, patterns, places)
+    finally:
+        del held["tck"]
+
+    def place(pin, value):
+        instance, name = pin.rsplit("/", 1)
+        index = next(number for number, (path, _, _) in enumerate(model.flat.instances) if path == instance)
+        number = faults.find(faults.ids[(index, name, value)])
+        number = next(position for position, members in enumerate(faults.classes) if number in members)
+        return status[number], places[0].get(number)
+
+    assert place("tap_gate/A", 1) == ("unobserved", "tap"), place("tap_gate/A", 1)
+    assert place("u_jtag_tap.state_q$_DFF_P_/CLK", 1) == ("outside", "tap")
+    assert place("sync_gate/A", 1) == ("unobserved", "first_stage"), place("sync_gate/A", 1)
+    assert place("u_flag_sync.stage2_q$_DFF_P_/D", 0) == ("outside", "synchronizer")
+    assert place("unloaded_adder/CON", 0) == ("unobserved", "nothing")
+    split = {line.split("%  ", 1)[1].split(" (")[0]: int(line.split()[2]) for line in lines
+             if line.startswith("PLACE ") and "%  " in line}
+    unreached = sum(int(line.split()[2]) for line in lines if re.match(r"RESULT .*%  unreachable: (input|no scanned)",
+                                                                       line))
+    assert sum(split.values()) == unreached > 0, lines
+    assert any(line.endswith("(u_jtag_tap)") for line in lines), lines
+    assert any("first stages" in line and line.endswith("(u_flag_sync)") for line in lines), lines
+    assert any(line.endswith("(FAx1_ASAP7_75t_R/CON 2)") for line in lines), lines
+
+    # A split that leaves a fault out fails.
+    place_of, named = places
+    place_of.pop(next(iter(place_of)))
+    try:
+        fault_sim.report(model, faults, status, patterns, (place_of, named))
+    except fault_sim.ParseError as error:
+        message = str(error)
+    else:
+        message = None
+    assert message == f"{unreached - 1} unreachable faults placed, {unreached} counted", message
+
+
+def test_macro_total_counts_each_tile_instance():
+    import fault_sim
+    from types import SimpleNamespace
+    from scan_patterns import TestModel
+
+    with tempfile.TemporaryDirectory() as folder:
+        code, lines, output = generate(folder, SMALL_TILE, "--patterns", "64", "--seed", "3")
+        assert code == 0, lines
+        code, lines = coverage(folder, output, SMALL_TILE, "--target", "0")
+        assert code == 0, lines
+        report = os.path.join(folder, "coverage", "efpga_tile.coverage.json")
+        with open(report) as handle:
+            tile = json.load(handle)
+        assert (tile["collapsed"], tile["instances"]) == (337, 68), tile
+        assert lines[-2] == (f"RESULT efpga_tile: coverage {tile['detected']} of 337 = "
+                             f"{100 * tile['detected'] / 337:.2f}% (all faults simulated); " + lines[-2].split("; ")[1])
+
+        # A stand-in top: three copies of the tile and two spine cells
+        cells = TestModel("efpga_tile", SMALL_TILE, log=lambda line: None).flat.instances
+        instances = [(f"u_tile_{number}/{path}", cell, pins) for number in range(3) for path, cell, pins in cells]
+        top = SimpleNamespace(flat=SimpleNamespace(instances=instances + [("spine_a", "", {}), ("spine_b", "", {})]))
+        spine = {"collapsed": 1000, "detected": 900}
+        line, total = fault_sim.macro_total(top, spine, report, SMALL_TILE)
+        assert total == {"tiles": 3, "collapsed": 3 * 337 + 1000, "detected": 3 * tile["detected"] + 900}, total
+        assert line.endswith(f"coverage {100 * total['detected'] / total['collapsed']:.2f}%"), line
+
+        # Another tile netlist, a tile instance that differs, no tile report
+        failures = []
+        for arguments in ((top, spine, report, changed_copy(folder, "AND2x2_ASAP7_75t_R a_gate",
+                                                                   "OR2x2_ASAP7_75t_R a_gate")),
+                          (SimpleNamespace(flat=SimpleNamespace(instances=instances[1:])), spine, report, SMALL_TILE),
+                          (top, spine, os.path.join(folder, "none.json"), SMALL_TILE)):
+            try:
+                fault_sim.macro_total(*arguments)
+            except fault_sim.ParseError as error:
+                failures.append(str(error))
+        assert len(failures) == 3, failures
+        assert failures[0].endswith(f"was measured on another tile netlist than {folder}/changed.v"), failures
+        assert failures[1] == "tile instance u_tile_0 has 67 cells, the tile netlist 68", failures
+        assert failures[2].startswith("no tile coverage to add: "), failures
+
+        # The tile's run refuses a tile report, and a run that fails leaves no report of an earlier one.
+        code, lines = coverage(folder, output, SMALL_TILE, "--target", "0", "--tile-coverage", report)
+        assert code == 2 and lines[-2].startswith("FAIL coverage: --tile-coverage adds the tiles"), lines
+        assert not os.path.exists(report)
+
+
 if __name__ == "__main__":
     tests = [test_small_tile_replays_in_the_simulator, test_swapped_cell_fails_the_replay_and_changes_the_expected_data,
              test_unparsed_line_fails, test_stray_token_fails, test_unknown_cell_fails,
              test_coverage_counts_every_fault_once, test_coverage_below_target_fails, test_missing_engine_fails,
              test_fault_samples_show_in_the_simulator, test_top_up_detects_every_testable_fault_and_replays,
              test_top_up_stops_when_the_fault_simulator_disagrees, test_redundant_fault_is_proven_untestable,
-             test_missing_solver_fails]
+             test_missing_solver_fails, test_unreachable_faults_are_placed,
+             test_macro_total_counts_each_tile_instance]
     for test in tests:
         test()
         print(f"ok {test.__name__}")
