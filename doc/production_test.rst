@@ -657,13 +657,17 @@ tiles' cells are counted in the tile's figure.
 
 The tile's capture patterns are random. The top keeps random patterns 64 at
 a time while a step still finds 0.5% of its faults, which gives 320, and
-then adds 72 patterns built by a SAT solver for the faults left. For each
-such fault we solve a miter of the good and faulty logic of one capture
-cycle, with the scan flops and free inputs as variables, and merge the
-answers that agree into one pattern. The fault simulator must confirm every
-fault that a pattern was built for, or the generation stops. A fault whose
-miter is unsatisfiable is proven untestable with one capture pulse. Both
-pattern sets are seeded and repeat exactly.
+then adds patterns built by a SAT solver for the faults left, up to 768
+capture patterns in all. For each such fault we solve a miter of the good
+and faulty logic of one capture cycle, with the scan flops and free inputs
+as variables, and merge the answers that agree into one pattern. The fault
+simulator must confirm every fault that a pattern was built for, or the
+generation stops. A fault whose miter is unsatisfiable is proven untestable
+with one capture pulse. Both pattern sets are seeded and repeat exactly.
+
+The top's figures below are from its final netlist of commit 4263c03, with
+the block RAM control registers. The tile's netlist and patterns are
+unchanged since commit 7e73d63.
 
 .. list-table::
    :header-rows: 1
@@ -679,10 +683,27 @@ pattern sets are seeded and repeat exactly.
      - 190,017
      - 97.70%
    * - top, spine cells
-     - 2 flush, 392 capture (320 random, 72 SAT)
-     - 219,084 (140,504)
-     - 125,681
-     - 89.45%
+     - 2 flush, 768 capture (320 random, 448 SAT)
+     - 230,302 (147,795)
+     - 131,189
+     - 88.76%
+   * - macro, eight tiles and the spine
+     - as above
+     - 1,703,643 collapsed
+     - 1,651,325
+     - 96.93%
+
+The macro's figure counts the tile's collapsed faults and detections once
+for each tile instance in the top netlist and adds the spine's:
+8 x 194,481 + 147,795 faults, of which 8 x 190,017 + 131,189 are detected.
+The eight instances are one netlist, so each is counted with the tile's own
+figure, and the coverage run refuses to add them if the tile's figure was
+measured on another tile netlist or if an instance differs from it in cell
+count. The tile's figure is that of the tile's file, whose patterns are the
+same for every tile. The top's file loads the tiles' flops with the top's
+own patterns, and its coverage of the tiles' cells is not graded, so the
+macro's figure assumes that each placed tile is tested as the tile's file
+tests it. ``make scan-coverage`` prints it as its last result line.
 
 The faults left undetected fall into these classes, as shares of the
 collapsed faults:
@@ -695,61 +716,160 @@ collapsed faults:
      - top, spine cells
    * - reach only register-file inputs, which scan does not observe
      - 0
-     - 0.53%
+     - 0.57%
    * - need known register-file outputs
      - 0
-     - 0.38%
+     - 0.37%
    * - need state outside the chains (TAP, synchronizers)
      - 0
-     - 0.01%
-   * - no scanned flop in the fan-out, or only a flop outside the chains
+     - 0.02%
+   * - unreachable: no scanned flop in the fan-out, or only flops outside
+       the chains (split below)
      - 0.09%
-     - 2.20%
+     - 2.10%
    * - tied or blocked by the test-mode constants, or a lockup latch left
        open
      - 0.02%
-     - 1.61%
+     - 2.62%
    * - proven untestable with one capture pulse
      - 2.06%
-     - 5.81%
+     - 4.84%
    * - aborted (no solver answer within 20 s, or a miter too large)
      - 0.02%
      - 0.02%
    * - testable, but not detected by the patterns
      - 0.10%
+     - 0.71%
+
+The spine's figure has had three attempts, all below the usual 95%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - commit
+     - capture patterns
+     - collapsed faults
+     - coverage
+   * - random and SAT patterns, no test points
+     - 7e73d63
+     - 320 random, 208 SAT
+     - 130,993
+     - 68.59%
+   * - 8-bit observation register per block RAM, repeated over the read
+       data
+     - 964b554
+     - 320 random, 72 SAT
+     - 140,504
+     - 89.45%
+   * - 64-bit control register per block RAM under the read data
+     - 4263c03
+     - 320 random, 448 SAT
+     - 147,795
+     - 88.76%
+
+Without test points 26.63% of the spine's faults sat in front of the
+register files or on their read-data paths, which one capture pulse could
+neither observe nor load. The control registers give every read-data bit a
+scanned flop of its own, and the faults proven untestable fell from 8,166
+to 7,149. The figure still fell, since the registers add 7,291 collapsed
+faults, the faults tied or blocked grew by 1,616, and the top-up stopped at
+its 768 capture patterns with 1,046 testable faults left. 95.92% of the
+136,775 testable faults are detected. What is left at commit 4263c03:
+
+* 4.84% are proven untestable with one capture pulse. 5,210 of these
+  7,149 faults (3.53% of all) reach no scanned flop but the observation
+  registers. The observation register folds the register file's 88 input
+  pins by XOR into 8 bits, 11 pins a bit, so a fault that changes an even
+  number of the pins of one bit cancels there. The BIST's write data is
+  one bit driven onto all 64 data pins, eight of them in every bit of the
+  fold, and the user and BIST controls reach several pins each. Another
+  861 reach only the spine network's down-link registers and 539 only the
+  control registers.
+* 2.62% are tied or blocked by the test-mode constants, or leave a lockup
+  latch open. Most sit on the register files' own read data in front of
+  the test multiplexer and the control registers' load, which only
+  functional mode selects. The memory BIST reads through that leg (its
+  compare takes the multiplexer's output in functional mode), but the
+  stuck-at figure does not count it.
+* 2.10% are unreachable (below).
+* 0.94% are at the register files. 0.57% reach only their input pins:
+  buffers placed between the fold's branch and the pins (write data and
+  addresses), and the byte mask widened to the 64 bit-mask pins, which the
+  fold does not take. 0.37% need known read data.
+* 0.71% are testable but not detected: 960 of these 1,046 faults reach only
+  the BIST compare flops. They are left because the top-up stops at 768
+  capture patterns, which keeps the replay to minutes.
+
+The unreachable faults are split by what their comb fan-out reaches, from
+the netlist's flops, the chain lists, the TAP's clock port and the
+synchronizer wrappers' instances. ``make scan-coverage`` prints the split:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - tile
+     - top, spine cells
+     - why it is left, or what observes it
+   * - the TAP: only the TAP's flops, on ``tck``
      - 0
-
-At the top the SAT solver found a pattern for, or proved untestable with
-the register files unknown, every fault that the random patterns left,
-apart from 98 on which it gave up. 28 of these are counted as aborted, and
-the coverage run puts the others in the classes that it decides first.
-
-Before the block RAM test points (plan, section Test), the spine's figure
-was 68.59% of 130,993 collapsed faults, and 26.63% of them sat in front of
-the register files or on their read-data paths, which one capture pulse
-could neither observe nor load. With the test points 0.91% are left there.
-The spine's figure is still below the usual 95%; 89.45% of all faults and
-96.62% of the 130,083 testable ones are detected. What is left:
-
-* 5.81% are proven untestable with one capture pulse. The read data that
-  the test point sets repeats one 8-bit register eight times, so logic that
-  needs two bits of one byte lane to differ within one word is not tested.
-* 1.61% are tied or blocked by the test-mode constants, against 0.13%
-  before the test points. Among the new ones is the register files' own
-  read data in front of the test multiplexer, which only functional mode
-  selects; the memory BIST reads through that leg (its compare takes the
-  multiplexer's output in functional mode), but the stuck-at figure does
-  not count it.
-* 2.20% have no scanned flop in their fan-out, or only a flop outside the
-  chains (the TAP's own flops and the first stages of the synchronizers).
+     - 1.61% (2,385)
+     - The TAP is not scanned by design, since it holds ``test_mode``
+       through the scan test. Its state machine, instruction, IDCODE, BIST
+       and SCAN_SEL registers and ``tdo`` are exercised by the setup of
+       every tester file (TAP reset, IDCODE read, SCAN_SEL write and
+       read-back) and by the BIST vectors (IDCODE, the BIST instruction,
+       start, check and result reads), both replayed on the final
+       netlist. No fault simulation grades those vectors, and BYPASS is in
+       neither.
+   * - synchronizer first stages: only their data inputs
+     - 0
+     - 0.01% (10)
+     - The first stages of the TAP's three synchronizers from the BIST
+       (start acknowledge, done, refused), and of the two reset
+       synchronizers (a tie cell). The BIST vectors pass through the
+       TAP's three, ungraded: the start is acknowledged, done reads low and
+       then high, and refused reads low. The reset synchronizers are left
+       by design.
+   * - other synchronizer stages outside the chains
+     - 0
+     - 0.02% (32)
+     - The two reset synchronizers (``u_cfg_reset_sync``,
+       ``u_fabric_reset_sync``): their clear and clock pins, the second
+       stages' data inputs and the reset input buffers. Their stages are
+       asynchronous and not scanned by design. A stuck stage keeps its
+       domain in reset or out of it, which the BIST vectors, starting from
+       the resets, would show, ungraded.
+   * - the clock network: only clock pins
+     - 0.09% (173)
+     - 0.05% (73)
+     - A clock fault counts as detected only where the flush shows that
+       it stops a shift clock (class above), and these do not. At the top
+       they are the functional enables of clock gates, which ``test_mode``
+       overrides, the gates' test enables, the ``fabric_clk`` input and its
+       leg of the clock mux, which test mode deselects, and clock buffers
+       that reach only lockup latches, which a stuck clock leaves open.
+   * - nothing: no flop, latch, register file or output in the fan-out
+     - 0
+     - 0.40% (590)
+     - The carry outputs of full adders that drive no net: synthesis uses
+       295 full adders as three-input XORs in the observation registers'
+       folds and leaves their carries open. A stuck-at there changes no
+       logic value, so no test can detect it.
+   * - several of the above together
+     - 0
+     - 0.00% (6)
+     - Tie cells shared by TAP flops and the reset synchronizers.
 
 The tile's figure is unchanged, and its missed faults were not targeted.
 
-The coverage runs of ``make scan-coverage`` with three threads took 321 s
-on the tile and 373 s at the top, each including the SAT proofs of the
-faults that it leaves (286 s on the tile, 113 s at the top), in at most
-1.3 GB. The top's patterns were generated with four threads, with 187 s of
-SAT top-up; the tile's random patterns take under a minute.
+``make scan-patterns`` on the netlists of commit 4263c03, with four threads,
+took 5 min 20 s: it reused the tile's patterns, since the tile's netlist is
+unchanged, and spent 223 s of the top's run in the SAT top-up and 46 s on
+expected responses. ``make scan-coverage`` with four threads took 15 min 21
+s on a loaded machine: 434 s on the tile and 459 s at the top, each
+including the SAT proofs of the faults that it leaves (388 s and 158 s).
 
 Memory BIST
 -----------
