@@ -49,7 +49,7 @@ set BALANCE_TOLERANCE 15          ;# over half the delay of one delay buffer
 set CLOCK_DELAY_CELL BUFx4_ASAP7_75t_L
 set CLOCK_PORT_BUFFER BUFx4_ASAP7_75t_L  ;# between a clock port and clock logic
 set DETACHED_CLOCK_PINS {fakeregfile_128x64 {rclk wclk}}   ;# hung on the register tree after it is built
-set HOLD_MARGIN 15               ;# flat timing read a link into a tile 8 ps short of the tile's view
+set HOLD_MARGIN 22               ;# flat timing read links into a tile up to 17 ps short of the view, in modes the flow skips
 set HOLD_CELLS {HB*xp67_ASAP7_75t_*}
 set HOLD_BUFFER_PERCENT 40
 
