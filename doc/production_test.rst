@@ -334,10 +334,15 @@ pattern's value for the capture. The tile's test holds its ``test_mode``
 pin at 1 and pulses both of its clock pins together, as the top drives
 them in test mode.
 
-The setup enters test mode through the TAP with ``cfg_clk`` and
-``fabric_clk`` low. ``tdo`` is strobed before the rising ``tck`` edge of the
-same cycle, so in a Shift state it shows the bit that the previous edge
-launched.
+The top's file first resets the TAP and reads IDCODE, which is the
+instruction after a reset, so that a file applied to a part of another
+release fails there plainly and not with thousands of capture mismatches
+(the releases and their IDCODE values are in "Cesme-EFPGA interface",
+section JTAG TAP). The setup then enters test mode through the TAP with
+``cfg_clk`` and ``fabric_clk`` low. ``tdo`` is strobed before the rising
+``tck`` edge of the same cycle, so in a Shift state it shows the bit that
+the previous edge launched. The tile has no TAP, so its file reads no
+IDCODE and starts with the setup.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +367,21 @@ launched.
      - 1 1 1 1 1 0
      - 0
      - 0 0 0 0 0 0
+   * - to Shift-DR
+     - 3
+     - 1 0 0
+     - 0
+     - 0 0 0
+   * - shift IDCODE
+     - 32
+     - 0, then 1 in the last
+     - 0
+     - the 32 bits of the IDCODE, bit 0 first
+   * - Update-DR, Run-Test/Idle
+     - 2
+     - 1 0
+     - 0
+     - 0 0
    * - to Shift-IR
      - 4
      - 1 1 0 0
@@ -393,9 +413,11 @@ launched.
      - 0
      - X
 
-``test_mode`` is set at the rising edge that leaves Update-DR in the write
-step, and the read-back shows it as 1 in its one Shift-DR cycle. The
-patterns follow with ``tck`` low and the TAP in Run-Test/Idle.
+The steps up to the IDCODE read's Run-Test/Idle are the macro
+``read_idcode``, and the rest is ``test_setup``. ``test_mode`` is set at
+the rising edge that leaves Update-DR in the write step, and the read-back
+shows it as 1 in its one Shift-DR cycle. The patterns follow with ``tck``
+low and the TAP in Run-Test/Idle.
 
 Timing
 ------
@@ -445,7 +467,7 @@ A pattern is applied in these steps:
 
 #. One cycle with ``scan_en`` at 1, the free inputs at 0 and no clock pulse.
 #. N shift cycles, where N is the longest chain of the level (377 on the
-   tile, 1,605 at the top). In each cycle the next bit of every chain is
+   tile, 1,621 at the top). In each cycle the next bit of every chain is
    applied to its ``scan_in``, the bit leaving every chain is strobed at its
    ``scan_out``, and ``cfg_clk`` pulses once. The bits strobed are the
    unload of the pattern before.
@@ -484,13 +506,20 @@ fails on anything outside it.
 * ``Timing`` has the waveform tables above. The characters are 0 and 1
   (drive), P (a clock pulse), L and H (compare) and X (no compare).
 * ``Procedures`` holds ``load_unload`` and ``capture`` and ``MacroDefs``
-  holds ``test_setup`` and ``test_end``, written as ``W``, ``V`` and
-  ``Shift`` statements. As STIL defines, a signal keeps its value from one
-  ``V`` to the next until it is assigned again.
-* The ``Pattern`` block calls ``test_setup``, then for each pattern an
-  annotation ``Ann {* pattern F.N *}``, a ``load_unload`` and, unless it is a
-  flush pattern, a ``capture``, and ends with ``test_end``. F.N names
-  pattern N of pattern file F, counted from 0.
+  holds ``read_idcode`` (top only), ``test_setup`` and ``test_end``, written
+  as ``W``, ``V`` and ``Shift`` statements. As STIL defines, a signal keeps
+  its value from one ``V`` to the next until it is assigned again.
+* In ``read_idcode`` an annotation ``Ann {* IDCODE 0x2CE51001 ... *}`` comes
+  right before the 32 ``V`` statements whose ``tdo`` strobes are the IDCODE,
+  bit 0 first. ``scripts/scan_tester.py`` takes the value from the TAP's
+  RTL (``IDCODE_VALUE``), which the tester files and the BIST vector file
+  share, so a new release changes it in one place. A tester must stop on a
+  failure in this macro.
+* The ``Pattern`` block calls ``read_idcode`` (top only) and
+  ``test_setup``, then for each pattern an annotation
+  ``Ann {* pattern F.N *}``, a ``load_unload`` and, unless it is a flush
+  pattern, a ``capture``, and ends with ``test_end``. F.N names pattern N
+  of pattern file F, counted from 0.
 
 Each ``load_unload`` call gives N characters for every ``scan_in`` and
 ``scan_out`` signal, consumed one per shift cycle, the first one first. A
@@ -541,6 +570,14 @@ places and the block RAM model.
    * - ``make scan-replay-flip``
      - replays copies with one expected ``scan_out[3]`` bit of the last
        unload inverted, and passes only if that bit is the one mismatch
+   * - ``make scan-replay-idcode``
+     - replays the top's file on a copy of the final top netlist that
+       answers release 1.0's IDCODE, and passes only if the replay fails at
+       the IDCODE read and nowhere else (also one of ``make own-checks``)
+   * - ``make scan-replay-observe-hold``
+     - replays the top's file on a copy in which block RAM 4's observation
+       register holds in test mode, and passes only if the replay runs the
+       whole file and reports mismatches (also one of ``make own-checks``)
    * - ``make scan-fault-confirm``
      - replays samples of the pattern generator's fault list with each
        fault put in (see below)
@@ -550,10 +587,21 @@ the subset, on a simulator error and on a time-out (``REPLAY_TIMEOUT``,
 7,200 s a level by default). It also fails when the number of cycles applied or bits
 compared differs from the file's.
 
-These are the replays of the final netlists by ``make scan-replay``. The
-time is the simulator's wall time for one level, with one thread, on a
-loaded machine, over four runs of the tile's file and one of the top's.
-Expanding a file into cycles takes about another minute.
+The replay treats the IDCODE read as a tester does. The top's file must
+have one, inside a macro and ahead of the first pattern, and its 32
+strobes must spell the value of its annotation. If any bit up to the end
+of ``read_idcode`` mismatches, the bench applies nothing after it, and the
+replay fails with the word that the part answered, for example::
+
+    FAIL efpga_top replay: IDCODE read 0x1CE51001, expected 0x2CE51001; the
+    replay stops there, after 46 of 1253801 cycles, 43 bits compared,
+    2 mismatches
+
+These are the replays of the final netlists with the block RAM control
+registers by ``make scan-replay``, on commit b006be2 (replay scripts as of
+33bd4d4). The time is the simulator's wall time for one level, with one
+thread, on a loaded machine, over two runs of each file. Expanding a file
+into cycles takes one to three more minutes.
 
 .. list-table::
    :header-rows: 1
@@ -569,17 +617,75 @@ Expanding a file into cycles takes about another minute.
      - 877,035
      - 14,083,971
      - 0
-     - 68 to 88 s
+     - 57 to 73 s
    * - top
-     - 3 flush, 392 capture
-     - 636,804
-     - 20,300,952
+     - 3 flush, 768 capture
+     - 1,253,801
+     - 40,020,637
      - 0
-     - 113 s
+     - 171 to 174 s
 
-The flipped-bit replay reports exactly the flipped bit on both levels,
-and on the top's file again after the block RAM test points (final
-netlists of commit 964b554).
+The top's count includes the IDCODE read, 37 cycles and as many bits
+compared. The flipped-bit replay reports exactly the flipped bit on both
+levels, and on the top's file again after the block RAM test points (final
+netlists of commit 964b554); it has not been run on the netlists with the
+control registers.
+
+Negative cases
+~~~~~~~~~~~~~~
+
+Two copies of the final top netlist, each with one known change, show that
+the replay fails where it must. ``scripts/netlist_edit.py`` writes them
+into ``build/checks/scan_replay/cases`` and fails when its edit finds
+nothing to change, so neither target can pass on an unchanged netlist.
+
+* ``make scan-replay-idcode`` uses a copy that answers release 1.0's
+  IDCODE. Synthesis folds the IDCODE into the input logic of each
+  identification flop, so no tie cell or constant net holds it. The tie
+  cells on the flops' set and reset pins give only the reset value, which
+  Capture-DR overwrites. The script therefore reads the value that each
+  flop captures from its input logic (``0x2CE51001``), and for bits 28 and
+  29 adds a copy of that logic with its data inputs and its output
+  inverted. Shift and hold are kept and the captured constant is inverted.
+  It also swaps the two flops' set and reset pins, and it reads the copy
+  again, which must give ``0x1CE51001``. The target passes only if the
+  replay stops at the IDCODE read and fails nowhere else.
+* ``make scan-replay-observe-hold`` uses a copy in which the eight flops of
+  block RAM 4's observation register (``g_bram[4].u_bram.observe_q``)
+  take their own output as their data. That is the survivor of run
+  signoff-5, ``test_mode`` stuck at 0 as the register's capture enable.
+  The target passes only if the replay runs through the whole file and
+  reports mismatches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - replay
+     - first failure
+   * - release 1.0's IDCODE
+     - IDCODE read ``0x1CE51001``, expected ``0x2CE51001``, stopped after 46
+       of 1,253,801 cycles and 43 bits compared, with 2 mismatches
+     - IDCODE bit 28
+   * - observation register of block RAM 4 held
+     - 1,253,801 cycles, 40,020,637 bits compared, 3,085 mismatches, 207
+       to 225 s
+     - unload of pattern 1.2, ``scan_out[21]`` bit 80
+
+These ran on the same netlists and commit as the table above. The held
+register gives more mismatches than on the netlists of commit 964b554,
+since its value now also reaches the control register's low byte. On those
+netlists, with their IDCODE edited to ``0x2CE51001`` by the same script,
+the same copy gave 1,560 mismatches, the first at unload of pattern 1.2,
+``scan_out[22]`` bit 75, which is what run signoff-5 records for its
+one-off copy.
+
+Each target was seen to fail on a bad input: with
+``OTHER_RELEASE_IDCODE=0x2CE51001`` the edit finds nothing to change, with
+a register name that matches no flop (``HOLD_REGISTER``) the hold edit
+fails, and the replay of the unchanged netlist with ``--expect idcode``
+fails because it passes. The tests of ``scripts/scan_replay.py`` and
+``scripts/netlist_edit.py`` hold the same cases on small netlists.
 
 Fault confirmation
 ------------------
@@ -942,7 +1048,7 @@ Procedure
      - 11 to 47
      -
      - 0
-     - the 32 bits of ``0x1CE51001``
+     - the 32 bits of the IDCODE, bit 0 on row 14
    * - instruction BIST (``1000``)
      - 48 to 58
      -
@@ -1075,7 +1181,24 @@ capture that shows done.
      - 5 to 9 s
 
 The count lies under the target of 3,000 cycles. The test that inverts one
-expected ``tdo`` bit (``result.fail[3]``) reports exactly that row.
+expected ``tdo`` bit (``result.fail[3]``) reports exactly that row. The
+replay of the final netlists with the block RAM control registers, with
+the scripts of commit 33bd4d4, again compared 111 bits without a mismatch
+and counted 1,555 cycles.
+
+The IDCODE read comes first. If any of its bits mismatches, the bench
+applies no row after it and the replay reports only the word that the part
+answered::
+
+    FAIL other_release IDCODE read 0x1CE51001, expected 0x2CE51001; the
+    replay stops there, after row 45 of 307
+
+``make bist-replay-idcode`` replays the vector file on the copy of the
+final top netlist that answers release 1.0's IDCODE (section Negative
+cases) and passes only on that failure, which it gave on the netlists
+above. With ``BIST_OTHER_IDCODE=0x2CE51001`` its edit finds nothing to
+change and it fails, and the replay of the unchanged netlist with
+``--expect idcode`` fails because it passes.
 
 .. list-table::
    :header-rows: 1
@@ -1088,6 +1211,10 @@ expected ``tdo`` bit (``result.fail[3]``) reports exactly that row.
      - replays it on the final netlists (also one of ``make own-checks``)
    * - ``make bist-replay-rtl``
      - replays it on the RTL
+   * - ``make bist-replay-idcode``
+     - replays it on a copy of the final top netlist that answers release
+       1.0's IDCODE, and passes only if the replay fails at the IDCODE read
+       (also one of ``make own-checks``)
    * - ``make bist-faults``
      - replays it with each planted memory fault (below)
 
@@ -1130,7 +1257,9 @@ The fault-free replay passes on both. The table lists the cases and the
 simulator's time for one replay, from the run on the final netlists of
 commit 7e73d63 (3.5 minutes, one replay at a time). The 96 replays ran
 again on the final netlists of commit 964b554, with the block RAM test
-points, in about 4 minutes, and every case passed again.
+points, in about 4 minutes, and every case passed again, and so did all
+96 on the final netlists with the block RAM control registers (scripts of
+commit 33bd4d4).
 
 .. list-table::
    :header-rows: 1
