@@ -460,12 +460,12 @@ field from configured candidates (the plan lists them).
     word {write enable, read enable, write address, read address, write
     data, byte mask} that the memory's pins see, with the byte mask as
     bits 0 to 7 and the write enable as bit 87. In functional use it holds.
-  * The control register holds in test mode; only the scan chains change
-    it there. In functional use it takes, at each ``fabric_clk`` edge, the
-    read data that the memory shows before that edge, so it runs one edge
-    behind the memory. On entry to test mode it therefore holds the read
-    data as it stood before the last functional edge: if that edge was a
-    read, the word of the read before it.
+  * The control register takes, at every ``fabric_clk`` edge in either
+    mode, the 64 write-data bits that the memory's pins see at that edge
+    (the user's write data, or the BIST's write value in every bit while
+    the BIST runs), whether or not the edge writes. In test mode the read
+    data after an edge therefore shows the write data of that edge, its
+    low byte XOR the observation register.
   * The collision zeros still apply: after a read and a write of one
     address at one edge, the read data is zero until the next user read,
     in test mode too.

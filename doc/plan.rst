@@ -471,21 +471,28 @@ cycle, so each block RAM wrapper has two test points, active only with
   mode, the XOR fold of the 88 bits at the memory's input pins. It observes
   the logic in front of the memory; its flops are scanned like every other,
   and in functional mode it holds.
-* A 64-bit control register sets the logic behind the memory. In test mode
-  it holds, so a capture keeps what the chains shifted in, and the read
-  data (and the BIST compare) take the control register, with the
-  observation register XOR its low byte. Every read-data bit thus has a
-  scanned flop of its own, and the observation register is unloaded
-  through the read data as well as through its own chains. In functional
-  mode the control register follows the memory's read data one edge
-  behind and drives nothing; the read data is the memory's.
+* A 64-bit control register sets the logic behind the memory and observes
+  the write data. It takes the write data at the memory's pins at every
+  ``fabric_clk`` edge, in both modes, with no multiplexer in front, since
+  a functional leg there could not be tested. In test mode the read data
+  (and the BIST compare) take the control register, with the observation
+  register XOR its low byte. Every read-data bit thus has a scanned flop of
+  its own, and a capture observes every write-data pin on its own, where
+  the fold cancels a fault that flips an even number of pins in one group
+  (the BIST's broadcast write data flips eight in each). In functional mode
+  the control register drives nothing and the read data is the memory's.
+
+A first control register held in test mode and followed the memory's read
+data in functional mode. Its multiplexer's functional leg was untestable,
+and the spine's coverage fell to 88.76% (production test, section
+Coverage), so the register was changed to the form above.
 
 The functional constraints hold ``test_mode`` at 0, so in functional mode
 the test points add a multiplexer to the read path (with the XOR on the
 low byte's test leg, which synthesis merges with the collision zeros into
-two cells there) and a fan-out to each memory input and read-data pin. No
-cell is added between the fabric and the memory's input pins, since an XOR
-there, tried first, cost 48 ps of setup at the write enables. Eight wrappers add 512 control flops to the 64
-observation flops already in the spine's chains, 16 a chain at the top.
-The cells and area they add are in "Cesme-EFPGA design review", row S10.
-The memory itself is tested by the BIST.
+two cells there) and a fan-out to each memory input. No cell is added
+between the fabric and the memory's input pins, since an XOR there, tried
+first, cost 48 ps of setup at the write enables. Eight wrappers add 512
+control flops to the 64 observation flops already in the spine's chains,
+16 a chain at the top. The cells and area they add are in "Cesme-EFPGA
+design review", row S10. The memory itself is tested by the BIST.

@@ -74,13 +74,13 @@ module bram_macro (
 
     // TEST POINTS
     // Scan can neither observe the register file's inputs nor set its read
-    // data. In test mode the inputs are folded by XOR into an 8-bit
-    // observation register, and the read data is replaced by a 64-bit control
-    // register, which holds in test mode so that the scan chains set every
-    // bit. The observation register enters the low read-data byte by XOR, so
-    // that it drives logic. In functional use the observation register
-    // holds, the control register follows the macro's read data, and the
-    // read data comes from the macro.
+    // data. An 8-bit observation register takes the XOR fold of the inputs
+    // in test mode, and a 64-bit control register takes the write data at
+    // the memory's pins at every edge. In test mode the read data is the
+    // control register, with the observation register XOR its low byte, so
+    // that the chains set every read-data bit while a capture observes every
+    // write-data pin. The control register has no multiplexer in front, since
+    // a functional leg there could not be tested.
     assign macro_inputs = {macro_write_enable, macro_read_enable, macro_write_address, macro_read_address,
                            macro_write_data, macro_byte_mask};
 
@@ -99,9 +99,7 @@ module bram_macro (
     end
 
     always_ff @(posedge fabric_clk) begin
-        if (!test_mode) begin
-            control_q <= macro_read_data;
-        end
+        control_q <= macro_write_data;
     end
 
     assign macro_word = test_mode ? {control_q[63:8], control_q[7:0] ^ observe_q} : macro_read_data;
