@@ -93,12 +93,9 @@ set_max_delay 1176 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # QUASI-STATIC CONFIGURATION
-# Configuration bits change only while the fabric is held or its clock is
-# stopped, and 4 cfg_clk cycles pass before it runs again: one cfg_clk period
-# bounds these paths and their hold is cut.
-set config_flops [get_cells -hierarchical *config_q*]
-set_max_delay 5000 -ignore_clock_latency -from $config_flops -to [get_clocks fabric_clk]
-set_false_path -hold -from $config_flops -to [get_clocks fabric_clk]
+# Unlike the functional mode, this mode needs no exception from the
+# configuration bits: the BIST owns every register-file port and the fabric
+# is held, so none of their paths reaches a fabric_clk register or pin.
 
 # CROSSINGS
 # Between the fabric domain and the ring controller run the hold and stop
