@@ -7,14 +7,19 @@ it, and only faults that a case could show are listed. A second reading of
 the plan against the requirements added cases S1 to S6, the memory fault
 runs after layout added S7, the ring controller's unit bench S8, and the
 scan fault simulation S9. The block RAM control registers and IDCODE
-version 2 were read the same way against their first layout, which added
-S10 to S21. Each row gives the failing case, its severity, the fix now in
-the plan or the reason for none, and the test or run that covers it.
-Severity "none" marks a case that was worked and holds. Bench runs are
-named by their ``+test`` argument. Path figures are worst slacks at SS for
-setup and at FF for hold, from sign-off's timing of the layout, or from a
-path query on its parasitics where the path is not its register's worst.
-Figures given as before are those of the layout of run signoff-5.
+version 2 were read the same way against their first layout (commit
+4263c03), which added S10 to S21. The control register was then moved onto
+the write data (commit 9bbae4f), and the top's hold repair now keeps 22 ps
+in hand (commit fc93d3f). S10 to S21 were worked again on that final
+layout, which added S22. Each row gives the failing case, its severity,
+the fix now in the plan or the reason for none, and the test or run that
+covers it. Severity "none" marks a case that was worked and holds. Bench
+runs are named by their ``+test`` argument. Path figures are worst slacks
+at SS for setup and at FF for hold, from sign-off's timing and layout
+groups on the final layout, or from a path query on its parasitics where
+the path is not its register's worst. Figures of the first form are those
+of the layout of commit 4263c03, and figures given as before are those of
+the layout of run signoff-5.
 
 .. list-table::
    :header-rows: 1
@@ -222,157 +227,229 @@ Figures given as before are those of the layout of run signoff-5.
        with that register (plan, Test; interface, Block RAM).
      - ``make scan-coverage``; ``make scan-replay`` on the final netlists
    * - S10
-     - Cells and area of the control registers. Synthesis of the top
-       gives 16,378 cells, 3,705 registers and 39,228.7 um2, against
-       15,801, 3,193 and 39,067.2 um2 with the observation registers
-       alone, so 577 cells, 512 registers and 161.6 um2 more (149.3 um2 of
-       it in flops). After detailed placement the top's own cells take
-       3,161.9 um2 against 2,961.2 um2 (200.7 um2 or 6.8% more, scan flops
-       included), and the core utilization goes from 74.6% to 74.8%. The
-       spine stays under its planned 17,000 cells.
+     - Cells and area of the control registers. Synthesis of the top gives
+       16,664 cells, 3,705 registers and 39,259.2 um2, against 15,801,
+       3,193 and 39,067.2 um2 with the observation registers alone, so 863
+       cells, 512 registers and 192.0 um2 more, 149.3 um2 of it in flops.
+       The first form gave 16,378 cells and 39,228.7 um2 with the same
+       registers. The 286 cells between the two forms come from a different
+       mapping of the AND-OR logic (523 more AO32, AO221 and OA21 cells, 268
+       fewer AO332). After detailed placement the top's own cells take
+       3,190.5 um2 at 74.8% core utilization, against 2,961.2 um2 and 74.6%
+       before and 3,161.9 um2 and 74.8% on the first form. On the final
+       layout sign-off counts 36,586 placed cells of 4,443.0 um2 at 75.9%,
+       against 32,055 cells of 4,023.4 um2 at 75.5% in signoff-5. Most of
+       the growth is hold cells, 8,648 against 4,645 (5,825 on the first
+       form), with the hold repair now keeping 22 ps. 3,456 of them feed
+       scan inputs only, against 1,021. The top's own 16,648 cells stay
+       under the spine's planned 17,000.
      - none
      - None needed.
      - first synthesis and detailed placement of the top; sign-off
-       ``size`` and ``placement`` in the next whole top run
+       ``size`` and ``placement`` (both pass on the final layout)
    * - S11
      - IDCODE version 2 (``0x2CE51001``) is in the TAP's RTL, the
-       interface and the integration notes, but the bench of the same
-       commit expects ``0x1CE51001``. Bench ``tap`` fails with 8 errors and
-       ``bist`` with 1, each "IDCODE read 2ce51001", so the bench check of
-       CI fails. The BIST vectors of that commit failed on the RTL at
-       IDCODE bits 28 and 29, and production test's IDCODE scan row still
-       reads ``0x1CE51001``. The fields themselves hold: version 2 in bits
-       31 to 28, part number ``0xCE51``, manufacturer 0 and bit 0 set.
+       interface and the integration notes, but the bench still expects
+       ``0x1CE51001``, since no commit after 4263c03 changes its expected
+       value. On 4263c03 bench ``tap`` failed with 8 errors and ``bist``
+       with 1, each "IDCODE read 2ce51001", so the bench check of CI fails,
+       and neither the bench nor the TAP's RTL has changed since. The BIST
+       vectors now take the IDCODE from the TAP's RTL and replay on the RTL
+       and on the final netlist of 9bbae4f with all 111 ``tdo`` bits as
+       expected, and production test reads ``0x2CE51001``. The fields hold:
+       version 2 in bits 31 to 28, part number ``0xCE51``, manufacturer 0
+       and bit 0 set.
      - serious
-     - The BIST vectors and the top's tester file take the IDCODE from
-       the TAP's RTL. The bench's expected IDCODE and production test's
-       IDCODE rows must follow version 2.
+     - The BIST vectors and the top's tester file take the IDCODE from the
+       TAP's RTL (ed54cec and b7d82fe), and production test's IDCODE rows
+       follow version 2 (bd5d111). Bench update pending.
      - bench ``tap`` and ``bist``; ``make bist-replay`` and ``make
        bist-replay-idcode``
    * - S12
-     - Functional read path. On bits 0 to 7 the test leg carries the XOR
-       of the two registers, and synthesis builds the multiplexer with the
-       collision zeros as an AND2 and an AO331, where bits 8 to 63 have one
-       AO32. The worst read path in ``func``, register file to a spine
-       register, falls from 249.2 ps (bit 26 of block RAM 3) to 167.2 ps
-       (bit 2 of block RAM 3 to ``u_spine.soc_out_q[66]``), and from
-       581.9 ps to 547.0 ps of setup at FF. It is met, but the plan counts
-       one multiplexer, which holds for bits 8 to 63 only. The read data to
-       the BIST compare keeps 251.9 ps (259.3 ps before).
+     - Functional read path. On the first form synthesis built the low
+       read-data byte as an AND2 and an AO331 ahead of the spine's select,
+       where bits 8 to 63 had one AO32, and the worst read path, bit 2 of
+       block RAM 3, kept 167.2 ps of setup at SS against 249.2 ps before.
+       Now each low-byte read pin drives one AO32, with the XOR ahead of it
+       on the test leg, and on 62 of the 64 bits an AND2 for the collision
+       zeros follows, the two cells that the plan names. The worst read
+       path to a spine register keeps 206.0 ps at SS (bit 50 of block RAM 0
+       to ``u_spine.soc_out_q[114]``), the low byte's worst 226.6 ps (bit 6
+       of block RAM 3), and 565.9 ps at FF. The read data to the BIST
+       compare keeps 275.0 ps (251.9 ps on the first form, 259.3 ps
+       before).
      - minor
-     - None in the design. The plan (Test) should state the low byte's
-       second level and the 82 ps it costs at SS.
+     - The plan (Test) states the low byte's two cells (f2381b2). With the
+       form of 9bbae4f the low byte is no longer the worst read path, so
+       its cost needs no figure.
      - sign-off ``slack`` in ``func``, ``config`` and ``bist`` (105 of 105
-       items on this layout)
+       items on the final layout)
    * - S13
-     - Other functional paths at the wrappers. Fabric to the register
-       files' input pins, where no cell was added: 132.2 ps of setup at a
-       write enable and 37.6 ps of hold at write data (122.0 and 30.8 ps
-       before). The BIST's ports: 178.7 ps and 59.8 ps (150.4 and 44.0 ps
-       before). The new load, read data to the control register: 702.7 ps
-       of setup, and 82.0 ps of hold at SS and 116.9 ps at FF.
+     - Functional paths at the wrappers, with the new load of the write
+       data into the control register. Write data to the control
+       register's D: 163.3 ps of setup at SS and 78.8 ps of hold at FF in
+       ``func`` and ``config``, and 193.3 and 99.1 ps from the BIST's write
+       value in ``bist``. At the memory's pins the write data keeps 160.9 ps
+       of setup and 56.4 ps of hold (180.2 and 37.6 ps on the first form,
+       193.8 and 30.8 ps before), the write enables 65.7 ps of setup (132.2
+       and 122.0 ps), the masks 118.6 ps (148.9 and 192.3 ps), and the
+       BIST's ports 124.7 ps of setup and 54.4 ps of hold. The flop never
+       sets the write data's hold. Its hold time is 0.7 ps against the
+       memory pin's 50 ps, and at FF its clock arrives at most 4.6 ps after
+       the memory's. Hold cells sit between the write-data select and the
+       memory pin on 194 of the 512 write-data nets (273 cells, against 74
+       nets and 85 cells on the first form and 20 before), ahead of the
+       flop's branch on 63 of them and on the flop's own branch on 3. The
+       worst write-enable path, to block RAM 6, passes seven hold cells
+       (279 ps at SS) where the first form had four.
      - none
-     - None needed.
+     - None needed. The write enables are now the memory's worst setup
+       pins.
      - sign-off ``slack`` in ``func``, ``config`` and ``bist``
    * - S14
      - Test-mode paths (``shift`` and ``capture``, 5.0 ns). Control
-       register to the down-link and ``soc_out`` registers: 4,156.7 ps of
-       setup and 119.9 ps of hold. Control register to the BIST compare:
-       4,209.5 ps and 93.8 ps. Observation register: hold of 121.6 ps to
-       the spine registers and 97.0 ps to the compare (140.8 and 115.4 ps
-       before). The new chain links hold by 14.9 ps at FF (block RAM 5,
-       control bit 51 to bit 35), next to the layout's worst hold of
-       13.8 ps (5.4 ps in signoff-5).
+       register to the down-link and ``soc_out`` registers: 4,129.0 ps of
+       setup and 124.3 ps of hold (4,156.7 and 119.9 ps on the first form).
+       Control register to the BIST compare: 4,252.5 and 101.6 ps (4,209.5
+       and 93.8 ps). Observation register, hold: 148.7 ps to the spine
+       registers and 108.8 ps to the compare (121.6 and 97.0 ps on the first
+       form, 140.8 and 115.4 ps before). The capture into the control
+       register, which observes the write-data pins, holds by 78.8 ps at FF
+       from the spine's registers and by 118.2 ps from the configuration
+       flops. The chain links into the control flops hold by 23.8 ps at FF
+       (block RAM 2, control bit 43 to bit 37), next to the layout's worst
+       hold of 22.0 ps (13.8 ps on the first form, 5.4 ps in signoff-5).
+       Flat timing of both final netlists passes 36 of 36, with its worst
+       hold of 9 ps at FF inside tile 0.
      - none
      - None needed.
      - sign-off ``slack`` in ``shift`` and ``capture`` at FF; ``make
-       check-scan-shift``
+       check-scan-shift`` (48 of 48 on the final netlists); ``make
+       check-flat-timing``
    * - S15
-     - Values in each mode, for a block RAM that returns word A at edge
-       N-1 and word B at edge N. In ``func`` and ``bist`` the read data
-       and the BIST compare see the memory's word, and the control
-       register takes A at edge N while the memory shows B. With
-       ``fabric_clk`` low, ``test_mode`` rises, and the read data steps
-       back from B to A with its low byte XOR the observation register.
-       The interface says that the register then holds "the memory's read
-       data as of the last functional edge", which reads as B. In test mode
-       the observation register takes the fold at every edge, the control
-       register changes only by shifting, and a capture sees the control
-       word (low byte XOR the observation register) on the read data and
-       at the compare, so each read-data bit has a flop of its own.
+     - Values in each mode, worked on the wrapper's RTL in simulation with
+       the register file's model. In ``func`` and ``bist`` the read data and
+       the BIST compare see the memory's word, and the control register
+       takes the write data at the memory's pins at every edge, whether or
+       not the edge writes. A read of word A at an edge whose write data is
+       W, with the write enable low, leaves A on the read data and W in the
+       control register. When ``test_mode`` rises with ``fabric_clk`` low,
+       the read data becomes the last functional edge's write data, its low
+       byte XOR the observation register, which keeps its last test-mode
+       value and is unknown from power-up. No flop takes that word, since
+       in every tester file the first edge after entry shifts. After each
+       test-mode edge the read data and the compare show that edge's write
+       data, its low byte XOR that edge's fold, so a capture observes every
+       write-data pin in a flop of its own and the chains still set every
+       read-data bit. The first form held in test mode and followed the read
+       data one edge behind, which the interface first gave one read late.
      - minor
-     - Interface (Block RAM): the control register holds the read data
-       that the memory showed before the last functional edge, one read
-       behind when that edge reads.
-     - no bench run of this commit reads the read data in test mode (its
-       one test-mode stretch holds the fabric), so a fault in the control
-       register's enable or XOR shows only in ``make scan-replay`` on the
-       final netlists
+     - The interface (Block RAM) was corrected for the first form at
+       f2381b2 and rewritten for this form at 9bbae4f. It matches the
+       simulation.
+     - ``make scan-replay`` on the final netlists (last run on the first
+       form's). No bench run reads the read data in test mode.
    * - S16
-     - Collision in test mode. A user read and write of one address at
-       one edge set the collision flag whatever ``test_mode`` is, so the
-       read data is zero from the next edge until the next user read, as
-       the interface says. The BIST compare takes the word ahead of the
-       zeros and still sees the control word.
+     - Collision in test mode, in the same simulation. A user read and
+       write of one address at a test-mode edge with write data W give zero
+       read data, and an edge without a user read keeps the zeros. The next
+       user read ends them with that edge's write data and fold. The BIST
+       compare takes the word ahead of the zeros, W with its low byte XOR
+       the fold, as the interface says.
      - none
      - None needed.
-     - bench ``collision`` in functional mode; ``make scan-replay`` in
-       test mode
+     - bench ``collision`` in functional mode; ``make scan-replay`` in test
+       mode
    * - S17
-     - BIST in functional mode. With ``test_mode`` at 0 the compare takes
-       the memory's word as before, and the control register only follows
-       it. The BIST vectors ran on the RTL of this commit in 1,555
-       ``fabric_clk`` cycles, with every result bit as expected (only the
-       IDCODE failed, row S11), and bench ``fault`` passes with exactly
-       block RAMs 2 and 5 failing. In test mode each of the 64 bit
-       comparisons is set by its own control flop.
+     - BIST. With ``test_mode`` at 0 the compare takes the memory's word,
+       and the control register takes the broadcast write value in all 64
+       bits at every edge, whether or not the BIST writes. A capture with
+       the BIST's value on the write data now observes each of the 64 pins
+       in a flop of its own. The fold gives each of its bits eight of these
+       pins, so a fault on the broadcast value cancels there. The BIST
+       vectors replay on the RTL and on the final netlist of 9bbae4f in
+       1,555 ``fabric_clk`` cycles with every result bit as expected. A BIST
+       run with ``test_mode`` at 1 would compare the previous edge's write
+       value instead of the memory and fail a good macro (compare word
+       ``0x3A`` against a stored word of ones in the simulation). The
+       interface keeps test mode to scan, and the BIST vectors assert
+       ``trst_n``, which clears ``test_mode``, first.
      - none
      - None needed.
-     - bench ``bist`` and ``fault``; ``make bist-replay``; ``make
-       bist-faults``
+     - ``make bist-replay``; bench ``bist`` and ``fault`` (once the bench
+       expects version 2, row S11); ``make bist-faults``
    * - S18
-     - Scan chain lengths. The stitch report and the routed netlist both
-       give 3,603 spine scan flops, in spine segments of 112 to 113 flops
-       (96 to 97 before). With tile chains of 376 flops (377 on chain 15),
-       the top's chains hold 1,616 to 1,621 flops, the longest being
-       chains 15 and 31. The spread is 5 flops, 0.31% of the longest,
-       against the specification's 2%.
+     - Scan chain lengths. The top's chain list of a5bebe2 matches the
+       final netlist, which holds 3,603 spine scan flops in spine segments
+       of 112 to 113 flops (96 to 97 before). With tile chains of 376 flops
+       (377 on chain 15), the top's chains hold 1,616 to 1,621 flops, the
+       longest being chains 15 and 31. The spread is 5 flops, 0.31% of the
+       longest, against the specification's 2%, as on the first form, which
+       added the same 512 flops.
      - none
      - None needed.
      - chain check in ``scripts/check_floorplan.py``; ``make
        scan-chains``; ``make check-scan-shift``
    * - S19
      - Reset. The control register has no reset, like the observation
-       register and the collision flag, and is unknown after power-up
-       until the memory's first read. ``trst_n`` clears ``test_mode``, so
-       the multiplexer passes the memory's read data and no other logic
-       reads the register. The four-state reset check passes 8 of 8 on the
-       RTL and on this layout's final netlist.
+       register and the collision flag. It is unknown after power-up and
+       takes the write data from the first ``fabric_clk`` edge on, which is
+       itself unknown until the configuration that selects it is loaded or
+       the BIST drives it. ``trst_n`` clears ``test_mode``, so the
+       multiplexer passes the memory's read data and no other logic reads
+       the register. The four-state reset check passes 8 of 8 on the RTL
+       and on the final netlist of 9bbae4f.
      - none
      - None needed.
      - ``make check-reset-x``
    * - S20
-     - Power in functional mode. The 512 control flops are clocked at
-       850 MHz and load the read data at every edge, and the gated fabric
-       tree grew from 185 to 234 buffers. On signoff-5's power workload a
-       fabric-tree scan flop of the spine takes 0.36 to 0.38 uW, and an
-       observation flop, which holds, 0.38 uW, so the clock pin dominates.
-       That estimates about 0.2 mW more, plus the tree, against 66.9 mW
-       for the top. The top's IR drop of 1.13% stays well inside its 2.0%
-       share.
+     - Power in functional mode. The 512 control flops now load the write
+       data at every 850 MHz edge. Sign-off's power check on the final
+       layout gives 67.305 mW for the top, against 66.924 mW in signoff-5,
+       so 0.381 mW more. The control flops take 0.199 mW, 0.389 uW each
+       against 0.381 uW for an observation flop, which holds, so the clock
+       pin dominates and the changing data adds about 2%. The rest is clock
+       cells, 0.099 mW more with 212 buffers on the gated fabric tree for
+       1,392 sinks (185 for 882 before), and hold cells, 0.065 mW more. The
+       first form's estimate of 0.2 mW plus the tree holds. The IR drop is
+       1.132% (1.130% before) against the top's 2.0% share.
      - none
-     - None needed. A clock gate on read cycles would save nothing at the
-       peak workload, where every block RAM reads every cycle.
-     - sign-off ``power`` and ``ir`` in the next whole top run (estimate
-       until then)
+     - None needed. A clock gate that stops the control flops in
+       functional mode would save about 0.2 mW, 0.3% of the top, with an
+       enable that scan cannot toggle.
+     - sign-off ``power`` and ``ir``
    * - S21
-     - The plan (Test) puts the first version's 48 ps miss on the
-       write-data path, but the run record of signoff-5 has it at the
-       register files' write enables (``wen_in``). Production test's
-       coverage text and the pending ``scan-coverage`` row still describe
-       one 8-bit register repeated over the read data, and its chain table
-       gives 1,600 to 1,605 flops.
+     - Documents. The plan (Test) put the first version's 48 ps miss on the
+       write-data path, where the run record of signoff-5 has it at the
+       register files' write enables. Production test's chain table still
+       gives 1,600 to 1,605 flops with 96 to 97 spine flops, where the list
+       of a5bebe2 gives 1,616 to 1,621 and 112 to 113, and its shift steps
+       already name 1,621. Its coverage section and the pending
+       ``scan-coverage`` row give the first form's 88.76%, and the spine's
+       coverage with the control register on the write data has not been
+       measured.
      - minor
-     - Plan: the write enables. Production test and the pending row
-       follow the next ``make scan-chains`` and ``make scan-coverage``.
-     - none; documents only
+     - Plan: the write enables (f2381b2). Production test's coverage text
+       and the pending row describe the control registers (e75fc15). The
+       chain table and the coverage follow the next ``make scan-chains``
+       and ``make scan-coverage`` on the final layout.
+     - ``make scan-coverage`` on the final layout (not run yet)
+   * - S22
+     - Timing exceptions in ``bist``. Sign-off's ``exceptions`` check fails
+       on the final layout. The quasi-static bound from the configuration
+       flops to ``fabric_clk`` and its hold cut, the two lines of the
+       ``bist`` constraints' configuration section, match no path in that
+       mode. The mode holds the BIST's takeover, and in this netlist the
+       takeover blocks every configured path into a ``fabric_clk``
+       register or pin. In the netlists of the first form and of signoff-5
+       the write-data select still let 128 and 64 of the memories'
+       write-data pins be reached from configuration flops in ``bist``, so
+       the same lines matched. Whether they match depends on how synthesis
+       maps the select.
+     - serious
+     - The ``bist`` constraints should drop the two lines, with the reason
+       that the takeover blocks these paths. A path that a later synthesis
+       brings back is then held by the ``cfg_clk`` to ``fabric_clk``
+       crossing bound of one ``fabric_clk`` period, with hold cut.
+     - sign-off ``exceptions`` (2 of 96 exceptions match no path on the
+       final layout, all matched on the first form's)
