@@ -40,7 +40,7 @@ module efpga_tb;
     localparam logic [3:0]  INSTRUCTION_BIST     = 4'b1000;
     localparam logic [3:0]  INSTRUCTION_SCAN_SEL = 4'b1001;
     localparam logic [3:0]  INSTRUCTION_BYPASS   = 4'b1111;
-    localparam logic [31:0] IDCODE_VALUE         = 32'h1CE5_1001;
+    localparam logic [31:0] IDCODE_VALUE         = 32'h2CE5_1001;
     localparam int          BIST_BITS            = 25;
     localparam logic [24:0] BIST_ALL_PASSED      = {1'b0, 8'h00, 8'hFF, 8'hFF};
 
@@ -64,7 +64,8 @@ module efpga_tb;
     typedef enum logic [1:0] {
         TRAFFIC_IDLE,
         TRAFFIC_CASE,
-        TRAFFIC_BRAM
+        TRAFFIC_BRAM,
+        TRAFFIC_POINTS
     } traffic_t;
 
     // PORTS
@@ -130,9 +131,21 @@ module efpga_tb;
         end
     end
 
+    // cleared, cfg_clk stops low and keeps its phase, and rises once for each pulse asked
+    bit cfg_clock_running = 1'b1;
+    int cfg_pulses_asked = 0;
+
     initial begin
         #1.717;
-        forever #2.5 cfg_clk = ~cfg_clk;
+        forever begin
+            #2.5;
+            if (cfg_clock_running || cfg_clk) begin
+                cfg_clk = ~cfg_clk;
+            end else if (cfg_pulses_asked > 0) begin
+                cfg_pulses_asked--;
+                cfg_clk = 1'b1;
+            end
+        end
     end
 
     initial begin
@@ -511,6 +524,7 @@ module efpga_tb;
             case (traffic)
                 TRAFFIC_CASE: case_edge_result();
                 TRAFFIC_BRAM: bram_edge_result(pending_word);
+                TRAFFIC_POINTS: points_edge_result(pending_word);
                 default: ;
             endcase
         end else begin
@@ -540,10 +554,10 @@ module efpga_tb;
         // Junk goes on soc_in before every edge that does not advance.
         if (pending_advance && traffic == TRAFFIC_CASE && case_edge < case_cycles) begin
             pending_word = soc_in_vectors[case_edge][127:0];
-        end else if (pending_advance && traffic == TRAFFIC_BRAM && script_head < script_tail) begin
+        end else if (pending_advance && (traffic == TRAFFIC_BRAM || traffic == TRAFFIC_POINTS) && script_head < script_tail) begin
             pending_word = bram_script[script_head];
             script_head++;
-        end else if (pending_advance && traffic == TRAFFIC_BRAM) begin
+        end else if (pending_advance && (traffic == TRAFFIC_BRAM || traffic == TRAFFIC_POINTS)) begin
             pending_word = '0;
         end else begin
             pending_word = random_word();
@@ -1801,6 +1815,8 @@ module efpga_tb;
             fail("the fabric stopped advancing during a TAP reset");
         end
         finish_case();
+
+        run_test_points();
     endtask
 
     // BIST
@@ -2070,6 +2086,720 @@ module efpga_tb;
         wait_cfg_cycles(6);
         ring_status(status);
         expect_status(status, BIST_BUSY | BIST_DONE | BIST_PASS, BIST_DONE | (failing == '0 ? BIST_PASS : 8'h00), "STATUS after BIST");
+    endtask
+
+    // BLOCK RAM TEST POINTS
+    // In test mode every flop runs on cfg_clk, so a session stops fabric_clk low, sets
+    // test_mode through SCAN_SEL and pulses cfg_clk one edge at a time. Each pulse also
+    // shifts the configuration ring by one position, since the ring gates are open, so the
+    // image is built from what each select must hold after a given number of pulses. Block
+    // RAMs 0 to 3 reach soc_out through the spine alone. Block RAMs 4 to 7 reach it through
+    // a route in a tile of their column, which carries the read data taken into the spine's
+    // down-link registers at the last pulse once test mode is left and fabric_clk runs.
+    // The loops below are kept rolled: unrolled around the functions that they call, they
+    // made the simulator's C++ too large to compile.
+    localparam int TEST_PULSES  = 2;
+    localparam int ROUTE_EDGES  = 4;       // tile down-link, element, up-link, SoC output
+    localparam int CLUSTER_BITS = 296;
+    localparam int SWITCH_BASE  = 16 * CLUSTER_BITS;
+
+    typedef enum int {
+        POINTS_EVEN_TILES,
+        POINTS_ODD_TILES,
+        POINTS_SPINE,
+        POINTS_RAM_0_1
+    } points_session_t;
+
+    typedef enum int {
+        SEEN_NONE,
+        SEEN_ZERO,                         // collision zeros
+        SEEN_FUNCTIONAL,                   // functional read data
+        SEEN_ENTRY,                        // state of the last functional edge
+        SEEN_TEST                          // state of a test edge
+    } seen_t;
+
+    // IMAGE BY PULSE
+    logic [7:0] plan_bytes [RING_BYTES];   // by ring position
+    logic [7:0] plan_claimed [RING_BYTES];
+
+    function automatic void plan_clear();
+        /*verilator unroll_disable*/
+        foreach (plan_bytes[k]) begin
+            plan_bytes[k] = 8'h00;
+            plan_claimed[k] = 8'h00;
+        end
+    endfunction
+
+    function automatic void plan_bit(int ring_bit, int pulses, logic value, string what);
+        int source;
+        source = ring_bit - 8 * pulses;
+        if (source < 0) begin
+            fail($sformatf("test point image: %s needs ring bit %0d after %0d pulses, before the first loaded bit", what, ring_bit, pulses));
+            return;
+        end
+        if (plan_claimed[source / 8][source % 8] && plan_bytes[source / 8][source % 8] !== value) begin
+            fail($sformatf("test point image: %s needs ring bit %0d after %0d pulses, which another part sets the other way", what, ring_bit, pulses));
+            return;
+        end
+        plan_bytes[source / 8][source % 8] = value;
+        plan_claimed[source / 8][source % 8] = 1'b1;
+    endfunction
+
+    function automatic int segment_base(int row);
+        return row == 0 ? SEGMENT_A_BASE : SEGMENT_B_BASE;
+    endfunction
+
+    function automatic int down_link_select(int column, int link);
+        return 70 * (3 - column) + link;
+    endfunction
+
+    function automatic void plan_select(int row, int select, int pulses, logic [2:0] value, string what);
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 3; i++) begin
+            plan_bit(8 * segment_base(row) + 3 * select + i, pulses, value[i], what);
+        end
+    endfunction
+
+    function automatic logic [2:0] image_select(int row, int select, int pulses, output bit known);
+        logic [2:0] value;
+        int source;
+        value = '0;
+        known = 1'b1;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 3; i++) begin
+            source = 8 * segment_base(row) + 3 * select + i - 8 * pulses;
+            if (source < 0) begin
+                known = 1'b0;
+            end else begin
+                value[i] = plan_bytes[source / 8][source % 8];
+            end
+        end
+        return value;
+    endfunction
+
+    function automatic void plan_tile_bit(int tile, int tile_bit, int pulses, logic value, string what);
+        plan_bit(8 * tile_base(tile) + tile_bit, pulses, value, what);
+    endfunction
+
+    function automatic void plan_switch(int tile, int switch_index, int output_index, int pulses, int input_index);
+        /*verilator unroll_disable*/
+        for (int b = 0; b < 2; b++) begin
+            plan_tile_bit(tile, SWITCH_BASE + 8 * switch_index + 2 * output_index + b, pulses, input_index[b], "a route switch");
+        end
+    endfunction
+
+    // LUT output = first input, the other three inputs on constant 0
+    function automatic void plan_follower(int tile, int cluster, int element, int pulses, int network_input);
+        logic value;
+        /*verilator unroll_disable*/
+        for (int f = 0; f < 36; f++) begin
+            if (f < 2 || f >= 16) begin
+                value = f == 1 || f >= 21 || (f >= 16 && network_input[f - 16]);
+                plan_tile_bit(tile, CLUSTER_BITS * cluster + 8 * f + element, pulses, value, "a route element");
+            end
+        end
+    endfunction
+
+    // TILE ROUTES
+    // Up-link 3n + o (below 32) leaves from element n div 2 of cluster n mod 2 of quad
+    // route_quad(n, o), so each quad has 8 of them. The quad's slots take g = 7 down to 0:
+    // down-link p = 4g + q, or p + 32, enters at down level 2 element p and reaches cluster
+    // input 2g (g < 6) or 2g - 11 of down level 1.
+    int route_link [8][32];                // down-link carried to up_link[j]
+    bit route_active [8];
+
+    function automatic int route_quad(int n, int o);
+        if (n < 10) begin
+            return (n + o) % 4;
+        end
+        return o == 0 ? 0 : 3;
+    endfunction
+
+    function automatic void plan_route(int tile, int pulses, bit upper);
+        int slots [4];
+        int slot_n [4][8];
+        int slot_o [4][8];
+        int quad;
+        int n;
+        int o;
+        int g;
+        int p;
+        int network_input;
+
+        /*verilator unroll_disable*/
+        foreach (slots[q]) slots[q] = 0;
+        /*verilator unroll_disable*/
+        for (int up_n = 0; up_n <= 10; up_n++) begin
+            /*verilator unroll_disable*/
+            for (int up_o = 0; up_o < 3; up_o++) begin
+                if (3 * up_n + up_o < 32) begin
+                    quad = route_quad(up_n, up_o);
+                    if (slots[quad] < 8) begin
+                        slot_n[quad][slots[quad]] = up_n;
+                        slot_o[quad][slots[quad]] = up_o;
+                    end
+                    slots[quad]++;
+                end
+            end
+        end
+        /*verilator unroll_disable*/
+        foreach (slots[q]) begin
+            if (slots[q] != 8) begin
+                fail($sformatf("route: quad %0d has %0d up-link slots, 8 expected", q, slots[q]));
+                return;
+            end
+        end
+
+        route_active[tile] = 1'b1;
+        /*verilator unroll_disable*/
+        for (int q = 0; q < 4; q++) begin
+            /*verilator unroll_disable*/
+            for (int r = 0; r < 8; r++) begin
+                n = slot_n[q][r];
+                o = slot_o[q][r];
+                g = 7 - r;
+                p = 4 * g + q;
+                network_input = g < 6 ? 2 * g : 2 * g - 11;
+                route_link[tile][3 * n + o] = p + 32 * upper;
+                plan_switch(tile, 48 + p, g < 6 ? 0 : 1, pulses, 2 + upper);
+                plan_switch(tile, 80 + 12 * q + network_input, n % 2, pulses, g < 6 ? 0 : 1);
+                plan_follower(tile, 4 * q + n % 2, n / 2, pulses, network_input);
+                plan_switch(tile, 8 * q + n / 2, n % 2, pulses, n % 2);
+                plan_switch(tile, 32 + n, o, pulses, q);
+            end
+        end
+    endfunction
+
+    // Tile t shows 32 bits of a block RAM's read data, its upper or lower half, on soc_out:
+    // the spine takes them into its down-link registers at the last pulse, and the route and
+    // the SoC output selects hold once the pulses end.
+    function automatic void plan_tile_view(int tile, int ram, bit upper);
+        int column;
+        int row;
+        column = tile % 4;
+        row = tile / 4;
+        plan_route(tile, TEST_PULSES, upper);
+        /*verilator unroll_disable*/
+        for (int p = 0; p < 32; p++) begin
+            plan_select(row, down_link_select(column, p + 32 * upper), TEST_PULSES - 1,
+                        ram == 2 * column ? 3'd3 : 3'd4, "a route's down-link select");
+        end
+        /*verilator unroll_disable*/
+        for (int j = 0; j < 32; j++) begin
+            plan_select(row, soc_out_select(column == 2 ? j : 32 + j), TEST_PULSES, 3'd6, "a route's SoC output select");
+        end
+    endfunction
+
+    // SPINE SELECTS
+    // Write data from si[127:64], and mask, addresses and enables from si[63:0]. A block RAM
+    // that must act alone takes its enables from si[127:64] (bits 80 and 81) instead.
+    function automatic void plan_fields(int ram, int pulses, bit upper_enables);
+        logic [2:0] enables;
+        enables = upper_enables ? 3'd5 : 3'd4;
+        plan_select(ram % 2, field_select(ram / 2, 0), pulses, 3'd5, "a block RAM field");
+        /*verilator unroll_disable*/
+        for (int field = 1; field < 4; field++) begin
+            plan_select(ram % 2, field_select(ram / 2, field), pulses, 3'd4, "a block RAM field");
+        end
+        plan_select(ram % 2, field_select(ram / 2, 4), pulses, enables, "a block RAM field");
+        plan_select(ram % 2, field_select(ram / 2, 5), pulses, enables, "a block RAM field");
+    endfunction
+
+    function automatic void plan_spine_view(int half, logic [2:0] select, int pulses);
+        /*verilator unroll_disable*/
+        for (int j = 0; j < 64; j++) begin
+            plan_select(half, soc_out_select(j), pulses, select, "a SoC output select");
+        end
+    endfunction
+
+    // SESSIONS
+    // Each session sees 128 read-data bits. The tile sessions see block RAMs 4 and 6, or 5
+    // and 7, half through each row. Down-link selects 0 to 5 of column 2 sit just after the
+    // fields of column 3 in the ring, so the tile beside a used block RAM of column 3 takes
+    // its upper half. Select 7 (all ones) survives a shift, so the spine session shows block
+    // RAMs 2 and 3 at both pulses, but block RAMs 0 and 1 are shown at the first pulse only.
+    // The session before one that shows a block RAM at the first pulse sets that block RAM's
+    // fields for its own second pulse, so that the low byte shows an observation kept
+    // through functional use.
+    function automatic void plan_session(points_session_t session);
+        plan_clear();
+        /*verilator unroll_disable*/
+        foreach (route_active[t]) route_active[t] = 1'b0;
+        case (session)
+            POINTS_EVEN_TILES: begin
+                plan_fields(4, 0, 1'b0);
+                plan_fields(6, 0, 1'b0);
+                plan_tile_view(2, 4, 1'b1);
+                plan_tile_view(6, 4, 1'b0);
+                plan_tile_view(3, 6, 1'b0);
+                plan_tile_view(7, 6, 1'b1);
+            end
+            POINTS_ODD_TILES: begin
+                plan_fields(5, 0, 1'b0);
+                plan_fields(7, 0, 1'b0);
+                plan_fields(2, 1, 1'b0);
+                plan_fields(3, 1, 1'b0);
+                plan_tile_view(2, 5, 1'b0);
+                plan_tile_view(6, 5, 1'b1);
+                plan_tile_view(3, 7, 1'b0);
+                plan_tile_view(7, 7, 1'b1);
+            end
+            POINTS_SPINE: begin
+                plan_fields(2, 0, 1'b0);
+                plan_fields(3, 0, 1'b1);
+                plan_fields(0, 1, 1'b0);
+                plan_fields(1, 1, 1'b0);
+                /*verilator unroll_disable*/
+                for (int pulses = 0; pulses < TEST_PULSES; pulses++) begin
+                    plan_spine_view(0, 3'd7, pulses);
+                    plan_spine_view(1, 3'd7, pulses);
+                end
+            end
+            default: begin
+                plan_fields(0, 0, 1'b0);
+                plan_fields(1, 0, 1'b0);
+                plan_spine_view(0, 3'd5, 0);
+                plan_spine_view(1, 3'd4, 0);
+            end
+        endcase
+    endfunction
+
+    // TEST POINT MODEL
+    // Values with a mask of the bits that the bench knows.
+    logic [63:0]  tp_control [8];
+    logic [63:0]  tp_control_known [8];
+    logic [7:0]   tp_observe [8];
+    logic [7:0]   tp_observe_known [8] = '{default: 8'h00};
+    logic         tp_collision [8];
+    bit           tp_collision_known [8];
+    logic [63:0]  tp_written [8];                      // the last word written in every byte
+    logic [6:0]   tp_written_address [8];
+    bit           tp_written_known [8];
+    logic [63:0]  tp_memory_read [8];
+    bit           tp_memory_read_known [8];
+    logic [127:0] tp_soc_register;
+    bit           tp_soc_known;
+    int           tp_pulses;                           // since the load
+
+    // {write enable, read enable, write address, read address, write data, byte mask}
+    function automatic void tp_pins(int ram, logic [127:0] word, int pulses,
+                                    output logic [87:0] value, output logic [87:0] known);
+        logic [2:0]  select;
+        bit          select_known;
+        logic [63:0] group;
+        bit          group_known;
+        value = '0;
+        known = '0;
+        /*verilator unroll_disable*/
+        for (int field = 0; field < 6; field++) begin
+            select = image_select(ram % 2, field_select(ram / 2, field), pulses, select_known);
+            group_known = select_known && select >= 3'd4;
+            case (select)
+                3'd4:    group = word[63:0];
+                3'd5:    group = word[127:64];
+                3'd6:    group = '1;
+                default: group = '0;
+            endcase
+            case (field)
+                0: begin
+                    value[71:8] = group;
+                    known[71:8] = {64{group_known}};
+                end
+                1: begin
+                    value[7:0] = group[31:24];
+                    known[7:0] = {8{group_known}};
+                end
+                2: begin
+                    value[85:79] = group[6:0];
+                    known[85:79] = {7{group_known}};
+                end
+                3: begin
+                    value[78:72] = group[14:8];
+                    known[78:72] = {7{group_known}};
+                end
+                4: begin
+                    value[87] = group[16];
+                    known[87] = group_known;
+                end
+                default: begin
+                    value[86] = group[17];
+                    known[86] = group_known;
+                end
+            endcase
+        end
+    endfunction
+
+    function automatic void tp_fold(logic [87:0] pins, logic [87:0] known, output logic [7:0] fold, output logic [7:0] fold_known);
+        fold = '0;
+        fold_known = '1;
+        /*verilator unroll_disable*/
+        for (int term = 0; term < 11; term++) begin
+            fold ^= pins[8 * term +: 8];
+            fold_known &= known[8 * term +: 8];
+        end
+    endfunction
+
+    // One fabric_clk edge of every block RAM: the observation register at a test edge only,
+    // then at every edge the control register, the read (collision flag and memory word)
+    // and the write. Only a write of every byte is followed in the memory.
+    function automatic void tp_edge(bit test_edge);
+        logic [87:0] pins;
+        logic [87:0] known;
+        /*verilator unroll_disable*/
+        for (int ram = 0; ram < 8; ram++) begin
+            tp_pins(ram, tp_soc_register, tp_pulses, pins, known);
+            if (!tp_soc_known) begin
+                known = '0;
+            end
+            if (test_edge) begin
+                tp_fold(pins, known, tp_observe[ram], tp_observe_known[ram]);
+            end
+            tp_control[ram] = pins[71:8];
+            tp_control_known[ram] = known[71:8];
+            if (!known[86]) begin
+                tp_collision_known[ram] = 1'b0;
+                tp_memory_read_known[ram] = 1'b0;
+            end else if (pins[86]) begin
+                tp_collision[ram] = pins[87] && pins[85:79] == pins[78:72];
+                tp_collision_known[ram] = known[87] && (!pins[87] || &known[85:72]);
+                tp_memory_read[ram] = tp_written[ram];
+                tp_memory_read_known[ram] = tp_written_known[ram] && &known[78:72] && pins[78:72] == tp_written_address[ram];
+            end
+            if (&known && pins[87] && pins[7:0] == 8'hFF) begin
+                tp_written[ram] = pins[71:8];
+                tp_written_address[ram] = pins[85:79];
+                tp_written_known[ram] = 1'b1;
+            end else if (!known[87] || pins[87]) begin
+                tp_written_known[ram] = 1'b0;
+            end
+        end
+    endfunction
+
+    function automatic void points_edge_result(logic [127:0] taken_word);
+        tp_expect_spine(1'b0);
+        tp_compare("functional edge of a test point session");
+        tp_edge(1'b0);
+        tp_soc_register = taken_word;
+        tp_soc_known = 1'b1;
+    endfunction
+
+    function automatic void tp_read_data(int ram, bit test_mode, output logic [63:0] value, output logic [63:0] known,
+                                         output seen_t seen);
+        if (test_mode) begin
+            value = {tp_control[ram][63:8], tp_control[ram][7:0] ^ tp_observe[ram]};
+            known = {tp_control_known[ram][63:8], tp_control_known[ram][7:0] & tp_observe_known[ram]};
+            seen = tp_pulses == 0 ? SEEN_ENTRY : SEEN_TEST;
+        end else begin
+            value = tp_memory_read[ram];
+            known = {64{tp_memory_read_known[ram]}};
+            seen = SEEN_FUNCTIONAL;
+        end
+        if (!tp_collision_known[ram]) begin
+            known = '0;
+        end else if (tp_collision[ram]) begin
+            value = '0;
+            known = '1;
+            seen = test_mode ? SEEN_ZERO : SEEN_FUNCTIONAL;
+        end
+    endfunction
+
+    // New write data until no fold that the bench knows is zero, so that a lost
+    // observation always shows in the low byte.
+    function automatic logic [127:0] points_nonzero_folds(logic [127:0] word, int pulses);
+        logic [87:0] pins;
+        logic [87:0] known;
+        logic [7:0]  fold;
+        logic [7:0]  fold_known;
+        bit          zero;
+        do begin
+            zero = 1'b0;
+            /*verilator unroll_disable*/
+            for (int ram = 0; ram < 8; ram++) begin
+                tp_pins(ram, word, pulses, pins, known);
+                tp_fold(pins, known, fold, fold_known);
+                zero |= fold_known == '1 && fold == '0;
+            end
+            if (zero) begin
+                word[127:96] = $urandom;
+            end
+        end while (zero);
+        return word;
+    endfunction
+
+    // EXPECTED SOC_OUT
+    logic [127:0] tp_expected;
+    logic [127:0] tp_expected_known;
+    int           tp_source_ram [128];
+    int           tp_source_bit [128];
+    seen_t        tp_source_seen [128];
+    logic         tp_route_value [8][32];
+    bit           tp_route_known [8][32];
+    int           tp_route_ram [8][32];
+    int           tp_route_bit [8][32];
+    seen_t        tp_route_seen [8][32];
+
+    // checked bits
+    logic [63:0]  tp_functional_seen [8] = '{default: 64'h0};
+    logic [63:0]  tp_entry_seen [8] = '{default: 64'h0};
+    logic [63:0]  tp_test_seen [8] = '{default: 64'h0};
+    int           tp_zero_checks = 0;
+    int           tp_bits_checked = 0;
+
+    function automatic void tp_expect_clear();
+        tp_expected = '0;
+        tp_expected_known = '0;
+        /*verilator unroll_disable*/
+        foreach (tp_source_seen[k]) tp_source_seen[k] = SEEN_NONE;
+    endfunction
+
+    function automatic void tp_expect_bit(int k, logic value, bit known, int ram, int bit_index, seen_t seen);
+        tp_expected[k] = value;
+        tp_expected_known[k] = known;
+        tp_source_ram[k] = ram;
+        tp_source_bit[k] = bit_index;
+        tp_source_seen[k] = seen;
+    endfunction
+
+    function automatic void tp_compare(string what);
+        int mismatches;
+        mismatches = 0;
+        /*verilator unroll_disable*/
+        for (int k = 0; k < 128; k++) begin
+            if (tp_expected_known[k]) begin
+                tp_bits_checked++;
+                if (soc_out[k] !== tp_expected[k]) begin
+                    mismatches++;
+                end
+                case (tp_source_seen[k])
+                    SEEN_ZERO:       tp_zero_checks++;
+                    SEEN_FUNCTIONAL: tp_functional_seen[tp_source_ram[k]][tp_source_bit[k]] = 1'b1;
+                    SEEN_ENTRY:      tp_entry_seen[tp_source_ram[k]][tp_source_bit[k]] = 1'b1;
+                    SEEN_TEST:       tp_test_seen[tp_source_ram[k]][tp_source_bit[k]] = 1'b1;
+                    default: ;
+                endcase
+            end
+        end
+        if (mismatches > 0) begin
+            fail($sformatf("%s: soc_out %h, expected %h under %h (%0d bits differ)",
+                           what, soc_out, tp_expected, tp_expected_known, mismatches));
+        end
+    endfunction
+
+    // soc_out after an edge: the read data from before it, where the spine selects a block RAM
+    function automatic void tp_expect_spine(bit test_mode);
+        logic [63:0] read_value [8];
+        logic [63:0] read_known [8];
+        seen_t       seen [8];
+        logic [2:0]  select;
+        bit          select_known;
+        int          ram;
+
+        /*verilator unroll_disable*/
+        for (int b = 0; b < 8; b++) begin
+            tp_read_data(b, test_mode, read_value[b], read_known[b], seen[b]);
+        end
+        tp_expect_clear();
+        /*verilator unroll_disable*/
+        for (int h = 0; h < 2; h++) begin
+            /*verilator unroll_disable*/
+            for (int j = 0; j < 64; j++) begin
+                select = image_select(h, soc_out_select(j), tp_pulses, select_known);
+                ram = !select_known ? -1 : select == 3'd4 ? 0 : select == 3'd5 ? 1 : select == 3'd7 ? 2 + h : -1;
+                if (ram >= 0) begin
+                    tp_expect_bit(64 * h + j, read_value[ram][j], read_known[ram][j], ram, j, seen[ram]);
+                end
+            end
+        end
+    endfunction
+
+    // One pulse: soc_out and the down-link registers take the read data from before the
+    // edge, under the selects of the image shifted so far.
+    task automatic points_pulse(logic [127:0] word, string what);
+        logic [63:0] read_value [8];
+        logic [63:0] read_known [8];
+        seen_t       seen [8];
+        logic [2:0]  select;
+        bit          select_known;
+        int          ram;
+        int          link;
+
+        tp_expect_spine(1'b1);
+        if (tp_pulses == TEST_PULSES - 1) begin
+            /*verilator unroll_disable*/
+            for (int b = 0; b < 8; b++) begin
+                tp_read_data(b, 1'b1, read_value[b], read_known[b], seen[b]);
+            end
+            /*verilator unroll_disable*/
+            for (int t = 0; t < 8; t++) begin
+                /*verilator unroll_disable*/
+                for (int j = 0; j < 32; j++) begin
+                    tp_route_known[t][j] = 1'b0;
+                    if (route_active[t]) begin
+                        link = route_link[t][j];
+                        select = image_select(t / 4, down_link_select(t % 4, link), tp_pulses, select_known);
+                        ram = !select_known ? -1 : select == 3'd3 ? 2 * (t % 4) : select == 3'd4 ? 2 * (t % 4) + 1 : -1;
+                        if (ram >= 0) begin
+                            tp_route_value[t][j] = read_value[ram][link];
+                            tp_route_known[t][j] = read_known[ram][link];
+                            tp_route_ram[t][j] = ram;
+                            tp_route_bit[t][j] = link;
+                            tp_route_seen[t][j] = seen[ram];
+                        end
+                    end
+                end
+            end
+        end
+
+        tp_edge(1'b1);
+        tp_soc_register = word;
+
+        soc_in = word;
+        cfg_pulses_asked = 1;
+        @(posedge cfg_clk);
+        @(negedge cfg_clk);
+        #1;
+        tp_pulses++;
+        tp_compare(what);
+    endtask
+
+    // soc_out once the routes have carried the last pulse's read data
+    function automatic void tp_expect_routes();
+        logic [2:0] select;
+        bit         select_known;
+        int         tile;
+        int         up;
+        tp_expect_clear();
+        /*verilator unroll_disable*/
+        for (int h = 0; h < 2; h++) begin
+            /*verilator unroll_disable*/
+            for (int j = 0; j < 64; j++) begin
+                select = image_select(h, soc_out_select(j), tp_pulses, select_known);
+                tile = j < 32 ? 2 + 4 * h : 3 + 4 * h;
+                up = j % 32;
+                if (select_known && select == 3'd6 && route_active[tile] && tp_route_known[tile][up]) begin
+                    tp_expect_bit(64 * h + j, tp_route_value[tile][up], 1'b1, tp_route_ram[tile][up],
+                                  tp_route_bit[tile][up], tp_route_seen[tile][up]);
+                end
+            end
+        end
+    endfunction
+
+    // SESSION
+    // Once the fabric runs: a random word, a write of every byte at address a, a read of a,
+    // which soc_out shows at the last functional edge, and the word of that edge, which
+    // writes one address and reads another. Then the word of the first pulse, which writes
+    // and reads one address. Only a block RAM with its enables in si[127:64] reads there,
+    // so that it alone collides.
+    function automatic logic [127:0] points_word(logic [6:0] write_address, logic [6:0] read_address, bit read);
+        logic [127:0] word;
+        word = random_word();
+        word[6:0] = write_address;
+        word[14:8] = read_address;
+        word[16] = 1'b1;
+        word[17] = read;
+        word[80] = 1'b1;
+        word[81] = 1'b1;
+        return word;
+    endfunction
+
+    task automatic points_session(points_session_t session);
+        logic [127:0] word;
+        logic [31:0]  value;
+        logic [6:0]   address;
+        int           errors_before;
+        int           advances_before;
+
+        errors_before = error_count;
+        plan_session(session);
+        if (error_count != errors_before) begin
+            fatal($sformatf("test point image of session %s cannot be built", session.name()));
+        end
+
+        ring_hold();
+        traffic = TRAFFIC_POINTS;
+        script_clear();
+        /*verilator unroll_disable*/
+        for (int b = 0; b < 8; b++) begin
+            tp_control_known[b] = '0;
+            tp_collision_known[b] = 1'b0;
+            tp_written_known[b] = 1'b0;
+            tp_memory_read_known[b] = 1'b0;
+        end
+        tp_soc_known = 1'b0;
+        tp_pulses = 0;
+        /*verilator unroll_disable*/
+        foreach (load_image[k]) load_image[k] = plan_bytes[stream_index(k)];
+        ring_load_and_run();
+
+        // session words
+        address = $urandom;
+        word = points_word(address, address + 7'd1, 1'b1);
+        word[31:24] = 8'hFF;
+        script_push(random_word());
+        script_push(word);
+        script_push(points_word(address + 7'd2, address, 1'b1));
+        script_push(points_word(address + 7'd3, address + 7'd4, 1'b1));
+        script_push(points_nonzero_folds(points_word(address + 7'd5, address + 7'd5, 1'b0), 0));
+
+        // fabric_clk stops low after the edge that takes the last word
+        wait (script_head >= script_tail);
+        @(posedge fabric_clk);
+        fabric_clock_running = 1'b0;
+        @(negedge fabric_clk);
+        #1;
+        cfg_clock_running = 1'b0;
+        if (cfg_clk) begin
+            @(negedge cfg_clk);
+        end
+
+        // test mode through the TAP, with both clocks low
+        tap_instruction(INSTRUCTION_SCAN_SEL);
+        tap_shift_dr(1, 32'h1, value);
+        check(value[0] === 1'b0, "SCAN_SEL did not read 0 before a test point session");
+        points_pulse(points_nonzero_folds(random_word(), 1), $sformatf("%s pulse 1", session.name()));
+        points_pulse(random_word(), $sformatf("%s pulse 2", session.name()));
+        soc_in = pending_word;
+
+        // functional mode again
+        tap_shift_dr(1, 32'h0, value);
+        check(value[0] === 1'b1, "SCAN_SEL did not read back 1 in a test point session");
+        cfg_clock_running = 1'b1;
+        fabric_clock_running = 1'b1;
+
+        if (session == POINTS_EVEN_TILES || session == POINTS_ODD_TILES) begin
+            advances_before = advance_count;
+            repeat (ROUTE_EDGES) @(posedge fabric_clk);
+            @(negedge fabric_clk);
+            #(fabric_period_ns / 4.0);
+            check(advance_count == advances_before + ROUTE_EDGES,
+                  $sformatf("%0d of the %0d fabric_clk edges after the pulses advanced", advance_count - advances_before, ROUTE_EDGES));
+            tp_expect_routes();
+            tp_compare($sformatf("%s through the tiles", session.name()));
+        end
+        traffic = TRAFFIC_IDLE;
+    endtask
+
+    // Every read-data bit of every block RAM is checked in test mode. Those of block RAMs 0
+    // to 3 are also checked in functional mode, and at the first pulse, which shows the
+    // write data of the last functional edge and an observation taken in the session before.
+    task automatic run_test_points();
+        /*verilator unroll_disable*/
+        for (int session = POINTS_EVEN_TILES; session <= POINTS_RAM_0_1; session++) begin
+            points_session(points_session_t'(session));
+        end
+
+        /*verilator unroll_disable*/
+        for (int b = 0; b < 8; b++) begin
+            $display("block RAM %0d: %0d read data bits checked after a test edge, %0d on entry to test mode, %0d in functional mode",
+                     b, $countones(tp_test_seen[b]), $countones(tp_entry_seen[b]), $countones(tp_functional_seen[b]));
+            check((tp_test_seen[b] | tp_entry_seen[b]) === '1, $sformatf("block RAM %0d: test mode read data not checked in every bit", b));
+            if (b < 4) begin
+                check(tp_entry_seen[b] === '1, $sformatf("block RAM %0d: read data on entry to test mode not checked in every bit", b));
+                check(tp_functional_seen[b] === '1, $sformatf("block RAM %0d: functional read data not checked in every bit", b));
+            end
+        end
+        $display("test points: %0d soc_out bits checked, %0d of them collision zeros", tp_bits_checked, tp_zero_checks);
+        check(tp_zero_checks > 0, "no collision zeros checked in test mode");
     endtask
 
     // SOC PORTS
