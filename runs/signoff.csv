@@ -17,16 +17,16 @@ efpga_top,bench_bist_cycles,1684
 efpga_top,bench_cross_tile_cycles,4
 efpga_top,bench_le_evals_per_cycle,1024
 efpga_top,bench_tile_hop_cycles,1
-efpga_top,cell_area_um2,4023.41
+efpga_top,cell_area_um2,4443.01
 efpga_top,core_area_um2,104262
 efpga_top,die_area_um2,110085
-efpga_top,excepted_endpoints,15396
-efpga_top,exceptions,96
-efpga_top,hold_slack_ns,0.005369
+efpga_top,excepted_endpoints,19230
+efpga_top,exceptions,94
+efpga_top,hold_slack_ns,0.022032
 efpga_top,max_delays_ns,6.176
 efpga_top,period_ns,1.176
 efpga_top,power_mw,66.924
 efpga_top,setup_slack_ns,0
-efpga_top,synth_cells,15785
-efpga_top,timed_endpoints,40890
-efpga_top,wire_length_um,402590
+efpga_top,synth_cells,16648
+efpga_top,timed_endpoints,46020
+efpga_top,wire_length_um,405904
