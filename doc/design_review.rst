@@ -431,9 +431,13 @@ the layout of run signoff-5.
      - minor
      - Plan: the write enables (f2381b2). Production test's coverage text
        and the pending row describe the control registers (e75fc15). The
-       chain table and the coverage follow the next ``make scan-chains``
-       and ``make scan-coverage`` on the final layout.
-     - ``make scan-coverage`` on the final layout (not run yet)
+       chain table and the coverage now follow ``make scan-chains`` and
+       ``make scan-coverage`` on the final layout of 9bbae4f: chains of
+       1,616 to 1,621 flops with 112 to 113 spine flops, and the spine's
+       coverage 89.99% of 147,819 collapsed faults (macro 97.04%), still
+       under the usual 95% and listed as the third attempt.
+     - ``make scan-chains`` and ``make scan-coverage`` on the final layout
+       of 9bbae4f
    * - S22
      - Timing exceptions in ``bist``. Sign-off's ``exceptions`` check fails
        on the final layout. The quasi-static bound from the configuration

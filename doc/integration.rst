@@ -447,6 +447,18 @@ JTAG and test
   200 MHz, sets ``test_mode`` through SCAN_SEL and drives ``scan_en`` and
   the 32 chains. It times these ports with the test views. The chains,
   patterns and tester file are in "Cesme-EFPGA production test".
+* The tester file and the BIST vectors of each release read IDCODE first
+  and stop with a plain failure at that read on a part of another release.
+  Release 1.1 answers ``0x2CE51001`` and release 1.0 ``0x1CE51001``, and the
+  scan capture responses of the two differ, since release 1.1 adds the
+  block RAM test points.
+* In test mode each block RAM's read data, and so any ``soc_out`` bit or
+  fabric input that the configuration routes from it, shows the block RAM's
+  control register, which takes the write data of every ``fabric_clk``
+  edge, with its low byte XOR the observation register ("Cesme-EFPGA
+  interface", section Block RAM). Functional mode is unchanged. The test
+  points add no port and no pin level: ``test_mode`` still comes only from
+  SCAN_SEL.
 
 Physical
 ~~~~~~~~
@@ -463,9 +475,9 @@ Physical
 Open points
 -----------
 
-* The views were written again from the top's final layout after the BIST
-  sequencer change (commit 7cc3086), and the top's whole run compares them
-  with those it builds (``rebuilt``, 7 of 7).
+* The views were written again from the top's final layout of commit
+  9bbae4f, with the block RAM test points, and the top's whole run compares
+  them with those it builds (``rebuilt``).
 * The view check samples a dozen ports of each view, not all 349.
 * Sign-off holds ``scan_en`` constant in its shift and capture modes, so the
   ``scan_en`` arcs of the test views were judged only by the view check,

@@ -485,7 +485,9 @@ cycle, so each block RAM wrapper has two test points, active only with
 A first control register held in test mode and followed the memory's read
 data in functional mode. Its multiplexer's functional leg was untestable,
 and the spine's coverage fell to 88.76% (production test, section
-Coverage), so the register was changed to the form above.
+Coverage), so the register was changed to the form above. With that form
+the spine's coverage is 89.99%, still under the usual 95%, and the macro's
+97.04% (commit 9bbae4f).
 
 The functional constraints hold ``test_mode`` at 0, so in functional mode
 the test points add a multiplexer to the read path (with the XOR on the

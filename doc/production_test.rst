@@ -60,225 +60,225 @@ below includes the eight of the four tile chains.
    * - 0
      - ``scan_in[0]`` / ``scan_out[0]``
      - 0 of tiles 0 to 3
-     - 96
-     - 1,600
+     - 112
+     - 1,616
      - 9
      - no
    * - 1
      - ``scan_in[1]`` / ``scan_out[1]``
      - 1 of tiles 0 to 3
-     - 97
-     - 1,601
+     - 113
+     - 1,617
      - 9
      - yes
    * - 2
      - ``scan_in[2]`` / ``scan_out[2]``
      - 2 of tiles 0 to 3
-     - 96
-     - 1,600
+     - 112
+     - 1,616
      - 10
      - no
    * - 3
      - ``scan_in[3]`` / ``scan_out[3]``
      - 3 of tiles 0 to 3
-     - 97
-     - 1,601
+     - 113
+     - 1,617
      - 11
      - yes
    * - 4
      - ``scan_in[4]`` / ``scan_out[4]``
      - 4 of tiles 0 to 3
-     - 96
-     - 1,600
+     - 112
+     - 1,616
      - 11
      - no
    * - 5
      - ``scan_in[5]`` / ``scan_out[5]``
      - 5 of tiles 0 to 3
-     - 97
-     - 1,601
-     - 11
+     - 113
+     - 1,617
+     - 10
      - yes
    * - 6
      - ``scan_in[6]`` / ``scan_out[6]``
      - 6 of tiles 0 to 3
-     - 97
-     - 1,601
+     - 113
+     - 1,617
      - 10
      - yes
    * - 7
      - ``scan_in[7]`` / ``scan_out[7]``
      - 7 of tiles 0 to 3
-     - 96
-     - 1,600
+     - 112
+     - 1,616
      - 10
      - no
    * - 8
      - ``scan_in[8]`` / ``scan_out[8]``
      - 8 of tiles 0 to 3
-     - 97
-     - 1,601
+     - 113
+     - 1,617
      - 10
      - yes
    * - 9
      - ``scan_in[9]`` / ``scan_out[9]``
      - 9 of tiles 0 to 3
-     - 96
-     - 1,600
+     - 112
+     - 1,616
      - 10
      - no
    * - 10
      - ``scan_in[10]`` / ``scan_out[10]``
      - 10 of tiles 0 to 3
-     - 97
-     - 1,601
-     - 10
+     - 113
+     - 1,617
+     - 9
      - yes
    * - 11
      - ``scan_in[11]`` / ``scan_out[11]``
      - 11 of tiles 0 to 3
-     - 97
-     - 1,601
-     - 9
+     - 113
+     - 1,617
+     - 10
      - yes
    * - 12
      - ``scan_in[12]`` / ``scan_out[12]``
      - 12 of tiles 0 to 3
-     - 96
-     - 1,600
-     - 10
+     - 112
+     - 1,616
+     - 11
      - no
    * - 13
      - ``scan_in[13]`` / ``scan_out[13]``
      - 13 of tiles 0 to 3
-     - 97
-     - 1,601
-     - 10
+     - 113
+     - 1,617
+     - 11
      - yes
    * - 14
      - ``scan_in[14]`` / ``scan_out[14]``
      - 14 of tiles 0 to 3
-     - 96
-     - 1,600
-     - 10
+     - 112
+     - 1,616
+     - 11
      - no
    * - 15
      - ``scan_in[15]`` / ``scan_out[15]``
      - 15 of tiles 0 to 3
-     - 97
-     - 1,605
-     - 10
+     - 113
+     - 1,621
+     - 11
      - yes
    * - 16
      - ``scan_in[16]`` / ``scan_out[16]``
      - 0 of tiles 4 to 7
-     - 97
-     - 1,601
+     - 113
+     - 1,617
      - 10
      - yes
    * - 17
      - ``scan_in[17]`` / ``scan_out[17]``
      - 1 of tiles 4 to 7
-     - 96
-     - 1,600
+     - 112
+     - 1,616
      - 11
      - no
    * - 18
      - ``scan_in[18]`` / ``scan_out[18]``
      - 2 of tiles 4 to 7
-     - 97
-     - 1,601
+     - 113
+     - 1,617
      - 11
      - yes
    * - 19
      - ``scan_in[19]`` / ``scan_out[19]``
      - 3 of tiles 4 to 7
-     - 96
-     - 1,600
+     - 112
+     - 1,616
      - 11
      - no
    * - 20
      - ``scan_in[20]`` / ``scan_out[20]``
      - 4 of tiles 4 to 7
-     - 97
-     - 1,601
-     - 11
+     - 113
+     - 1,617
+     - 10
      - yes
    * - 21
      - ``scan_in[21]`` / ``scan_out[21]``
      - 5 of tiles 4 to 7
-     - 97
-     - 1,601
+     - 113
+     - 1,617
      - 10
      - yes
    * - 22
      - ``scan_in[22]`` / ``scan_out[22]``
      - 6 of tiles 4 to 7
-     - 96
-     - 1,600
-     - 10
+     - 112
+     - 1,616
+     - 11
      - no
    * - 23
      - ``scan_in[23]`` / ``scan_out[23]``
      - 7 of tiles 4 to 7
-     - 97
-     - 1,601
-     - 11
+     - 113
+     - 1,617
+     - 10
      - yes
    * - 24
      - ``scan_in[24]`` / ``scan_out[24]``
      - 8 of tiles 4 to 7
-     - 96
-     - 1,600
+     - 112
+     - 1,616
      - 10
      - no
    * - 25
      - ``scan_in[25]`` / ``scan_out[25]``
      - 9 of tiles 4 to 7
-     - 97
-     - 1,601
+     - 113
+     - 1,617
      - 10
      - yes
    * - 26
      - ``scan_in[26]`` / ``scan_out[26]``
      - 10 of tiles 4 to 7
-     - 97
-     - 1,601
+     - 113
+     - 1,617
      - 10
      - yes
    * - 27
      - ``scan_in[27]`` / ``scan_out[27]``
      - 11 of tiles 4 to 7
-     - 96
-     - 1,600
+     - 112
+     - 1,616
      - 10
      - no
    * - 28
      - ``scan_in[28]`` / ``scan_out[28]``
      - 12 of tiles 4 to 7
-     - 97
-     - 1,601
+     - 113
+     - 1,617
      - 10
      - yes
    * - 29
      - ``scan_in[29]`` / ``scan_out[29]``
      - 13 of tiles 4 to 7
-     - 96
-     - 1,600
+     - 112
+     - 1,616
      - 10
      - no
    * - 30
      - ``scan_in[30]`` / ``scan_out[30]``
      - 14 of tiles 4 to 7
-     - 97
-     - 1,601
+     - 113
+     - 1,617
      - 10
      - yes
    * - 31
      - ``scan_in[31]`` / ``scan_out[31]``
      - 15 of tiles 4 to 7
-     - 97
-     - 1,605
+     - 113
+     - 1,621
      - 9
      - yes
 
@@ -771,9 +771,10 @@ simulator must confirm every fault that a pattern was built for, or the
 generation stops. A fault whose miter is unsatisfiable is proven untestable
 with one capture pulse. Both pattern sets are seeded and repeat exactly.
 
-The top's figures below are from its final netlist of commit 4263c03, with
-the block RAM control registers. The tile's netlist and patterns are
-unchanged since commit 7e73d63.
+The top's figures below are from its final netlist of commit 9bbae4f, in
+which each block RAM's 64-bit control register takes the write data at the
+memory's pins. The tile's netlist is unchanged since commit 7e73d63, and
+its patterns come out the same.
 
 .. list-table::
    :header-rows: 1
@@ -790,18 +791,18 @@ unchanged since commit 7e73d63.
      - 97.70%
    * - top, spine cells
      - 2 flush, 768 capture (320 random, 448 SAT)
-     - 230,302 (147,795)
-     - 131,189
-     - 88.76%
+     - 241,916 (147,819)
+     - 133,028
+     - 89.99%
    * - macro, eight tiles and the spine
      - as above
-     - 1,703,643 collapsed
-     - 1,651,325
-     - 96.93%
+     - 1,703,667 collapsed
+     - 1,653,164
+     - 97.04%
 
 The macro's figure counts the tile's collapsed faults and detections once
 for each tile instance in the top netlist and adds the spine's:
-8 x 194,481 + 147,795 faults, of which 8 x 190,017 + 131,189 are detected.
+8 x 194,481 + 147,819 faults, of which 8 x 190,017 + 133,028 are detected.
 The eight instances are one netlist, so each is counted with the tile's own
 figure, and the coverage run refuses to add them if the tile's figure was
 measured on another tile netlist or if an instance differs from it in cell
@@ -822,7 +823,7 @@ collapsed faults:
      - top, spine cells
    * - reach only register-file inputs, which scan does not observe
      - 0
-     - 0.57%
+     - 0.45%
    * - need known register-file outputs
      - 0
      - 0.37%
@@ -832,20 +833,20 @@ collapsed faults:
    * - unreachable: no scanned flop in the fan-out, or only flops outside
        the chains (split below)
      - 0.09%
-     - 2.10%
+     - 2.08%
    * - tied or blocked by the test-mode constants, or a lockup latch left
        open
      - 0.02%
      - 2.62%
    * - proven untestable with one capture pulse
      - 2.06%
-     - 4.84%
+     - 3.87%
    * - aborted (no solver answer within 20 s, or a miter too large)
-     - 0.02%
-     - 0.02%
+     - 0.03%
+     - 0.01%
    * - testable, but not detected by the patterns
      - 0.10%
-     - 0.71%
+     - 0.59%
 
 The spine's figure has had three attempts, all below the usual 95%:
 
@@ -868,44 +869,45 @@ The spine's figure has had three attempts, all below the usual 95%:
      - 320 random, 72 SAT
      - 140,504
      - 89.45%
-   * - 64-bit control register per block RAM under the read data
-     - 4263c03
+   * - 64-bit control register per block RAM under the read data, loaded
+       from the write data (first form: following the read data, 88.76% of
+       147,795 at 4263c03)
+     - 9bbae4f
      - 320 random, 448 SAT
-     - 147,795
-     - 88.76%
+     - 147,819
+     - 89.99%
 
 Without test points 26.63% of the spine's faults sat in front of the
 register files or on their read-data paths, which one capture pulse could
 neither observe nor load. The control registers give every read-data bit a
-scanned flop of its own, and the faults proven untestable fell from 8,166
-to 7,149. The figure still fell, since the registers add 7,291 collapsed
-faults, the faults tied or blocked grew by 1,616, and the top-up stopped at
-its 768 capture patterns with 1,046 testable faults left. 95.92% of the
-136,775 testable faults are detected. What is left at commit 4263c03:
+scanned flop of its own, and since they take the write data at the
+memory's pins, each of those 64 pins is observed by a flop of its own too.
+The faults proven untestable fell from 8,166 at 964b554 (7,149 on the first
+form) to 5,720. The figure rose by only 0.54 points over the second
+attempt, since the registers add 7,315 collapsed faults, the faults tied or
+blocked grew by about 1,600, and the top-up stopped at its 768 capture
+patterns with 876 testable faults left. 96.24% of the 138,232 testable
+faults are detected. What is left at commit 9bbae4f:
 
-* 4.84% are proven untestable with one capture pulse. 5,210 of these
-  7,149 faults (3.53% of all) reach no scanned flop but the observation
-  registers. The observation register folds the register file's 88 input
-  pins by XOR into 8 bits, 11 pins a bit, so a fault that changes an even
-  number of the pins of one bit cancels there. The BIST's write data is
-  one bit driven onto all 64 data pins, eight of them in every bit of the
-  fold, and the user and BIST controls reach several pins each. Another
-  861 reach only the spine network's down-link registers and 539 only the
-  control registers.
+* 3.87% are proven untestable with one capture pulse. On the first form
+  5,210 of the 7,149 such faults reached no scanned flop but the
+  observation registers. That split was not made again on this netlist.
+  The observation register folds the register file's 88 input pins by XOR
+  into 8 bits, 11 pins a bit, so a fault that changes an even number of
+  the pins of one bit cancels there. The BIST's write value is one bit
+  driven onto all 64 data pins, eight of them in every bit of the fold,
+  and the user and BIST controls reach several pins each.
 * 2.62% are tied or blocked by the test-mode constants, or leave a lockup
   latch open. Most sit on the register files' own read data in front of
-  the test multiplexer and the control registers' load, which only
-  functional mode selects. The memory BIST reads through that leg (its
-  compare takes the multiplexer's output in functional mode), but the
-  stuck-at figure does not count it.
-* 2.10% are unreachable (below).
-* 0.94% are at the register files. 0.57% reach only their input pins:
-  buffers placed between the fold's branch and the pins (write data and
-  addresses), and the byte mask widened to the 64 bit-mask pins, which the
-  fold does not take. 0.37% need known read data.
-* 0.71% are testable but not detected: 960 of these 1,046 faults reach only
-  the BIST compare flops. They are left because the top-up stops at 768
-  capture patterns, which keeps the replay to minutes.
+  the test multiplexer, which only functional mode selects. The memory
+  BIST reads through that leg (its compare takes the multiplexer's output
+  in functional mode), but the stuck-at figure does not count it.
+* 2.08% are unreachable (below).
+* 0.82% are at the register files. 0.45% reach only their input pins
+  (addresses, enables and the byte mask widened to the 64 bit-mask pins)
+  that the fold does not take or cancels, and 0.37% need known read data.
+* 0.59% are testable but not detected. They are left because the top-up
+  stops at 768 capture patterns, which keeps the replay to minutes.
 
 The unreachable faults are split by what their comb fan-out reaches, from
 the netlist's flops, the chain lists, the TAP's clock port and the
@@ -920,7 +922,7 @@ synchronizer wrappers' instances. ``make scan-coverage`` prints the split:
      - why it is left, or what observes it
    * - the TAP: only the TAP's flops, on ``tck``
      - 0
-     - 1.61% (2,385)
+     - 1.60% (2,361)
      - The TAP is not scanned by design, since it holds ``test_mode``
        through the scan test. Its state machine, instruction, IDCODE, BIST
        and SCAN_SEL registers and ``tdo`` are exercised by the setup of
@@ -940,7 +942,7 @@ synchronizer wrappers' instances. ``make scan-coverage`` prints the split:
        by design.
    * - other synchronizer stages outside the chains
      - 0
-     - 0.02% (32)
+     - 0.02% (36)
      - The two reset synchronizers (``u_cfg_reset_sync``,
        ``u_fabric_reset_sync``): their clear and clock pins, the second
        stages' data inputs and the reset input buffers. Their stages are
@@ -949,7 +951,7 @@ synchronizer wrappers' instances. ``make scan-coverage`` prints the split:
        the resets, would show, ungraded.
    * - the clock network: only clock pins
      - 0.09% (173)
-     - 0.05% (73)
+     - 0.05% (72)
      - A clock fault counts as detected only where the flush shows that
        it stops a shift clock (class above), and these do not. At the top
        they are the functional enables of clock gates, which ``test_mode``
@@ -958,24 +960,25 @@ synchronizer wrappers' instances. ``make scan-coverage`` prints the split:
        that reach only lockup latches, which a stuck clock leaves open.
    * - nothing: no flop, latch, register file or output in the fan-out
      - 0
-     - 0.40% (590)
+     - 0.40% (596)
      - The carry outputs of full adders that drive no net: synthesis uses
-       295 full adders as three-input XORs in the observation registers'
+       298 full adders as three-input XORs in the observation registers'
        folds and leaves their carries open. A stuck-at there changes no
        logic value, so no test can detect it.
    * - several of the above together
      - 0
-     - 0.00% (6)
-     - Tie cells shared by TAP flops and the reset synchronizers.
+     - 0
+     - None on this netlist (6 tie cells shared by TAP flops and the reset
+       synchronizers on the first form).
 
 The tile's figure is unchanged, and its missed faults were not targeted.
 
-``make scan-patterns`` on the netlists of commit 4263c03, with four threads,
-took 5 min 20 s: it reused the tile's patterns, since the tile's netlist is
-unchanged, and spent 223 s of the top's run in the SAT top-up and 46 s on
-expected responses. ``make scan-coverage`` with four threads took 15 min 21
-s on a loaded machine: 434 s on the tile and 459 s at the top, each
-including the SAT proofs of the faults that it leaves (388 s and 158 s).
+``make scan-patterns`` on the netlists of commit 9bbae4f, with four
+threads and beside other jobs, took 7 min 17 s for both levels from an
+empty build: 275 s of the top's run went to the SAT top-up and 59 s to
+expected responses. ``make scan-coverage`` with four threads took 23 min
+48 s beside other jobs: 597 s on the tile and 778 s at the top, each
+including the SAT proofs of the faults that it leaves (526 s and 276 s).
 
 Memory BIST
 -----------

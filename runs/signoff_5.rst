@@ -111,7 +111,10 @@ tester file,
 
 where the unchanged netlist has none. That copy was written by a one-off
 edit of the netlist, which is not committed; the bench's weakness, that
-it cannot reach the test points, is listed.
+it cannot reach the test points, is listed. The same edit is now a
+committed case, ``make scan-replay-observe-hold``, which writes the copy
+with ``scripts/netlist_edit.py`` from the final netlist and passes only if
+the replay fails on it (release 1.1, run record "Release 1.1").
 
 The top's run used ``--record``, since the change moves its figures past
 sign-off's 2% record tolerance (15,801 cells against 14,432), so its
