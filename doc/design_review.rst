@@ -262,7 +262,8 @@ the layout of run signoff-5.
      - serious
      - The BIST vectors and the top's tester file take the IDCODE from the
        TAP's RTL (ed54cec and b7d82fe), and production test's IDCODE rows
-       follow version 2 (bd5d111). Bench update pending.
+       follow version 2 (bd5d111). The bench expects version 2 from
+       2cc81b8, where ``tap`` and ``bist`` pass.
      - bench ``tap`` and ``bist``; ``make bist-replay`` and ``make
        bist-replay-idcode``
    * - S12
@@ -347,8 +348,10 @@ the layout of run signoff-5.
      - The interface (Block RAM) was corrected for the first form at
        f2381b2 and rewritten for this form at 9bbae4f. It matches the
        simulation.
-     - ``make scan-replay`` on the final netlists (last run on the first
-       form's). No bench run reads the read data in test mode.
+     - ``make scan-replay`` on the final netlists of 9bbae4f; bench ``tap``
+       (from 2cc81b8), which sets ``test_mode`` through SCAN_SEL, clocks two
+       captures in the RTL and compares ``soc_out`` with the rule of the
+       interface, for every read-data bit of the eight block RAMs
    * - S16
      - Collision in test mode, in the same simulation. A user read and
        write of one address at a test-mode edge with write data W give zero
@@ -376,8 +379,10 @@ the layout of run signoff-5.
        ``trst_n``, which clears ``test_mode``, first.
      - none
      - None needed.
-     - ``make bist-replay``; bench ``bist`` and ``fault`` (once the bench
-       expects version 2, row S11); ``make bist-faults``
+     - ``make bist-replay``; bench ``bist`` and ``fault``; ``make
+       bist-faults``. No bench case checks the control register's BIST
+       value edge by edge, since ``soc_out`` and the down-links are held in
+       reset while the BIST runs.
    * - S18
      - Scan chain lengths. The top's chain list of a5bebe2 matches the
        final netlist, which holds 3,603 spine scan flops in spine segments
@@ -451,9 +456,10 @@ the layout of run signoff-5.
        the same lines matched. Whether they match depends on how synthesis
        maps the select.
      - serious
-     - The ``bist`` constraints should drop the two lines, with the reason
-       that the takeover blocks these paths. A path that a later synthesis
-       brings back is then held by the ``cfg_clk`` to ``fabric_clk``
-       crossing bound of one ``fabric_clk`` period, with hold cut.
-     - sign-off ``exceptions`` (2 of 96 exceptions match no path on the
-       final layout, all matched on the first form's)
+     - The ``bist`` constraints drop the two lines, with the reason that
+       the takeover blocks these paths (0e5bdab). A path that a later
+       synthesis brings back is then held by the ``cfg_clk`` to
+       ``fabric_clk`` crossing bound of one ``fabric_clk`` period, with hold
+       cut.
+     - sign-off ``exceptions``: 3 of 3 items pass with 94 exceptions on the
+       final layout of 9bbae4f (2 of 96 matched no path before the fix)

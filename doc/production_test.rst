@@ -737,12 +737,40 @@ flush pattern.
      - 10 of 10
      - 0 and 0
      - 77 to 104 s
+   * - top, control register on the write data
+     - 10 of 10
+     - 9 of 10
+     - 0 and 1
+     - 305 to 892 s
 
 The tile's row and the first top row are from the final netlists and
 patterns of commit 7e73d63, before the block RAM test points; the tile's
 are unchanged since. The second top row is from those of commit 964b554,
 with the test points (``make scan-fault-confirm``, run at 185e205 on the
-same netlists).
+same netlists). The third top row is from the final netlists and patterns
+of commit 9bbae4f, run beside other jobs, and the tile's samples agreed
+there too (10 of 10 and 10 of 10).
+
+On 9bbae4f one undetected sample fails the confirmation:
+
+::
+
+    FAIL efpga_top u_ring_controller.byte_count[7]$_DFFE_PP_/SE stuck at 0
+         (proven), tied in a netlist copy: stated undetected, but 1250519
+         mismatches, the first at unload of pattern 1.0, scan_out[2] bit 0
+         observed x
+
+The generator lists this scan-enable fault as proven untestable with one
+capture pulse, but with the flop's scan enable stuck at 0 its chain takes
+the flop's functional input while shifting, and the simulator sees an
+unknown on every later unload of that chain. The generator's flush
+simulation leaves out scan-enable faults whose functional input closes a
+loop through their own chain (646 at the top), and the SAT proof, which
+covers one capture cycle, then proves them untestable. The spine's figure
+may thus be pessimistic for such faults, though an unknown at the unload
+is not a detection that a tester can rely on either. We have not counted
+how many of the 646 end in that class. The miss stays listed, and the
+generator is not changed in this release.
 
 The tile's undetected samples are all faults that the generator proves
 untestable with one capture pulse, and none of them mismatches. At the top
