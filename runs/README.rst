@@ -297,3 +297,63 @@ run.
      - -
      - -
      - ``signoff_5.rst``
+   * - record-6
+     - 9bbae4f
+     - top
+     - partial sign-off with ``--record`` (size, placement, routing, slack,
+       exceptions, bench, power, constrained); control register on the
+       write data
+     - 0 at latches, met (105 of 105 slack items)
+     - 0
+     - +22.0 (sign-off)
+     - none
+     - 0
+     - 4,443 cells, 421.2 x 261.36 die
+     - ``release_1_1.rst``
+   * - release-1.1
+     - 9013882
+     - tile
+     - ``signoff run --release``, SIGNOFF PASS
+     - +31.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - none
+     - 0
+     - 4,330 cells (53.0%)
+     - ``release_1_1.rst``
+   * - release-1.1
+     - 9013882
+     - top
+     - ``signoff run --release``, not ended when recorded; 21 checks
+       passed, none failed
+     - 0 at latches, met (105 of 105 slack items)
+     - 0
+     - +22.0 (sign-off)
+     - none
+     - 0
+     - 4,443 cells, 421.2 x 261.36 die
+     - ``release_1_1.rst``
+   * - clean-2
+     - 9013882
+     - both
+     - ``make signoff`` from a clean checkout: both layouts byte for byte
+       those of release-1.1, the tile SIGNOFF PASS; the top run stopped
+       for memory, own checks not run
+     - tile +31.2 (sign-off)
+     - 0
+     - tile +3.7 (sign-off)
+     - none
+     - 0
+     - as release-1.1
+     - ``release_1_1.rst``
+   * - flat-6
+     - 9013882
+     - both
+     - flat timing of the final netlists, 5 modes, SS and FF
+     - met
+     - 0
+     - +9
+     - -
+     - -
+     - -
+     - ``release_1_1.rst``
