@@ -324,7 +324,7 @@ run.
    * - release-1.1
      - 9013882
      - top
-     - ``signoff run --release``, not ended when recorded; 21 checks
+     - ``signoff run --release``, not ended when recorded; 26 checks
        passed, none failed
      - 0 at latches, met (105 of 105 slack items)
      - 0

@@ -20,8 +20,9 @@ block RAMs (an observation register and a control register in each
 wrapper, active only in test mode) and its own IDCODE, `0x2CE51001`, on the
 RTL of 9bbae4f. On that commit `signoff run --release` gives SIGNOFF PASS
 on the tile (run release-1.1). The top's release run had passed every check
-that it had finished (21, with slack 105 of 105) when this was landed, but
-drc, ir, mutants, exceptions, constrained and the record had not ended, so
+that it had finished (26, with slack 105 of 105, ir, exceptions and
+constrained) when this was landed, but drc, mutants, faults, levels, goals
+and the record had not ended, so
 the top has no release verdict yet and release 1.1 is not signed off at the
 top. The project's own checks pass on that commit's final
 files: flat timing of both levels with their parasitics, scan shift,
