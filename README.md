@@ -85,7 +85,7 @@ and BIST runs ran on that commit's final files, which equal those of
 | tile static IR drop | 0.4% per rail | 0.061% | release-1.1 (tile), commit 9013882 |
 | tile power, bench workload at TT | - | 4.95 mW | release-1.1 (tile), commit 9013882 |
 | top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +22.0 ps) | release-1.1 (top `slack`, 105 of 105), commit 9013882 |
-| top static IR drop | 2.0% per rail | 1.13% on VDD (7.9 mV), fed from the 50 um bump array; 1.132% on the layout of 9bbae4f | signoff-5 (top), commit 964b554; the release run's `ir` had not ended |
+| top static IR drop | 2.0% per rail | 1.13% (7.92 mV) on VDD, 1.00% on VSS, fed from the 50 um bump array | release-1.1 (top `ir`, 2 of 2, figures from its solver logs), commit 9013882 |
 | top power, bench workload at TT | - | 66.9 mW in signoff-5 (67.305 mW on the layout of 9bbae4f), with each tile at its own 4.95 mW and each register file at an estimated 1.2 mW | signoff-5 (top), commit 964b554; the release run's `power` passes (5 of 5) |
 | router DRC and sign-off DRC, both levels | 0 | 0 markers, 0 violations | release-1.1, commit 9013882 |
 | total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.19% in signoff-5 (tile 0.061% + top 1.130%), not run again | own check `check-ir-split`, signoff-5, commit 964b554 |
