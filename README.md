@@ -61,7 +61,10 @@ um core) with 4,330 um2 of cells, 53.0% of the core, after routing.
 ## Targets
 
 Figures from whole runs name their run. release-1.1 is the pair of
-`signoff run --release` runs on commit 9013882. The own checks and the scan
+`signoff run --release` runs on commit 9013882; the top's had passed 26
+checks, none failed, when this was written, and its drc, mutants, goals and
+record had not ended. record-6 is the pair of partial `--record` runs of the
+top on the same layout (`runs/release_1_1.rst`). The own checks and the scan
 and BIST runs ran on that commit's final files, which equal those of
 9bbae4f and those that a clean checkout builds.
 
@@ -78,7 +81,7 @@ and BIST runs ran on that commit's final files, which equal those of
 | tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | release-1.1 (tile `size`, `placement`), commit 9013882 |
 | spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 16,648 synthesized, with the block RAM test points (36,586 placed with scan, trees and repair) | release-1.1 (top `size`), own check `check-vt-share`, commit 9013882 |
 | tile outline | 9,000 to 9,100 um2 | 9,032.6 um2 (95.04 um square) | release-1.1 (tile `goals`), commit 9013882 |
-| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | release-1.1 (top `goals`), commit 9013882 |
+| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | record-6 (top `placement`), layout of 9013882; the release run's `goals` had not ended |
 | tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps | release-1.1 (tile), commit 9013882 |
 | tile hold at FF, every mode | >= 0 | +3.7 ps, beyond a 75 ps test-mode pin-skew budget between its trees | release-1.1 (tile), commit 9013882 |
 | tile utilization | 52% routed | 53.0% (4,330 of 8,230 um2) | release-1.1 (tile), commit 9013882 |
@@ -87,7 +90,7 @@ and BIST runs ran on that commit's final files, which equal those of
 | top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +22.0 ps) | release-1.1 (top `slack`, 105 of 105), commit 9013882 |
 | top static IR drop | 2.0% per rail | 1.13% (7.92 mV) on VDD, 1.00% on VSS, fed from the 50 um bump array | release-1.1 (top `ir`, 2 of 2, figures from its solver logs), commit 9013882 |
 | top power, bench workload at TT | - | 66.9 mW in signoff-5 (67.305 mW on the layout of 9bbae4f), with each tile at its own 4.95 mW and each register file at an estimated 1.2 mW | signoff-5 (top), commit 964b554; the release run's `power` passes (5 of 5) |
-| router DRC and sign-off DRC, both levels | 0 | 0 markers, 0 violations | release-1.1, commit 9013882 |
+| router DRC and sign-off DRC, both levels | 0 | 0 router markers at both levels; sign-off DRC 0 violations in the tile | router: `make final` of 9013882; tile: release-1.1; the top's sign-off `drc` had not ended |
 | total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.19% in signoff-5 (tile 0.061% + top 1.130%), not run again | own check `check-ir-split`, signoff-5, commit 964b554 |
 | flat timing across the hierarchy, 5 modes, SS and FF | >= 0 | setup met, hold +9 ps at FF and +34 ps at SS; tile pin skew at most 41.4 ps at FF and 65.2 ps at SS against 75 | own check `check-flat-timing` on the final netlists of 9013882 |
 | SLVT share | at most 35% | 0% (RVT and LVT only; LVT 8.6% of all cells) | own check `check-vt-share`, commit 9013882 |
