@@ -324,8 +324,8 @@ run.
    * - release-1.1
      - 9013882
      - top
-     - ``signoff run --release``, not ended when recorded; 26 checks
-       passed, none failed
+     - ``signoff run --release``, SIGNOFF PASS, 32 passed, ``record`` 19
+       of 19
      - 0 at latches, met (105 of 105 slack items)
      - 0
      - +22.0 (sign-off)

@@ -79,10 +79,10 @@ Runs behind the release
    * - release-1.1, top
      - ``signoff run signoff/efpga_top.toml -j 6 --release``
      - 9013882
-     - started at 16:28 alone on the machine, not ended when this record was written
-     - 26 checks passed, none failed, when this record was written (ir,
-       exceptions, clocks, constrained and sdc at 3,531 to 3,567 s); drc,
-       mutants, faults, levels, goals and record still running
+     - 89 min; alone on the machine but for the first 27 min, when the
+       clean-3 checkout's ``make final`` ran beside it
+     - SIGNOFF PASS, 32 passed, ``record`` 19 of 19, the five release-only
+       memory faults each caught by the bench
    * - clean-2
      - ``make THREADS=8 SIGNOFF_JOBS=6 signoff`` in a fresh clone with an
        empty ``build/`` and an empty ``HOME``
@@ -104,18 +104,35 @@ The last lines of the runs:
                    power_mw=4.9544 period_ns=1.176 setup_slack_ns=0.031208
           SIGNOFF PASS efpga_tile: 28 passed; not applicable: frozen,
                 macros, antenna, rebuilt, levels, faults
-    top   PASS  slack        105 of 105 items passed, 2149 s
-          PASS  corners      20 of 20 items passed, 2150 s
-          PASS  gatesim      24 of 24 items passed, 2642 s
-          PASS  macros       11 of 11 items passed, 2713 s
-          PASS  routing      6 of 6 items passed, 3341 s
-          PASS  ir           2 of 2 items passed, 3531 s
-          PASS  exceptions   3 of 3 items passed, 3564 s
-          PASS  sdc          54 of 54 items passed, 3567 s
-          (later checks not ended when this record was written)
+    top   PASS  slack        105 of 105 items passed, 2647 s
+          PASS  ir           2 of 2 items passed, 3496 s
+          PASS  routing      6 of 6 items passed, 3724 s
+          PASS  mutants      2 of 2 items passed, 4483 s
+                note: survivors were not tried for equivalence: yosys
+                      exited with -9
+          PASS  drc          3 of 3 items passed, 5302 s
+                note: the deck ran on 233 of the die's 1161 windows
+          PASS  levels       1 of 1 items passed, 0 s
+          PASS  goals        5 of 5 items passed, 0 s
+          PASS  faults       5 of 5 items passed, 28 s
+          PASS  record       19 of 19 items passed, 0 s
+          figures: bench_le_evals_per_cycle=1024 bench_tile_hop_cycles=1
+                   bench_cross_tile_cycles=4 bench_bist_cycles=1684
+                   synth_cells=16648 die_area_um2=1.1008e+05
+                   cell_area_um2=4443 wire_length_um=4.059e+05
+                   power_mw=67.305 setup_slack_ns=0 hold_slack_ns=0.022032
+                   timed_endpoints=46020 exceptions=94
+                   excepted_endpoints=19230
+          SIGNOFF PASS efpga_top: 32 passed; not applicable: frozen,
+                antenna
 
 The tile's figures equal those of signoff-4 and release 1.0 (setup +31.2
-ps at SS, hold +3.7 ps at FF, 4.954 mW, IR drop 0.061%).
+ps at SS, hold +3.7 ps at FF, 4.954 mW, IR drop 0.061%). The top's power,
+67.305 mW, lies within sign-off's record tolerance of the recorded
+66.924 mW, so ``record`` passed without a new figure; its IR drop is
+1.132% on VDD (7.92 mV) and 0.996% on VSS. The out-of-memory killer took
+the mutants check's two proof processes, as in the partial runs, and the
+check passed on its caught counts (29 of 30, 19 of 20).
 
 The first release run of the top was lost. It had passed 17 checks in
 2,425 s (slack 105 of 105, corners, electrical, parasitics, macros, bench,
@@ -186,8 +203,9 @@ layout above, which equal those that the clean checkout of 9013882 built.
        proves untestable gives unknowns at every later unload in the
        replay (fails, listed)
 
-``check-views`` passed 146 of 146 arcs, and ``check-ir-split`` read the
-two release runs' reports: it was not run, since it needs the top run to end.
+``check-views`` passed 146 of 146 arcs. ``check-ir-split`` read the two
+release runs' reports after the top run ended: tile 0.061% + top 1.132% =
+1.193% at the peak workload, against 2.4%.
 
 The bench and the surviving mutant
 ----------------------------------
@@ -264,6 +282,9 @@ Listed misses
   unknowns at the unloads of the replay. The generator leaves such
   scan-enable faults out of its flush simulation ("Cesme-EFPGA production
   test", section Fault confirmation).
-* CI takes longer than the 20-minute aim, held by sign-off's mutants
-  check (1,656 s alone at ``-j 8``). A whole clean run of ``.ci/run`` was
-  not timed on this commit.
+* CI takes longer than the 20-minute aim: 2,324 s on the CI machine at
+  e44c31a, whose scripts, bench and design files equal this commit's,
+  held by sign-off's mutants check (1,656 s alone at ``-j 8``).
+* Sign-off's ``drc`` runs its deck on a drawn sample of the die's
+  windows (the tile 36 of 100, the top 233 of 1,161 in the release runs);
+  the other windows were not checked by the deck in these runs.

@@ -19,21 +19,21 @@ review is `doc/design_review.rst`, the integration notes
 block RAMs (an observation register and a control register in each
 wrapper, active only in test mode) and its own IDCODE, `0x2CE51001`, on the
 RTL of 9bbae4f. On that commit `signoff run --release` gives SIGNOFF PASS
-on the tile (run release-1.1). The top's release run had passed every check
-that it had finished (26, with slack 105 of 105, ir, exceptions and
-constrained) when this was landed, but drc, mutants, faults, levels, goals
-and the record had not ended, so
-the top has no release verdict yet and release 1.1 is not signed off at the
-top. The project's own checks pass on that commit's final
+on both levels (run release-1.1): the tile with 28 checks passed and
+`record` 16 of 16, the top with 32 checks passed, `record` 19 of 19 and
+the release-only memory faults planted and caught (5 of 5), in 89 minutes
+at `-j 6`. The project's own checks pass on that commit's final
 files: flat timing of both levels with their parasitics, scan shift,
-four-state reset, BIST on the netlist, SLVT share, hand-off views,
-the ring controller's settling rule, the mutant equivalence proofs, the scan
-tester files and BIST vectors replayed, and the IDCODE and observation-hold
-cases; the IR split needs the top's release run and was not run again.
+four-state reset, BIST on the netlist, SLVT share, the IR split of the two
+release runs, hand-off views, the ring controller's settling rule, the
+mutant equivalence proofs, the scan tester files and BIST vectors
+replayed, and the IDCODE and observation-hold cases.
 `make signoff` from a clean checkout of 9013882 (run clean-2) rebuilt both
 levels byte for byte and signed the tile off, but its top run and own
-checks were stopped to give the release run the machine's memory, so it was
-not run to its end. The spine's stuck-at coverage is 89.99% after three
+checks were stopped to give the release run the machine's memory; a second
+clean checkout (run clean-3) rebuilt both levels byte for byte again, and
+its `make signoff` is recorded in `runs/release_1_1.rst`. The spine's
+stuck-at coverage is 89.99% after three
 attempts, below the usual 95%, the one row in `signoff/pending`; the tile's
 is 97.70% and the macro's 97.04%. That aim is a hand-off's, not one of the
 specification's limits, and `make scan-coverage` fails on it until it is
@@ -61,9 +61,8 @@ um core) with 4,330 um2 of cells, 53.0% of the core, after routing.
 ## Targets
 
 Figures from whole runs name their run. release-1.1 is the pair of
-`signoff run --release` runs on commit 9013882; the top's had passed 26
-checks, none failed, when this was written, and its drc, mutants, goals and
-record had not ended. record-6 is the pair of partial `--record` runs of the
+`signoff run --release` runs on commit 9013882, both SIGNOFF PASS.
+record-6 is the pair of partial `--record` runs of the
 top on the same layout (`runs/release_1_1.rst`). The own checks and the scan
 and BIST runs ran on that commit's final files, which equal those of
 9bbae4f and those that a clean checkout builds.
@@ -75,13 +74,13 @@ and BIST runs ran on that commit's final files, which equal those of
 | element to element across tiles | at most 5 cycles | 4 | release-1.1 (top bench `latency`), commit 9013882 |
 | BIST, all 8 macros, both ports and masks | under 3,000 cycles | 1,555 from the start request to done on the final netlist (the bench's TAP polling sees done within 1,684) | own check `bist-replay` and release-1.1 (top bench `bist`), commit 9013882 |
 | BIST fault detection | each planted fault fails its macro alone | 96 of 96 cases: 9 fault kinds on all 8 macros of the RTL and 2 of the netlist | `make bist-faults` on the netlists of 9bbae4f |
-| coverage of lines and branches | 90% | 100% and 100% in the tile; the top's coverage check passes (3 of 3) | release-1.1, commit 9013882 |
+| coverage of lines and branches | 90% | 100% and 100% in the tile; 100% (516 of 516 lines) and 100% (239 of 239 branches) at the top | release-1.1, commit 9013882 |
 | mutants caught in the tile | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | release-1.1 (tile), commit 9013882 |
-| mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); the two survivors are proven equivalent by `make check-mutant-equivalence`. The survivor of signoff-5 (block RAM 4's observation capture) is caught by the bench's test-point case | `signoff run --only mutants` on the bench of 2cc81b8 |
+| mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); the two survivors are proven equivalent by `make check-mutant-equivalence` (sign-off's own proof of them was killed for memory). The survivor of signoff-5 (block RAM 4's observation capture) is caught by the bench's test-point case | release-1.1 (top `mutants`), commit 9013882 |
 | tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | release-1.1 (tile `size`, `placement`), commit 9013882 |
 | spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 16,648 synthesized, with the block RAM test points (36,586 placed with scan, trees and repair) | release-1.1 (top `size`), own check `check-vt-share`, commit 9013882 |
 | tile outline | 9,000 to 9,100 um2 | 9,032.6 um2 (95.04 um square) | release-1.1 (tile `goals`), commit 9013882 |
-| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | record-6 (top `placement`), layout of 9013882; the release run's `goals` had not ended |
+| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | release-1.1 (top `goals`, 5 of 5), commit 9013882 |
 | tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps | release-1.1 (tile), commit 9013882 |
 | tile hold at FF, every mode | >= 0 | +3.7 ps, beyond a 75 ps test-mode pin-skew budget between its trees | release-1.1 (tile), commit 9013882 |
 | tile utilization | 52% routed | 53.0% (4,330 of 8,230 um2) | release-1.1 (tile), commit 9013882 |
@@ -89,9 +88,9 @@ and BIST runs ran on that commit's final files, which equal those of
 | tile power, bench workload at TT | - | 4.95 mW | release-1.1 (tile), commit 9013882 |
 | top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +22.0 ps) | release-1.1 (top `slack`, 105 of 105), commit 9013882 |
 | top static IR drop | 2.0% per rail | 1.13% (7.92 mV) on VDD, 1.00% on VSS, fed from the 50 um bump array | release-1.1 (top `ir`, 2 of 2, figures from its solver logs), commit 9013882 |
-| top power, bench workload at TT | - | 66.9 mW in signoff-5 (67.305 mW on the layout of 9bbae4f), with each tile at its own 4.95 mW and each register file at an estimated 1.2 mW | signoff-5 (top), commit 964b554; the release run's `power` passes (5 of 5) |
-| router DRC and sign-off DRC, both levels | 0 | 0 router markers at both levels; sign-off DRC 0 violations in the tile | router: `make final` of 9013882; tile: release-1.1; the top's sign-off `drc` had not ended |
-| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.19% in signoff-5 (tile 0.061% + top 1.130%), not run again | own check `check-ir-split`, signoff-5, commit 964b554 |
+| top power, bench workload at TT | - | 67.3 mW, with each tile at its own 4.95 mW and each register file at an estimated 1.2 mW (66.9 mW in signoff-5) | release-1.1 (top `power`, 5 of 5), commit 9013882 |
+| router DRC and sign-off DRC, both levels | 0 | 0 router markers at both levels; sign-off `drc` passes at both levels (its deck ran on 36 of the tile's 100 windows and 233 of the top's 1,161, as sign-off draws them, and the GDS holds every wire, via, pin and cell of the database) | router: `make final` of 9013882; sign-off: release-1.1, commit 9013882 |
+| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.193% (tile 0.061% + top 1.132%) | own check `check-ir-split` on the reports of release-1.1, commit 9013882 |
 | flat timing across the hierarchy, 5 modes, SS and FF | >= 0 | setup met, hold +9 ps at FF and +34 ps at SS; tile pin skew at most 41.4 ps at FF and 65.2 ps at SS against 75 | own check `check-flat-timing` on the final netlists of 9013882 |
 | SLVT share | at most 35% | 0% (RVT and LVT only; LVT 8.6% of all cells) | own check `check-vt-share`, commit 9013882 |
 | scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,616 to 1,621 (0.3%) | own check `check-scan-shift`, `make scan-chains`, commit 9013882; chain lists in `handoff/scan` |
@@ -112,7 +111,7 @@ equivalence and the flat-timing check are named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `scripts/check.sh` | the test command that CI runs: the model's and scripts' own tests, the ring controller's settling rule, the mutant equivalence proofs, the bench, coverage and mutants, the tile through global placement with its equivalence and floorplan checks, and the early sign-off of both levels. The steps run side by side beside the longest, sign-off's function checks, and the top's synthesis and early sign-off wait for memory. A clean run took 31 minutes at db6e785, when the steps ran one after another. With the release 1.1 bench, sign-off's mutants check alone took 1,656 s at `-j 8` (run beside other jobs), 1,372 s of it in one synthesis process of 35.4 GB at its peak that prepares sign-off's equivalence proof of the two survivors, so CI cannot reach the 20-minute aim without dropping that check; a whole clean run of `.ci/run` was not timed on 9013882 |
+| `scripts/check.sh` | the test command that CI runs: the model's and scripts' own tests, the ring controller's settling rule, the mutant equivalence proofs, the bench, coverage and mutants, the tile through global placement with its equivalence and floorplan checks, and the early sign-off of both levels. The steps run side by side beside the longest, sign-off's function checks, and the top's synthesis and early sign-off wait for memory. A clean run took 31 minutes at db6e785, when the steps ran one after another, and 2,324 s (38.7 minutes) on the CI machine at e44c31a, whose scripts, bench and design files equal release 1.1's. With the release 1.1 bench, sign-off's mutants check alone took 1,656 s at `-j 8` (run beside other jobs), 1,372 s of it in one synthesis process of 35.4 GB at its peak that prepares sign-off's equivalence proof of the two survivors, so CI cannot reach the 20-minute aim without dropping that check |
 | `make place` | both levels through detailed placement |
 | `make final` | both levels routed, through the ECO stage, filled, with GDS |
 | `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of the tile and the top, then the project's own checks (`make own-checks`) |
