@@ -346,6 +346,19 @@ run.
      - 0
      - as release-1.1
      - ``release_1_1.rst``
+   * - clean-3
+     - 9013882
+     - both
+     - ``make signoff`` from a clean checkout: both layouts byte for byte
+       those of release-1.1, both levels SIGNOFF PASS with ``record``
+       passing, own checks all passed, 191 min after ``make final``
+     - tile +31.2, top 0 at latches (sign-off)
+     - 0
+     - tile +3.7, top +22.0 (sign-off)
+     - none
+     - 0
+     - as release-1.1
+     - ``release_1_1.rst``
    * - flat-6
      - 9013882
      - both

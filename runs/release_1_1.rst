@@ -83,6 +83,15 @@ Runs behind the release
        clean-3 checkout's ``make final`` ran beside it
      - SIGNOFF PASS, 32 passed, ``record`` 19 of 19, the five release-only
        memory faults each caught by the bench
+   * - clean-3
+     - ``make THREADS=8 SIGNOFF_JOBS=6 signoff`` in a fresh clone with an
+       empty ``build/`` and an empty ``HOME``
+     - 9013882
+     - ``make final`` about 25 min beside the top's release run, then 191
+       min alone
+     - both layouts byte for byte those of the release runs; both levels
+       SIGNOFF PASS (28 and 32 passed, ``record`` 16 of 16 and 19 of 19);
+       own checks all passed
    * - clean-2
      - ``make THREADS=8 SIGNOFF_JOBS=6 signoff`` in a fresh clone with an
        empty ``build/`` and an empty ``HOME``
@@ -149,12 +158,37 @@ Its mutants check had already lost both of its large synthesis processes
 for memory (17.6 and 32.5 GB), and the clean checkout's top run, started
 beside it, then brought its own. The clean checkout's run was stopped so
 that the release run could run again alone, which is the run in the table.
-So ``make signoff`` from a clean checkout of 9013882 was not run to its
-end. Its layout part and the tile's whole run were, with the results
-above, and the own checks ran on the working checkout's final files, which
-equal the clean checkout's byte for byte. A top run of sign-off needs the
-machine to itself, since sign-off's process holds about 13 GB and its two
-synthesis processes for the mutants' proof would take about 55 GB more.
+A top run of sign-off needs the machine to itself, since sign-off's
+process holds about 13 GB and its two synthesis processes for the
+mutants' proof would take about 55 GB more.
+
+A third clean clone of 9013882 (clean-3) then ran ``make THREADS=8 final``
+beside the top's release run, with its processes marked to be killed
+first for memory. The killer took its router once, in the top's ECO stage,
+and ``make`` went on from that stage in 6 min 5 s. Its final DEF, netlist
+and parasitics of both levels equal the release runs' byte for byte. Once
+the release run had ended, ``make THREADS=8 SIGNOFF_JOBS=6 signoff`` ran
+alone there with an empty ``HOME`` and ended in 191 min with exit code 0:
+the hand-off views, the tile's whole run (55 min), the top's (89 min) and
+the own checks (38 min), each as in the working checkout:
+
+::
+
+    SIGNOFF PASS efpga_tile: 28 passed; not applicable: frozen, macros,
+          antenna, rebuilt, levels, faults
+    SIGNOFF PASS efpga_top: 32 passed; not applicable: frozen, antenna
+    flat_timing: 36 checks, 0 failed
+    check_views: 146 checks, 0 failed
+    efpga_top replay: 1253801 cycles, 40020637 bits compared, 0 mismatches
+    own-checks: all passed
+
+Both runs' figures equal those of the release runs, and ``record`` passed
+at both levels (16 of 16, 19 of 19). Clean-1, on release 1.0's design
+files, took 110 minutes in all (tile 27, top 53, own checks 19). Here
+the own checks also write and replay the tester files and the IDCODE and
+observation-hold cases, and the bench, which both levels' runs use, has
+the test-point cases. Where the two sign-off runs' extra time goes was
+not measured check by check.
 
 Own checks and test runs
 ------------------------

@@ -28,11 +28,13 @@ four-state reset, BIST on the netlist, SLVT share, the IR split of the two
 release runs, hand-off views, the ring controller's settling rule, the
 mutant equivalence proofs, the scan tester files and BIST vectors
 replayed, and the IDCODE and observation-hold cases.
-`make signoff` from a clean checkout of 9013882 (run clean-2) rebuilt both
-levels byte for byte and signed the tile off, but its top run and own
-checks were stopped to give the release run the machine's memory; a second
-clean checkout (run clean-3) rebuilt both levels byte for byte again, and
-its `make signoff` is recorded in `runs/release_1_1.rst`. The spine's
+`make THREADS=8 SIGNOFF_JOBS=6 signoff` from a clean checkout of 9013882
+with an empty `HOME` (run clean-3) reproduces all of this: both levels
+rebuilt byte for byte, SIGNOFF PASS on both with the same figures and
+`record` passing (the tile 16 of 16, the top 19 of 19), and every own
+check passing, including the scan and BIST replays. Its sign-off and own
+checks took 191 minutes after a `make final` of about 25 minutes, against
+110 minutes for the whole of clean-1 on release 1.0's design files. The spine's
 stuck-at coverage is 89.99% after three
 attempts, below the usual 95%, the one row in `signoff/pending`; the tile's
 is 97.70% and the macro's 97.04%. That aim is a hand-off's, not one of the
