@@ -317,8 +317,11 @@ Listed misses
   scan-enable faults out of its flush simulation ("Cesme-EFPGA production
   test", section Fault confirmation).
 * CI takes longer than the 20-minute aim: 2,324 s on the CI machine at
-  e44c31a, whose scripts, bench and design files equal this commit's,
-  held by sign-off's mutants check (1,656 s alone at ``-j 8``).
+  e44c31a, whose scripts, bench and design files equal this commit's, and
+  1,823 s for a clean ``.ci/run`` of bae3fb0 on the build machine. It is
+  held by sign-off's mutants check, which ends at 1,465 s in the function
+  step, and by the top's synthesis and early sign-off (508 s), which wait
+  for the mutants' proof to free its memory.
 * Sign-off's ``drc`` runs its deck on a drawn sample of the die's
   windows (the tile 36 of 100, the top 233 of 1,161 in the release runs);
   the other windows were not checked by the deck in these runs.
