@@ -76,7 +76,11 @@
       "+test=bist",
       "+test=collision +case=collision,collisions",
       "+test=soc",
-      "+test=fault +stuck_sram=g_bram[2],g_bram[5]"
+      "+test=fault +stuck_sram=g_bram[2],g_bram[5]",
+      "+test=bram_hold_release",
+      "+test=bist_start_idle_tck",
+      "+test=bist_reset_restart",
+      "+test=bist_refused_capture"
     ]
   },
   "spec": "doc/plan.rst",

@@ -148,9 +148,17 @@ module efpga_tb;
         end
     end
 
+    // cleared, tck stops low and keeps its phase
+    bit tck_running = 1'b1;
+
     initial begin
         #3.931;
-        forever #10.0 tck = ~tck;
+        forever begin
+            #10.0;
+            if (tck_running || tck) begin
+                tck = ~tck;
+            end
+        end
     end
 
     // REPORTING
@@ -348,6 +356,11 @@ module efpga_tb;
     int           script_tail = 0;
     bit           bram_read_fresh = 1'b0;
     int           bram_reads_checked = 0;
+    bit           bram_write_always [SEEN_BRAMS] = '{default: 1'b0};   // enable select 6
+    bit           bram_read_always [SEEN_BRAMS] = '{default: 1'b0};
+    int           bram_shown_address [SEEN_BRAMS] = '{default: -1};   // word in the read data, -1 if none
+    logic [31:0]  bram_shown_word [SEEN_BRAMS][BRAM_WORDS];             // its soc_out bits, as last seen
+    bit           bram_shown [SEEN_BRAMS][BRAM_WORDS];
 
     function automatic logic [31:0] byte_bits(logic [3:0] known);
         return {{8{known[3]}}, {8{known[2]}}, {8{known[1]}}, {8{known[0]}}};
@@ -420,7 +433,40 @@ module efpga_tb;
         foreach (bram_read_data[b]) begin
             bram_read_data[b] = '0;
             bram_read_known[b] = 8'hFF;
+            bram_shown_address[b] = -1;
         end
+    endfunction
+
+    // state after a BIST cut short
+    function automatic void bram_model_unknown();
+        foreach (bram_memory_known[b, a]) begin
+            bram_memory_known[b][a] = 8'h00;
+        end
+        foreach (bram_read_known[b]) begin
+            bram_read_known[b] = 8'h00;
+            bram_shown_address[b] = -1;
+        end
+    endfunction
+
+    // soc_out bits of a block RAM word
+    function automatic logic [31:0] bram_half(int b, logic [63:0] word);
+        return b < 2 ? word[31:0] : word[63:32];
+    endfunction
+
+    function automatic logic [31:0] bram_soc_out_bits(int b);
+        case (b)
+            0:       return soc_out[31:0];
+            1:       return soc_out[95:64];
+            2:       return soc_out[63:32];
+            default: return soc_out[127:96];
+        endcase
+    endfunction
+
+    // soc_out expected from the read data, and the bits of it that the model knows
+    function automatic void bram_view(output logic [127:0] expected, output logic [127:0] known);
+        expected = {bram_read_data[3][63:32], bram_read_data[1][31:0], bram_read_data[2][63:32], bram_read_data[0][31:0]};
+        known = {byte_bits(bram_read_known[3][7:4]), byte_bits(bram_read_known[1][3:0]),
+                 byte_bits(bram_read_known[2][7:4]), byte_bits(bram_read_known[0][3:0])};
     endfunction
 
     function automatic void bram_edge_result(logic [127:0] taken_word);
@@ -432,16 +478,22 @@ module efpga_tb;
         logic [7:0]   mask;
         bit           write;
         bit           read;
+        bit           write_here;
+        bit           read_here;
 
         // soc_out from earlier read data
-        expected = {bram_read_data[3][63:32], bram_read_data[1][31:0], bram_read_data[2][63:32], bram_read_data[0][31:0]};
-        known = {byte_bits(bram_read_known[3][7:4]), byte_bits(bram_read_known[1][3:0]),
-                 byte_bits(bram_read_known[2][7:4]), byte_bits(bram_read_known[0][3:0])};
+        bram_view(expected, known);
         if (((soc_out ^ expected) & known) !== '0) begin
             fail($sformatf("block RAM read: soc_out %h, expected %h under %h", soc_out, expected, known));
         end
         if (bram_read_fresh && known == '1) begin
             bram_reads_checked++;
+        end
+        for (int b = 0; b < SEEN_BRAMS; b++) begin
+            if (bram_shown_address[b] >= 0) begin
+                bram_shown_word[b][bram_shown_address[b]] = bram_soc_out_bits(b);
+                bram_shown[b][bram_shown_address[b]] = 1'b1;
+            end
         end
 
         // memory port
@@ -452,14 +504,18 @@ module efpga_tb;
         mask = bram_soc_register[31:24];
         for (int b = 0; b < SEEN_BRAMS; b++) begin
             data = b < 2 ? bram_soc_register[127:64] : bram_soc_register[63:0];
-            if (read && write && read_address == write_address) begin
+            write_here = write | bram_write_always[b];
+            read_here = read | bram_read_always[b];
+            if (read_here && write_here && read_address == write_address) begin
                 bram_read_data[b] = '0;
                 bram_read_known[b] = 8'hFF;
-            end else if (read) begin
+                bram_shown_address[b] = -1;
+            end else if (read_here) begin
                 bram_read_data[b] = bram_memory[b][read_address];
                 bram_read_known[b] = bram_memory_known[b][read_address];
+                bram_shown_address[b] = read_address;
             end
-            if (write) begin
+            if (write_here) begin
                 for (int i = 0; i < 8; i++) begin
                     if (mask[i]) begin
                         bram_memory[b][write_address][8*i +: 8] = data[8*i +: 8];
@@ -491,8 +547,10 @@ module efpga_tb;
     int           edges_beyond_case = 0;
     longint       first_advance_cycle = -1;
     realtime      first_advance_time = 0.0;
+    logic [127:0] first_advance_soc_out = '0;   // soc_out after that edge
     realtime      fabric_edge_time = 0.0;       // last rising edge of fabric_clk
     longint       last_advance_cycle = 0;       // fabric_clk edge number of the last advancing edge
+    realtime      last_advance_time = 0.0;
     longint       edge_offset = 0;              // edge number less case edge while a case runs
     logic [127:0] observed_soc_out [MAX_CYCLES];
 
@@ -519,8 +577,10 @@ module efpga_tb;
             if (first_advance_cycle < 0) begin
                 first_advance_cycle = fabric_cycles;
                 first_advance_time = fabric_edge_time;
+                first_advance_soc_out = soc_out;
             end
             last_advance_cycle = fabric_cycles;
+            last_advance_time = fabric_edge_time;
             case (traffic)
                 TRAFFIC_CASE: case_edge_result();
                 TRAFFIC_BRAM: bram_edge_result(pending_word);
@@ -884,7 +944,7 @@ module efpga_tb;
         #1.1;
         cfg_rst_n = 1'b0;
         ring_in_valid = 1'b0;
-        wait_cfg_cycles(2);
+        wait_cfg_cycles(4);
         advance_forbidden = 1'b1;
 
         // ignored bytes during reset
@@ -981,6 +1041,17 @@ module efpga_tb;
         trst_n = 1'b1;
         @(posedge tck);
         tap_state = tap_next(tap_state, tms);
+    endtask
+
+    task automatic park_tck();
+        tck_running = 1'b0;
+        if (tck) begin
+            @(negedge tck);
+        end
+    endtask
+
+    task automatic resume_tck();
+        tck_running = 1'b1;
     endtask
 
     task automatic tap_reset_by_mode();
@@ -1309,16 +1380,17 @@ module efpga_tb;
         real phase_gap;
         realtime send_time;
 
-        // The whole run's activity gives the power figures, and the held fabric's clock counts
-        // in them, so the load keeps the fabric_clk period. The readbacks are paced, because
-        // the root clock gate is shut then.
+        // Power is taken over the peak window alone: the case's last run, from its first to its
+        // last advancing edge, with every element toggling and every block RAM reading and
+        // writing at each edge. The window's bounds are printed in whole ns around those edges.
         pace_loads = 1'b0;
         start_case("workload", 1'b0);
         if (case_cycles < 120) begin
             fatal($sformatf("workload has %0d cycles, too few for two status points", case_cycles));
         end
 
-        wait_case_edge(case_cycles / 4);
+        // The status points come early, so the peak window after them is long.
+        wait_case_edge(case_cycles / 8);
         stop_case(first_edges);
         stop_latency = last_advance_cycle - edges_before(command_time);
         stop_phase = fabric_phase(command_time);
@@ -1329,7 +1401,7 @@ module efpga_tb;
         // element that misses a cycle cannot match at both. The edges that a STOP lets
         // through depend on the fabric_clk phase at the cfg_clk edge that takes it, so
         // the second STOP goes out at an edge of the first one's phase.
-        wait_case_edge(case_cycles / 2);
+        wait_case_edge(case_cycles / 4);
         do begin
             @(negedge cfg_clk);
             send_time = $realtime + 2.5;
@@ -1382,6 +1454,10 @@ module efpga_tb;
 
         ring_run();
         finish_case();
+        $display("peak window: %0d advancing edges from %0.3f ns to %0.3f ns",
+                 last_advance_cycle - first_advance_cycle + 1, first_advance_time, last_advance_time);
+        $display("FIGURE peak_from_ns %0d", longint'($floor(first_advance_time)));
+        $display("FIGURE peak_to_ns %0d", longint'($ceil(last_advance_time)));
     endtask
 
     // SELECT CASES
@@ -1582,14 +1658,15 @@ module efpga_tb;
     endtask
 
     // FABRIC RESET
-    // soc_out_advance falls one edge ahead of the reset reaching the user logic
+    // The reset reaches the fabric domain at the third edge after the pin falls, and
+    // soc_out_advance falls there, one edge ahead of the reset reaching the user logic.
     task automatic assert_fabric_reset();
         @(negedge fabric_clk);
         #(fabric_period_ns / 4.0);
         fabric_rst_n = 1'b0;
-        wait_fabric_cycles(1);
+        wait_fabric_cycles(3);
         advance_forbidden = 1'b1;
-        wait_fabric_cycles(4);
+        wait_fabric_cycles(2);
         soc_out_zero_required = 1'b1;
     endtask
 
@@ -1640,6 +1717,123 @@ module efpga_tb;
         case_changes_seen = 0;
         release_fabric_reset();
         finish_case();
+    endtask
+
+    // BLOCK RAM ACCESS AT A RELEASE
+    // Block RAM 0 reads at every edge (read enable select 6) and block RAM 1 also writes
+    // (both enables select 6), so an access made while the spine registers are still in
+    // reset shows in their read data. The fabric reads HELD_WORD until it is stopped.
+    localparam int HELD_WORD = 37;
+
+    function automatic void build_enabled_image();
+        build_bram_image();
+        set_spine_select(SEGMENT_A_BASE, field_select(0, 5), 3'd6);
+        set_spine_select(SEGMENT_B_BASE, field_select(0, 4), 3'd6);
+        set_spine_select(SEGMENT_B_BASE, field_select(0, 5), 3'd6);
+        foreach (bram_read_always[b]) begin
+            bram_read_always[b] = b < 2;
+            bram_write_always[b] = b == 1;
+        end
+    endfunction
+
+    function automatic void bram_read_held_word();
+        for (int i = 0; i < 300; i++) begin
+            bram_read(HELD_WORD);
+        end
+    endfunction
+
+    task automatic expect_held_read_data(logic [127:0] expected, logic [127:0] known, string what);
+        wait_advances(2);
+        if (((first_advance_soc_out ^ expected) & known) !== '0) begin
+            fail($sformatf("%s: soc_out %h after the first advancing edge, expected the read data held across it, %h under %h",
+                           what, first_advance_soc_out, expected, known));
+        end
+    endtask
+
+    // A HOLD byte, with fabric_rst_n asserted 1.2 ns after the cfg_clk edge that takes it.
+    // Over the sweep of reset lengths the release reaches the fabric control before, with
+    // and after the synchronized hold request. The fabric may run between the two, so
+    // advancing edges stay allowed until the answer.
+    task automatic hold_under_fabric_reset(int cycles);
+        logic [7:0] status;
+        if (ring_queue.size() != 0) begin
+            fail($sformatf("%0d unexpected ring bytes before HOLD", ring_queue.size()));
+            ring_queue.delete();
+        end
+        @(negedge cfg_clk);
+        command_time = $realtime + 2.5;
+        ring_in = COMMAND_HOLD;
+        ring_in_valid = 1'b1;
+        fork
+            begin
+                @(negedge cfg_clk);
+                ring_in = $urandom;
+                ring_in_valid = 1'b0;
+                ring_receive_status(status, COMMAND_TIMEOUT, "HOLD with fabric_rst_n");
+            end
+            begin
+                #(2.5 + 1.2);
+                fabric_rst_n = 1'b0;
+                #(cycles * fabric_period_ns);
+                fabric_rst_n = 1'b1;
+            end
+            begin
+                #(2.5 + 1.2);
+                wait_fabric_cycles(5);
+                script_clear();
+                bram_model_reset();
+            end
+        join
+        expect_status(status, HELD | STOPPED | REFUSED, HELD, "HOLD with fabric_rst_n");
+        advance_forbidden = 1'b1;
+        soc_out_zero_required = 1'b1;
+    endtask
+
+    task automatic run_bram_hold_release_test();
+        logic [127:0] expected;
+        logic [127:0] known;
+
+        build_enabled_image();
+        bram_model_reset();
+        traffic = TRAFFIC_BRAM;
+        ring_load_and_run();
+        bram_fill(1);
+
+        // release of a hold
+        bram_read_held_word();
+        wait_advances(40);
+        ring_hold();
+        script_clear();
+        bram_model_reset();
+        bram_view(expected, known);
+        bram_read_held_word();
+        ring_run();
+        expect_held_read_data(expected, known, "RUN after HOLD");
+
+        // release of fabric_rst_n
+        wait_advances(40);
+        assert_fabric_reset();
+        script_clear();
+        bram_model_reset();
+        bram_view(expected, known);
+        bram_read_held_word();
+        first_advance_cycle = -1;
+        release_fabric_reset();
+        expect_held_read_data(expected, known, "release of fabric_rst_n");
+
+        // fabric_rst_n ending about when a hold arrives
+        for (int cycles = 4; cycles <= 12; cycles++) begin
+            wait_advances(40);
+            hold_under_fabric_reset(cycles);
+            bram_view(expected, known);
+            bram_read_held_word();
+            ring_run();
+            expect_held_read_data(expected, known, $sformatf("RUN after a HOLD met by fabric_rst_n of %0d cycles", cycles));
+        end
+
+        bram_drain();
+        bram_read_all("after the releases");
+        traffic = TRAFFIC_IDLE;
     endtask
 
     // CFG RESET
@@ -2013,6 +2207,271 @@ module efpga_tb;
         fabric_rst_n = 1'b1;
         fabric_period_ns = period_before;
         wait_fabric_cycles(8);
+    endtask
+
+    // BIST START WITH TCK PARKED
+    // After power-up the controller holds the fabric. The start's scan ends with the rising
+    // edge that leaves Update-DR, and tck then stays low while STATUS is polled.
+    task automatic run_bist_start_idle_tck_test();
+        logic [24:0] prior_register;
+        logic [24:0] result;
+        logic [7:0]  status;
+        longint      start_cycle;
+        longint      limit;
+        bit          busy_seen;
+        logic        out;
+
+        tap_instruction(INSTRUCTION_BIST);
+        bist_request(prior_register, start_cycle);
+        park_tck();
+
+        limit = start_cycle + 3000 + SYNC_MARGIN;
+        busy_seen = 1'b0;
+        status = '0;
+        while (!status[4] && fabric_cycles < limit) begin
+            ring_status(status);
+            expect_status(status, LOADED | HELD | REFUSED, HELD, "STATUS with tck parked");
+            busy_seen |= status[3];
+        end
+        check(busy_seen, "bist_busy never read 1 after a start with tck parked in Run-Test/Idle");
+        check(status[4], $sformatf("bist_done not read 1 within %0d fabric_clk cycles of a start with tck parked",
+                                   3000 + SYNC_MARGIN));
+        expect_status(status, BIST_BUSY | BIST_DONE | BIST_PASS, BIST_DONE | BIST_PASS, "STATUS at the end of a test with tck parked");
+
+        resume_tck();
+        repeat (8) tap_step(1'b0, 1'b0, out);
+        bist_read(result);
+        if (result !== BIST_ALL_PASSED) begin
+            fail($sformatf("BIST register %h after a test started with tck parked", result));
+        end
+    endtask
+
+    // BIST AND FABRIC RESET
+    // tck may stop while the start request is still high in its domain. A fabric_rst_n
+    // must end a test for good and never turn that request into a new test. A parked start
+    // gets one more rising edge in Run-Test/Idle, so these cases do not rest on the start
+    // taking effect at the edge that leaves Update-DR, which the parked-tck test covers.
+    localparam int CUT_CYCLES = 400;    // into the test, between M1 and M4
+    localparam int BUSY_POLLS = 40;
+
+    logic [31:0] bram_fill_view [SEEN_BRAMS][BRAM_WORDS];
+
+    function automatic void bram_save_fill();
+        foreach (bram_fill_view[b, a]) begin
+            bram_fill_view[b][a] = bram_half(b, bram_memory[b][a]);
+        end
+    endfunction
+
+    task automatic bist_start_parked();
+        logic [24:0] prior_register;
+        longint      start_cycle;
+        logic        out;
+        bist_request(prior_register, start_cycle);
+        tap_step(1'b0, 1'b0, out);
+        park_tck();
+    endtask
+
+    task automatic wait_bist_busy(string what);
+        logic [7:0] status;
+        for (int poll = 0; poll < BUSY_POLLS; poll++) begin
+            ring_status(status);
+            if (status[3]) begin
+                return;
+            end
+        end
+        fatal($sformatf("%s: bist_busy not seen in %0d polls after the start", what, BUSY_POLLS));
+    endtask
+
+    // STATUS bits lag by up to 3 cfg_clk cycles, so polling starts 4 cycles after the reset.
+    task automatic bist_expect_no_test(string what);
+        logic [7:0] status;
+        longint     limit;
+        wait_cfg_cycles(4);
+        limit = fabric_cycles + 3000 + SYNC_MARGIN;
+        while (fabric_cycles < limit) begin
+            ring_status(status);
+            if ((status & (BIST_BUSY | BIST_DONE)) != 8'h00) begin
+                fail($sformatf("%s: STATUS %b shows a test after fabric_rst_n", what, status));
+                return;
+            end
+        end
+    endtask
+
+    // tck runs long enough for the TAP to take the answer before the capture.
+    task automatic bist_expect_cleared(string what);
+        logic [24:0] result;
+        logic        out;
+        resume_tck();
+        repeat (8) tap_step(1'b0, 1'b0, out);
+        bist_read(result);
+        if (result !== '0) begin
+            fail($sformatf("%s: BIST register %h after fabric_rst_n, expected all clear", what, result));
+        end
+    endtask
+
+    // Every word must read as its fill or as March data (all zeros or all ones, up to M5),
+    // and some word must not be zero, since a whole test leaves every word zero.
+    task automatic bist_expect_cut_words(string what);
+        logic [31:0] word;
+        int          kept;
+        int          ones;
+        int          zeros;
+        int          others;
+
+        bram_model_unknown();
+        foreach (bram_shown[b, a]) begin
+            bram_shown[b][a] = 1'b0;
+        end
+        bram_model_reset();
+        ring_run();
+        for (int a = 0; a < BRAM_WORDS; a++) begin
+            bram_read(a);
+        end
+        bram_drain();
+
+        kept = 0;
+        ones = 0;
+        zeros = 0;
+        others = 0;
+        foreach (bram_shown_word[b, a]) begin
+            word = bram_shown_word[b][a];
+            if (!bram_shown[b][a]) begin
+                others++;
+            end else if (word === bram_fill_view[b][a]) begin
+                kept++;
+            end else if (word === '1) begin
+                ones++;
+            end else if (word === '0) begin
+                zeros++;
+            end else begin
+                others++;
+            end
+        end
+        $display("%s: %0d words kept, %0d all ones, %0d all zeros, %0d other", what, kept, ones, zeros, others);
+        if (others > 0) begin
+            fail($sformatf("%s: %0d words read as neither their fill nor March data", what, others));
+        end
+        if (kept + ones == 0) begin
+            fail($sformatf("%s: every word reads zero, as after a whole test", what));
+        end
+    endtask
+
+    task automatic run_bist_reset_restart_test();
+        logic [24:0] prior_register;
+        logic [24:0] result;
+        longint      start_cycle;
+        longint      done_cycles;
+        longint      running_cycles;
+
+        start_bram_image(1'b0);
+        tap_instruction(INSTRUCTION_BIST);
+
+        // tck parked, fabric_rst_n well into the test
+        bram_fill(1);
+        bram_save_fill();
+        ring_hold();
+        bist_start_parked();
+        wait_bist_busy("fabric_rst_n in mid-test, tck parked");
+        wait_fabric_cycles(CUT_CYCLES);
+        pulse_fabric_reset(8);
+        bist_expect_no_test("fabric_rst_n in mid-test, tck parked");
+        bist_expect_cleared("fabric_rst_n in mid-test, tck parked");
+        bist_expect_cut_words("fabric_rst_n in mid-test, tck parked");
+
+        // tck running, fabric_rst_n as soon as STATUS shows the test
+        bram_fill(2);
+        bram_save_fill();
+        ring_hold();
+        bist_request(prior_register, start_cycle);
+        wait_bist_busy("fabric_rst_n at bist_busy");
+        pulse_fabric_reset(8);
+        bist_expect_no_test("fabric_rst_n at bist_busy");
+        bist_expect_cleared("fabric_rst_n at bist_busy");
+        bist_expect_cut_words("fabric_rst_n at bist_busy");
+
+        // a refused start with tck parked, then HOLD and fabric_rst_n
+        bram_fill(3);
+        bist_start_parked();
+        wait_fabric_cycles(200);
+        ring_hold();
+        pulse_fabric_reset(8);
+        bist_expect_no_test("fabric_rst_n after a refused start");
+        bist_expect_cleared("fabric_rst_n after a refused start");
+        bram_model_reset();
+        ring_run();
+        bram_read_all("after a refused start and fabric_rst_n");
+
+        // a start made during fabric_rst_n is answered after it
+        ring_hold();
+        @(negedge fabric_clk);
+        #(fabric_period_ns / 4.0);
+        fabric_rst_n = 1'b0;
+        bist_request(prior_register, start_cycle);
+        repeat (4) @(posedge tck);
+        @(negedge fabric_clk);
+        #(fabric_period_ns / 4.0);
+        fabric_rst_n = 1'b1;
+        bist_wait(start_cycle, result, done_cycles, running_cycles);
+        if (result !== BIST_ALL_PASSED) begin
+            fail($sformatf("BIST register %h after a start made during fabric_rst_n", result));
+        end
+        bram_model_zero();
+        bram_model_reset();
+        ring_run();
+        bram_read_all("after a test started during fabric_rst_n");
+        traffic = TRAFFIC_IDLE;
+    endtask
+
+    // REFUSED START CAPTURE
+    // A refusal must show in a single capture, with the results of the test before it. The
+    // capture comes 3 to REFUSAL_DELAYS + 2 tck edges after the one leaving Update-DR, so one
+    // capture lands in the cycle after the TAP has seen the acknowledge.
+    localparam int REFUSAL_DELAYS = 10;
+
+    task automatic run_bist_refused_capture_test();
+        logic [24:0] prior_register;
+        logic [24:0] result;
+        logic [24:0] expected_prior;
+        logic [24:0] refusal;
+        longint      start_cycle;
+        int          in_flight;
+        int          answered;
+        logic        out;
+
+        bist_run_for_case();
+        start_bram_image(1'b0);
+
+        refusal = {1'b1, BIST_ALL_PASSED[23:0]};
+        expected_prior = BIST_ALL_PASSED;
+        in_flight = 0;
+        answered = 0;
+        for (int delay = 0; delay < REFUSAL_DELAYS; delay++) begin
+            bist_request(prior_register, start_cycle);
+            if (prior_register !== expected_prior) begin
+                fail($sformatf("BIST register %h before a refused start, expected %h", prior_register, expected_prior));
+            end
+            repeat (delay) tap_step(1'b0, 1'b0, out);
+            bist_read(result);
+            if (result === '0) begin
+                in_flight++;
+            end else if (result === refusal) begin
+                answered++;
+            end else begin
+                fail($sformatf("refused start captured %0d tck edges after leaving Update-DR: register %h, expected 0 in flight or %h",
+                               delay + 3, result, refusal));
+            end
+
+            for (int poll = 0; poll < 4 && result !== refusal; poll++) begin
+                bist_read(result);
+            end
+            if (result !== refusal) begin
+                fail($sformatf("BIST register %h after a refused start, expected %h", result, refusal));
+            end
+            expected_prior = refusal;
+        end
+        $display("refused starts: %0d captures in flight, %0d answered", in_flight, answered);
+        check(in_flight > 0 && answered > 0, "the captures after refused starts did not span the answer");
+        traffic = TRAFFIC_IDLE;
     endtask
 
     // TEST MODE AND BIST FAILURES
@@ -2880,19 +3339,23 @@ module efpga_tb;
         power_up();
 
         case (test_name)
-            "workload":     run_workload_test();
-            "selects":      run_selects_test();
-            "latency":      run_latency_test();
-            "random":       run_case_test();
-            "collision":    run_case_test();
-            "readback":     run_readback_test();
-            "fabric_reset": run_fabric_reset_test();
-            "cfg_reset":    run_cfg_reset_test();
-            "tap":          run_tap_test();
-            "bist":         run_bist_test();
-            "soc":          run_soc_test();
-            "fault":        run_fault_test();
-            default:        fatal({"unknown test ", test_name});
+            "workload":             run_workload_test();
+            "selects":              run_selects_test();
+            "latency":              run_latency_test();
+            "random":               run_case_test();
+            "collision":            run_case_test();
+            "readback":             run_readback_test();
+            "fabric_reset":         run_fabric_reset_test();
+            "cfg_reset":            run_cfg_reset_test();
+            "tap":                  run_tap_test();
+            "bist":                 run_bist_test();
+            "soc":                  run_soc_test();
+            "fault":                run_fault_test();
+            "bram_hold_release":    run_bram_hold_release_test();
+            "bist_start_idle_tck":  run_bist_start_idle_tck_test();
+            "bist_reset_restart":   run_bist_reset_restart_test();
+            "bist_refused_capture": run_bist_refused_capture_test();
+            default:                fatal({"unknown test ", test_name});
         endcase
 
         finish_run();

@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts at once, releases after two clock edges.
+// Reset synchronizer: the pin's assertion and release both pass two flops.
 module reset_sync (
     input  logic clk,
     input  logic rst_n,
@@ -8,14 +8,11 @@ module reset_sync (
     logic stage1_q;
     logic stage2_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage1_q <= 1'b1;
-            stage2_q <= 1'b1;
-        end else begin
-            stage1_q <= 1'b0;
-            stage2_q <= stage1_q;
-        end
+    // The domain's logic uses the reset synchronously, so it must take the
+    // assertion at one edge everywhere: no flop here is set from the pin.
+    always_ff @(posedge clk) begin
+        stage1_q <= ~rst_n;
+        stage2_q <= stage1_q;
     end
 
     assign reset = stage2_q;

@@ -24,7 +24,7 @@ module bist_sequencer (
 );
 
     localparam logic [3:0] LAST_ELEMENT = 4'd11;
-    localparam logic [7:0] WARMUP_CYCLES = 8'd1;
+    localparam logic [7:0] WARMUP_CYCLES = 8'd3;
     localparam logic [7:0] DRAIN_CYCLES = 8'd3;
 
     typedef enum logic [1:0] {
@@ -38,6 +38,7 @@ module bist_sequencer (
 
     logic            start_seen;
     logic            request_taken;
+    logic            request_new;
 
     logic [3:0]      element;
     logic [7:0]      step;   // position in the address order
@@ -149,12 +150,25 @@ module bist_sequencer (
     assign write_issue = element_writes & (element_reads ? (step != 8'd0) : ~step[7]);
     assign last_step = (element_reads & element_writes) ? (step == 8'd128) : (step == 8'd127);
 
+    // START HANDSHAKE
+    // The handshake runs on through fabric_rst_n, so a request taken before
+    // the reset is not taken again after it, while a TAP whose tck is stopped
+    // still holds it high. A request that arrives during the reset waits.
+    assign request_new = start_seen & ~request_taken;
+
+    always_ff @(posedge clk) begin
+        start_ack <= request_taken;
+        if (!start_seen) begin
+            request_taken <= 1'b0;
+        end else if (!fabric_reset) begin
+            request_taken <= 1'b1;
+        end
+    end
+
     // SEQUENCE CONTROL
     always_ff @(posedge clk) begin
         if (fabric_reset) begin
             phase <= IDLE;
-            request_taken <= 1'b0;
-            start_ack <= 1'b0;
             busy <= 1'b0;
             done <= 1'b0;
             refused <= 1'b0;
@@ -164,10 +178,7 @@ module bist_sequencer (
             element <= '0;
             step <= '0;
         end else begin
-            start_ack <= request_taken;
-
-            if (start_seen && !request_taken) begin
-                request_taken <= 1'b1;
+            if (request_new) begin
                 if (hold_in_force && !busy) begin
                     phase <= WARMUP;
                     busy <= 1'b1;
@@ -180,11 +191,10 @@ module bist_sequencer (
                 end else begin
                     refused <= 1'b1;
                 end
-            end else if (!start_seen) begin
-                request_taken <= 1'b0;
             end
 
-            // The root clock gate opens two cycles after busy rises, so the
+            // The root clock gate opens two cycles after busy rises, and a
+            // fabric_rst_n takes two more to pass its synchronizer, so the
             // first memory edge is kept behind a short warm-up.
             case (phase)
                 WARMUP: begin

@@ -52,7 +52,8 @@ module fabric_control (
     // enter the hold a stage ahead of the tiles, so soc_out never moves at an
     // edge without soc_out_advance, and leave it with the tiles' copy, so
     // every user register starts at the same edge. The block RAM enable
-    // also drops a stage early, so no write can slip in behind the hold.
+    // also drops a stage early, so no write can slip in behind the hold, and
+    // rises with soc_out_advance, so no access meets the reset registers.
     always_ff @(posedge clk) begin
         if (fabric_reset) begin
             gate_enable <= 1'b1;
@@ -64,7 +65,7 @@ module fabric_control (
             gate_enable <= gate_next;
             hold_stage <= hold_next;
             tile_reset_n <= {8{~hold_next}};
-            bram_user_enable <= ~hold_next;
+            bram_user_enable <= ~hold_next & ~tile_hold_next;
             soc_out_advance <= gate_next & ~hold_next & ~tile_hold_next;
         end
     end

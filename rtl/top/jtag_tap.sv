@@ -65,9 +65,11 @@ module jtag_tap (
     logic        ack_seen;
     logic        done_seen;
     logic        refused_seen;
+    logic        start_update;
     logic        start_pending;   // from Update-DR with a start until the answer
     logic        answered;
     logic        result_ready;   // done seen and the results taken with it
+    logic        refused_ready;
     logic        done_view;
     logic [7:0]  pass_held;
     logic [7:0]  fail_held;
@@ -153,16 +155,19 @@ module jtag_tap (
     // BIST RESULT VIEW
     // Pass and fail are taken from the fabric only while the synchronized
     // done is high and no start is in flight, so they are stable when sampled.
-    // Done is shown one cycle later, once the results taken with it are held.
+    // Done is shown one cycle later, once the results taken with it are held,
+    // and refused with it, so an answer is never seen in part.
     assign done_view = result_ready & ~start_pending;
 
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             result_ready <= 1'b0;
+            refused_ready <= 1'b0;
             pass_held <= '0;
             fail_held <= '0;
         end else begin
             result_ready <= done_seen & ~bist_start_request;
+            refused_ready <= refused_seen & ~bist_start_request;
             if (done_seen && !bist_start_request) begin
                 pass_held <= bist_pass;
                 fail_held <= bist_fail;
@@ -181,7 +186,7 @@ module jtag_tap (
             if (select_idcode) begin
                 identification_next = IDCODE_VALUE;
             end else if (select_bist) begin
-                bist_register_next = {refused_seen & ~start_pending, done_view ? fail_held : 8'h00, done_view ? pass_held : 8'h00, {8{done_view}}};
+                bist_register_next = {refused_ready & ~start_pending, done_view ? fail_held : 8'h00, done_view ? pass_held : 8'h00, {8{done_view}}};
             end else if (select_scan) begin
                 scan_select_next = test_mode;
             end else begin
@@ -256,7 +261,9 @@ module jtag_tap (
 
     // BIST START HANDSHAKE
     // The request is a four-phase level: it rises only while the previous
-    // acknowledge is low and falls once the acknowledge is seen.
+    // acknowledge is low and falls once the acknowledge is seen. It rises at
+    // the edge that leaves Update-DR, so a start needs no later tck edge.
+    assign start_update = (state == UPDATE_DR) & select_bist & bist_register[0];
     assign answered = bist_start_request & ack_seen;
 
     always_ff @(posedge tck or negedge trst_n) begin
@@ -267,7 +274,7 @@ module jtag_tap (
             start_pending <= 1'b0;
             bist_start_request <= 1'b0;
         end else begin
-            if (state == UPDATE_DR && select_bist && bist_register[0]) begin
+            if (start_update) begin
                 start_pending <= 1'b1;
             end else if (answered) begin
                 start_pending <= 1'b0;
@@ -275,7 +282,7 @@ module jtag_tap (
 
             if (answered) begin
                 bist_start_request <= 1'b0;
-            end else if (start_pending && !ack_seen) begin
+            end else if ((start_pending || start_update) && !ack_seen) begin
                 bist_start_request <= 1'b1;
             end
         end
