@@ -87,6 +87,7 @@ wait_for_proof
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
 # Synthesis of the top takes the tile's views, so it routes the tile first.
 step top-synthesis make efpga_top-synth
+step top-reset-reach make check-reset-reach RESET_REACH_NETLIST=build/efpga_top/1_synth.v
 step top-early signoff run signoff/efpga_top.toml -j "$JOBS" --early build/efpga_top/1_synth.v
 
 wait

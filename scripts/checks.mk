@@ -25,7 +25,7 @@ TILE_REPORT ?= build/signoff/efpga_tile/report.json
 TOP_REPORT ?= build/signoff/efpga_top/report.json
 CELL_MODELS := $(CHECKS)/models/cells.f
 
-OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-bist-netlist check-vt-share check-ir-split check-views check-settle check-mutant-equivalence
+OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-reset-reach check-bist-netlist check-vt-share check-ir-split check-views check-settle check-mutant-equivalence
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check runs, and the target fails at the end if one did.
@@ -67,6 +67,17 @@ check-reset-x: $(TOP_NETLIST) $(TILE_NETLIST) $(CELL_MODELS)
 	$(PYTHON) scripts/reset_x.py --run rtl designs/efpga_top.json --run netlist $(TOP_NETLIST) $(TILE_NETLIST) \
 	    --models $(CELL_MODELS) --simulate '$(SIMULATE_CHECK)' --output $(CHECKS)/reset_x \
 	    | tee $(CHECKS)/reset_x.txt
+
+# A netlist named in RESET_REACH_NETLIST is checked as it is, and is never
+# built, so that the check cannot start a synthesis or layout of its own.
+RESET_REACH_NETLIST ?=
+TILE_LIBERTY ?= build/efpga_tile/efpga_tile_slow.lib
+SRAM_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+check-reset-reach: $(if $(RESET_REACH_NETLIST),,$(TOP_NETLIST))
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/reset_reach.py $(or $(RESET_REACH_NETLIST),$(TOP_NETLIST)) \
+	    --liberty $(TILE_LIBERTY) --liberty $(SRAM_LIBERTY) | tee $(CHECKS)/reset_reach.txt
 
 check-bist-netlist: $(TOP_NETLIST) $(TILE_NETLIST) $(CELL_MODELS)
 	$(PYTHON) scripts/bist_netlist.py --run netlist $(TOP_NETLIST) $(TILE_NETLIST) \

@@ -86,16 +86,25 @@ set_max_delay 5000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # RESETS
-# The three resets are asserted asynchronously at their synchronizers and
-# the TAP, so each is bounded from its pin with hold cut.
+# fabric_rst_n and cfg_rst_n enter the two-flop synchronizer of their domain
+# and trst_n is asserted asynchronously at the TAP, so each is bounded from
+# its pin with hold cut. The input delays only name the clock of the first
+# stage, so that its D pin is timed.
+set_input_delay {*}[at_mean_arrival fabric_clk] 0 [get_ports fabric_rst_n]
+set_input_delay {*}[at_mean_arrival cfg_clk] 0 [get_ports cfg_rst_n]
 set reset_ports [get_ports {fabric_rst_n cfg_rst_n trst_n}]
 set_max_delay 1176 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # QUASI-STATIC CONFIGURATION
-# Unlike the functional mode, this mode needs no exception from the
-# configuration bits: the BIST owns every register-file port and the fabric
-# is held, so none of their paths reaches a fabric_clk register or pin.
+# The BIST owns every register-file port while busy is high, which this mode
+# holds, and the fabric is held. A configuration bit still reaches the write
+# data pins through the redundant (consensus) term that synthesis keeps in
+# the BIST's write-data multiplexer, whose output busy makes independent of
+# it. Those paths keep the functional mode's bound, with hold cut.
+set config_flops [get_cells -hierarchical *config_q*]
+set_max_delay 5000 -ignore_clock_latency -from $config_flops -to [get_clocks fabric_clk]
+set_false_path -hold -from $config_flops -to [get_clocks fabric_clk]
 
 # CROSSINGS
 # Between the fabric domain and the ring controller run the hold and stop

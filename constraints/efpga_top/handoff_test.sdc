@@ -66,8 +66,12 @@ set_output_delay {*}[at_mean_arrival cfg_clk] -max 2000 [get_ports {scan_out[*]}
 set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
-# The three resets are asserted asynchronously at their synchronizers and
-# the TAP, so each is bounded from its pin with hold cut.
+# fabric_rst_n and cfg_rst_n enter the two-flop synchronizer of their domain
+# and trst_n is asserted asynchronously at the TAP, so each is bounded from
+# its pin with hold cut. The input delays only name the clock of the first
+# stage, so that its D pin is timed.
+set_input_delay {*}[at_mean_arrival cfg_clk] 0 [get_ports fabric_rst_n]
+set_input_delay {*}[at_mean_arrival cfg_clk] 0 [get_ports cfg_rst_n]
 set reset_ports [get_ports {fabric_rst_n cfg_rst_n trst_n}]
 set_max_delay 1176 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -30,6 +30,9 @@ set UPPER_STRAP_WIDTH 0.48      ;# M8 and M9, each rail 43% of the layer
 set UPPER_STRAP_SPACING 0.08    ;# straps from 0.5 um wide need 0.5 to 1.0 um apart
 set UPPER_STRAP_PITCH 1.12
 
+# SCAN
+set ASYNC_INPUTS {fabric_rst_n cfg_rst_n}   ;# no chain may end on their synchronizers' first stages
+
 # PLACEMENT
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7

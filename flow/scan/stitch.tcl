@@ -2,6 +2,11 @@ if {![info exists ::scan_level] || $::scan_level ni {efpga_tile efpga_top}} {
     error "scan stitch: set ::scan_level to efpga_tile or efpga_top first"
 }
 
+# The tile has no asynchronous inputs, so its settings name none.
+if {![info exists ::ASYNC_INPUTS]} {
+    set ::ASYNC_INPUTS {}
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -158,7 +163,8 @@ proc scan_clock_of {inst} {
 }
 
 # SYNCHRONIZER FIRST STAGES
-# A flop whose D comes straight from a register of another clock domain.
+# A flop whose D comes straight from a register of another clock domain, or
+# from an asynchronous input pin, as a reset synchronizer's does.
 proc scan_is_first_stage {inst domain} {
     set data [$inst findITerm D]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} {
@@ -168,6 +174,11 @@ proc scan_is_first_stage {inst domain} {
     for {set depth 0} {$depth < 8} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
+            foreach pin [$net getBTerms] {
+                if {[$pin getName] in $::ASYNC_INPUTS} {
+                    return 1
+                }
+            }
             return 0
         }
         set source [$driver getInst]
