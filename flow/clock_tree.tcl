@@ -167,7 +167,9 @@ if {[llength $logic_roots]} {
 }
 
 # Each detached macro pin joins the leaf net of its old tree whose driver
-# stands nearest to it.
+# stands nearest to it. A macro clock pin loads a leaf like 60 flops, so a
+# leaf takes one at most while another is free: with both of a register
+# file's pins on one leaf its flops' clock slew passed 60 ps at TT.
 proc tree_leaves {net} {
     set leaves {}
     set driven 0
@@ -190,6 +192,7 @@ proc tree_leaves {net} {
     return $leaves
 }
 
+set hung [dict create]
 foreach {iterm net} $macro_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
@@ -200,11 +203,14 @@ foreach {iterm net} $macro_pins {
         }
         lassign [$driver getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        set taken [dict exists $hung [$leaf getName]]
+        if {$best eq "" || $taken < $best_taken || ($taken == $best_taken && $distance < $best_distance)} {
             set best $leaf
             set best_distance $distance
+            set best_taken $taken
         }
     }
+    dict set hung [$best getName] 1
     $iterm connect $best
     puts [format "%s/%s hung on %s, %.1f um from its driver" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
