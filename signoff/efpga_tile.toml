@@ -88,5 +88,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and the chains are stitched by placement."
 
+# Power and IR are taken over the peak window of the workload run: its last
+# uninterrupted stretch of the case, with every element toggling and every
+# block RAM reading and writing at each edge.
 [power]
 workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"

@@ -90,7 +90,7 @@ reason = "Level handshakes between the ring controller, the fabric control, the 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n", "cfg_rst_n"]
-reason = "Asserted asynchronously and released through the reset synchronizer of its own domain."
+reason = "Asserted and released through the two-flop reset synchronizer of its own domain."
 
 [[crossing]]
 scheme = "qualified"
@@ -142,8 +142,13 @@ built = "build/handoff/efpga_top.lef"
 committed = "handoff/lib/*.lib"
 built = "build/handoff/lib/*.lib"
 
+# Power and IR are taken over the peak window of the workload run: its last
+# uninterrupted stretch of the case, with every element toggling and every
+# block RAM reading and writing at each edge.
 [power]
 workload = "test=workload"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 
 # MEMORY FAULTS
 # Each patch plants one fault in the register-file model of one block RAM,
