@@ -2027,6 +2027,7 @@ module efpga_tb;
         longint      refused_start;
         longint      poll_cycles;
         bit          busy_seen;
+        int          errors_before;
 
         // first test, never loaded
         tap_instruction(INSTRUCTION_BIST);
@@ -2159,30 +2160,42 @@ module efpga_tb;
         bram_read_all("after a refused BIST start while stopped");
 
         // A test started from a fabric reset, as after power-up, and ended by a second
-        // fabric_rst_n before it reaches a block RAM, keeps user data.
-        ring_hold();
-        pulse_fabric_reset(5);
-        wait_fabric_cycles(4);
-        bist_reset_after_start();
-        bist_read(result);
-        if (result !== '0) begin
-            fail($sformatf("BIST register %h after fabric_rst_n in mid-test, expected all clear", result));
+        // fabric_rst_n before it reaches a block RAM, keeps user data. The pin falls ahead
+        // of the second edge after acceptance, as where its timing is unknown, and then
+        // ahead of the third, the latest that still leaves every word.
+        for (int before_edge = 2; before_edge <= 3; before_edge++) begin
+            ring_hold();
+            pulse_fabric_reset(5);
+            wait_fabric_cycles(4);
+            bist_reset_after_start(before_edge);
+            bist_read(result);
+            if (result !== '0) begin
+                fail($sformatf("BIST register %h after fabric_rst_n ahead of edge %0d of the test, expected all clear",
+                               result, before_edge));
+            end
+            ring_status(status);
+            expect_status(status, HELD | BIST_BUSY | BIST_DONE | BIST_PASS, HELD,
+                          $sformatf("STATUS after fabric_rst_n ahead of edge %0d of the test", before_edge));
+            bram_model_reset();
+            ring_run();
+            errors_before = error_count;
+            bram_read_all($sformatf("after a BIST ended by fabric_rst_n ahead of edge %0d", before_edge));
+            check(error_count == errors_before,
+                  $sformatf("block RAM words changed by a BIST ended by fabric_rst_n ahead of edge %0d after acceptance",
+                            before_edge));
         end
-        ring_status(status);
-        expect_status(status, HELD | BIST_BUSY | BIST_DONE | BIST_PASS, HELD, "STATUS after fabric_rst_n in mid-test");
-        bram_model_reset();
-        ring_run();
-        bram_read_all("after a BIST ended by fabric_rst_n before its first access");
         traffic = TRAFFIC_IDLE;
     endtask
 
-    // fabric_clk runs slower than a STATUS round trip, so the edge at which bist_busy rises
-    // is known exactly. fabric_rst_n is asserted after the next edge and so takes effect at
-    // the second edge after acceptance, before the test may touch a block RAM.
-    task automatic bist_reset_after_start();
+    // fabric_clk runs slower than a STATUS round trip, and each poll starts at a falling edge
+    // and ends before the next rising one, so the first poll that shows bist_busy follows the
+    // accepting edge. fabric_rst_n then falls half a period ahead of edge before_edge after
+    // acceptance, so no synchronizer setup window is met.
+    task automatic bist_reset_after_start(int before_edge);
         logic [24:0] prior_register;
         logic [7:0]  status;
         longint      start_cycle;
+        longint      poll_edge;
         real         period_before;
         bit          busy_seen;
 
@@ -2192,16 +2205,24 @@ module efpga_tb;
         bist_request(prior_register, start_cycle);
 
         busy_seen = 1'b0;
+        poll_edge = 0;
         for (int poll = 0; poll < ACCEPT_POLLS && !busy_seen; poll++) begin
             @(negedge fabric_clk);
+            poll_edge = fabric_cycles;
             ring_status(status);
+            if (fabric_cycles != poll_edge) begin
+                fatal("a STATUS poll spans a fabric_clk edge, so the accepting edge is unknown");
+            end
             busy_seen = status[3];
+            if (busy_seen && poll == 0) begin
+                fatal("bist_busy already set at the first poll after the start, so the accepting edge is unknown");
+            end
         end
         if (!busy_seen) begin
             fatal($sformatf("bist_busy not seen %0d fabric_clk cycles after a start with the fabric held", ACCEPT_POLLS));
         end
 
-        @(negedge fabric_clk);
+        repeat (before_edge - 1) @(negedge fabric_clk);
         fabric_rst_n = 1'b0;
         wait_fabric_cycles(4);
         fabric_rst_n = 1'b1;
