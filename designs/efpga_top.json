@@ -67,20 +67,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=random +case=random1,observe1",
-      "+test=random +case=random2,observe2",
+      "+test=random +case=random1,observe1,random2,observe2",
       "+test=readback",
-      "+test=fabric_reset",
+      "+test=fabric_reset,bram_hold_release",
       "+test=cfg_reset",
       "+test=tap",
       "+test=bist",
       "+test=collision +case=collision,collisions",
       "+test=soc",
       "+test=fault +stuck_sram=g_bram[2],g_bram[5]",
-      "+test=bram_hold_release",
-      "+test=bist_start_idle_tck",
-      "+test=bist_reset_restart",
-      "+test=bist_refused_capture"
+      "+test=bist_start_idle_tck,bist_reset_restart,bist_refused_capture"
     ]
   },
   "spec": "doc/plan.rst",

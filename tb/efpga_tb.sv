@@ -113,21 +113,34 @@ module efpga_tb;
 
     // CLOCKS
     localparam real FABRIC_START_NS = 0.313;
+    localparam real CFG_START_NS    = 1.717;
+    localparam real TCK_START_NS    = 3.931;
 
     real fabric_period_ns = 1.176;
+    real power_up_period_ns = 1.176;                // fabric_clk period of the run, from +period_ns
     real paced_period_ns = 0.0;                     // fabric_clk period to return to, 0 when not paced
     bit  pace_loads = 1'b1;
     bit  fabric_clock_running = 1'b1;   // cleared, fabric_clk stops low and keeps its phase
 
+    // Set between tests with the clocks stopped low. Each generator then waits, and starts
+    // again from its offset once it clears, so every test sees the clock phases of time 0.
+    bit clocks_parked = 1'b0;
+    int parked_clocks = 0;
+
     // The three clocks start at unrelated offsets, so no edges line up.
     initial begin
         void'($value$plusargs("period_ns=%f", fabric_period_ns));
-        #(FABRIC_START_NS);
+        power_up_period_ns = fabric_period_ns;
         forever begin
-            #(fabric_period_ns / 2.0);
-            if (fabric_clock_running || fabric_clk) begin
-                fabric_clk = ~fabric_clk;
+            #(FABRIC_START_NS);
+            while (!clocks_parked) begin
+                #(fabric_period_ns / 2.0);
+                if (fabric_clock_running || fabric_clk) begin
+                    fabric_clk = ~fabric_clk;
+                end
             end
+            parked_clocks++;
+            wait (!clocks_parked);
         end
     end
 
@@ -136,15 +149,19 @@ module efpga_tb;
     int cfg_pulses_asked = 0;
 
     initial begin
-        #1.717;
         forever begin
-            #2.5;
-            if (cfg_clock_running || cfg_clk) begin
-                cfg_clk = ~cfg_clk;
-            end else if (cfg_pulses_asked > 0) begin
-                cfg_pulses_asked--;
-                cfg_clk = 1'b1;
+            #(CFG_START_NS);
+            while (!clocks_parked) begin
+                #2.5;
+                if (cfg_clock_running || cfg_clk) begin
+                    cfg_clk = ~cfg_clk;
+                end else if (cfg_pulses_asked > 0) begin
+                    cfg_pulses_asked--;
+                    cfg_clk = 1'b1;
+                end
             end
+            parked_clocks++;
+            wait (!clocks_parked);
         end
     end
 
@@ -152,12 +169,16 @@ module efpga_tb;
     bit tck_running = 1'b1;
 
     initial begin
-        #3.931;
         forever begin
-            #10.0;
-            if (tck_running || tck) begin
-                tck = ~tck;
+            #(TCK_START_NS);
+            while (!clocks_parked) begin
+                #10.0;
+                if (tck_running || tck) begin
+                    tck = ~tck;
+                end
             end
+            parked_clocks++;
+            wait (!clocks_parked);
         end
     end
 
@@ -166,10 +187,12 @@ module efpga_tb;
     string case_name = "";
     string case_list [$];
     int    error_count = 0;
+    int    test_errors = 0;                     // of the test now running
 
     function automatic void fail(string message);
         error_count++;
-        if (error_count <= 40) begin
+        test_errors++;
+        if (test_errors <= 40) begin
             $display("ERROR at %0.3f ns: %s", $realtime, message);
         end
     endfunction
@@ -1270,12 +1293,13 @@ module efpga_tb;
         begin_case();
     endtask
 
-    function automatic void split_case_list(string text);
+    function automatic void split_list(string text, ref string items [$]);
         int first;
         first = 0;
+        items.delete();
         for (int i = 0; i <= text.len(); i++) begin
             if (i == text.len() || text[i] == ",") begin
-                case_list.push_back(text.substr(first, i - 1));
+                items.push_back(text.substr(first, i - 1));
                 first = i + 1;
             end
         end
@@ -2028,6 +2052,7 @@ module efpga_tb;
         longint      poll_cycles;
         bit          busy_seen;
         int          errors_before;
+        int          reads_before;
 
         // first test, never loaded
         tap_instruction(INSTRUCTION_BIST);
@@ -2179,10 +2204,13 @@ module efpga_tb;
             bram_model_reset();
             ring_run();
             errors_before = error_count;
+            reads_before = bram_reads_checked;
             bram_read_all($sformatf("after a BIST ended by fabric_rst_n ahead of edge %0d", before_edge));
             check(error_count == errors_before,
                   $sformatf("block RAM words changed by a BIST ended by fabric_rst_n ahead of edge %0d after acceptance",
                             before_edge));
+            $display("BIST ended by fabric_rst_n ahead of edge %0d after acceptance: %0d block RAM words compared, %0d errors",
+                     before_edge, bram_reads_checked - reads_before, error_count - errors_before);
         end
         traffic = TRAFFIC_IDLE;
     endtask
@@ -3342,9 +3370,149 @@ module efpga_tb;
         finish_case();
     endtask
 
+    // BETWEEN TESTS
+    // Every bench variable goes back to its value at time 0, with origin as the new time 0.
+    // Arrays without an initial value are written before they are read, so they stay.
+    function automatic void restore_bench_state(realtime origin);
+        fabric_period_ns = power_up_period_ns;
+        paced_period_ns = 0.0;
+        pace_loads = 1'b1;
+        cfg_pulses_asked = 0;
+
+        // ports
+        soc_in = '0;
+        ring_in = '0;
+        ring_in_valid = 1'b0;
+        tms = 1'b1;
+        tdi = 1'b0;
+        scan_en = 1'b0;
+        scan_in = '0;
+
+        // case files
+        case_cycles = 0;
+        path_count = 0;
+
+        // block RAM model
+        foreach (bram_memory_known[b, a]) bram_memory_known[b][a] = 8'h00;
+        foreach (bram_shown[b, a]) bram_shown[b][a] = 1'b0;
+        foreach (bram_read_known[b]) begin
+            bram_read_known[b] = 8'h00;
+            bram_write_always[b] = 1'b0;
+            bram_read_always[b] = 1'b0;
+            bram_shown_address[b] = -1;
+        end
+        bram_soc_register = '0;
+        script_head = 0;
+        script_tail = 0;
+        bram_read_fresh = 1'b0;
+        bram_reads_checked = 0;
+
+        // fabric side
+        fabric_cycles = 0;
+        advance_count = 0;
+        case_edge = 0;
+        pending_advance = 1'b0;
+        pending_word = '0;
+        last_soc_out = '0;
+        fabric_checks = 1'b0;
+        advance_forbidden = 1'b0;
+        soc_out_zero_required = 1'b0;
+        soc_out_hold_required = 1'b0;
+        traffic = TRAFFIC_IDLE;
+        case_mismatches = 0;
+        case_change_edges = 0;
+        case_changes_seen = 0;
+        edges_beyond_case = 0;
+        first_advance_cycle = -1;
+        first_advance_time = origin;
+        first_advance_soc_out = '0;
+        fabric_edge_time = origin;
+        last_advance_cycle = 0;
+        last_advance_time = origin;
+        edge_offset = 0;
+
+        // ring and TAP hosts
+        ring_queue.delete();
+        command_time = origin;
+        ring_checks = 1'b0;
+        load_bytes_sent = 0;
+        last_byte_time = origin;
+        tap_state = TEST_LOGIC_RESET;
+        tap_checks = 1'b0;
+        update_dr_cycle = 0;
+        capture_dr_cycle = 0;
+        tdo_after_rise = 1'b0;
+        tdo_after_rise_valid = 1'b0;
+        bist_reference_done = 0;
+        bist_reference_running = 0;
+
+        // test points
+        foreach (tp_observe_known[b]) begin
+            tp_observe_known[b] = 8'h00;
+            tp_functional_seen[b] = '0;
+            tp_entry_seen[b] = '0;
+            tp_test_seen[b] = '0;
+            tp_collision_known[b] = 1'b0;
+            tp_written_known[b] = 1'b0;
+            tp_memory_read_known[b] = 1'b0;
+            route_active[b] = 1'b0;
+        end
+        foreach (tp_route_known[t, j]) tp_route_known[t][j] = 1'b0;
+        tp_soc_known = 1'b0;
+        tp_pulses = 0;
+        tp_zero_checks = 0;
+        tp_bits_checked = 0;
+    endfunction
+
+    // All three resets are asserted together with the clocks running at their power-up
+    // periods, long enough for both synchronized resets to take effect. The clocks then stop
+    // low under the resets and start again from their offsets, as at time 0.
+    task automatic reset_bench();
+        fabric_checks = 1'b0;
+        ring_checks = 1'b0;
+        tap_checks = 1'b0;
+        fabric_rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        trst_n = 1'b0;
+        ring_in_valid = 1'b0;
+        fabric_period_ns = power_up_period_ns;
+        fabric_clock_running = 1'b1;
+        cfg_clock_running = 1'b1;
+        cfg_pulses_asked = 0;
+        tck_running = 1'b1;
+        wait_cfg_cycles(8);
+        wait_fabric_cycles(8);
+
+        // clocks parked
+        fabric_clock_running = 1'b0;
+        cfg_clock_running = 1'b0;
+        tck_running = 1'b0;
+        wait (!fabric_clk && !cfg_clk && !tck);
+        clocks_parked = 1'b1;
+        wait (parked_clocks == 3);
+        #1;
+
+        // new time 0
+        restore_bench_state($realtime);
+        parked_clocks = 0;
+        fabric_clock_running = 1'b1;
+        cfg_clock_running = 1'b1;
+        tck_running = 1'b1;
+        clocks_parked = 1'b0;
+    endtask
+
     // MAIN
-    initial begin
-        void'($value$plusargs("test=%s", test_name));
+    // +test names one test or several: they run in order, each from power-up, and the
+    // random stream starts again from one seed for each, so that a test in a list sees
+    // what it sees alone. +case applies to every test of the list.
+    string   test_list [$];
+    int      run_seed;
+    realtime test_start_time = 0.0;
+
+    task automatic run_test(string name);
+        test_name = name;
+        test_start_time = $realtime;
+        test_errors = 0;
         case (test_name)
             "random":    case_name = "random1";
             "readback":  case_name = "random1";
@@ -3354,8 +3522,9 @@ module efpga_tb;
         endcase
         void'($value$plusargs("case=%s", case_name));
         $display("test %s, case %s, fabric_clk period %0.3f ns", test_name, case_name, fabric_period_ns);
-        split_case_list(case_name);
+        split_list(case_name, case_list);
         case_name = case_list[0];
+        void'($urandom(run_seed));
 
         power_up();
 
@@ -3378,14 +3547,36 @@ module efpga_tb;
             "bist_refused_capture": run_bist_refused_capture_test();
             default:                fatal({"unknown test ", test_name});
         endcase
+        $display("test %s: %0d errors", test_name, test_errors);
+    endtask
+
+    initial begin
+        string tests;
+        tests = "workload";
+        void'($value$plusargs("test=%s", tests));
+        split_list(tests, test_list);
+
+        // zero would seed from the host
+        run_seed = $urandom | 1;
+
+        foreach (test_list[i]) begin
+            if (i > 0) begin
+                reset_bench();
+            end
+            run_test(test_list[i]);
+        end
 
         finish_run();
     end
 
     // WATCHDOG
     initial begin
-        #300_000;
-        fatal("watchdog: the run did not end within 300 us");
+        forever begin
+            #1_000;
+            if ($realtime - test_start_time > 300_000) begin
+                fatal($sformatf("watchdog: test %s did not end within 300 us", test_name));
+            end
+        end
     end
 
 endmodule
