@@ -200,11 +200,14 @@ Tile ports
 Resets
 ------
 
-Each reset is asserted asynchronously at its synchronizer and released
-synchronously in its own domain. The logic behind a synchronizer uses the
-synchronized reset as a synchronous reset, so the assertion takes effect at
-the next edge of the domain's clock. ``fabric_clk`` and ``cfg_clk`` must run
-for at least 4 cycles while their reset is asserted.
+``fabric_rst_n`` and ``cfg_rst_n`` each pass a two-flop synchronizer on the
+clock of their domain, and the logic behind it uses the synchronized reset
+as a synchronous reset. Every register of the domain therefore takes the
+assertion, and later the release, at one edge: the third edge of the
+domain's clock after the pin changes, or the fourth where the pin changes
+within the first stage's setup and hold window. ``fabric_clk`` and
+``cfg_clk`` must run for at least 4 cycles while their reset is asserted.
+``trst_n`` resets the TAP asynchronously.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +218,10 @@ for at least 4 cycles while their reset is asserted.
    * - ``fabric_rst_n``
      - every ``fabric_clk`` flop: element flops, level-link registers, spine
        and SoC port registers, the BIST sequencer and its results, the
-       fabric side of the hold, stop and BIST handshakes
+       fabric side of the hold and stop handshakes
      - configuration bits, the ring controller, the TAP and ``test_mode``,
-       block RAM contents
+       block RAM contents and read data, the fabric side of the BIST start
+       handshake (section BIST data register)
    * - ``cfg_rst_n``
      - the ring controller: state becomes "not loaded, fabric held, fabric
        clock running"; ``cfg_shift`` and ``cfg_capture`` low; a load or
@@ -257,8 +261,8 @@ SoC user ports
 a spine register. A transfer happens at a rising edge of ``fabric_clk`` at
 which ``soc_out_advance`` is high. At such an edge the macro samples
 ``soc_in``, and after it ``soc_out`` shows the next word. At an edge with
-``soc_out_advance`` low the macro ignores ``soc_in`` and ``soc_out`` is
-unchanged, or is 0 while the fabric is held.
+``soc_out_advance`` low the macro ignores ``soc_in``, and ``soc_out`` keeps
+its value or becomes 0. Once 0, it stays 0 until the next transfer.
 
 ``soc_out_advance`` is a register on the ungated ``fabric_clk``. It is high
 before an edge exactly when that edge reaches the user fabric (the root
@@ -279,9 +283,10 @@ The controller runs on ``cfg_clk``. The host writes bytes on ``ring_in`` with
 ``ring_in_valid`` high for one cycle each, and the controller answers on
 ``ring_out`` with ``ring_out_valid`` high for one cycle each. Bytes may be
 sent back to back. A command byte is taken only while the controller is
-idle, that is, after the response to the previous command; a byte sent while
-a command is still being carried out, other than a data byte of a load, is
-dropped.
+idle, that is, from the first ``cfg_clk`` edge at which the previous
+response's ``ring_out_valid`` is high. A byte sampled at an earlier edge,
+other than a data byte of a load, is dropped. The first data byte of a load
+follows the same rule after the ready response.
 
 Commands
 ~~~~~~~~
@@ -299,8 +304,9 @@ Commands
      - one status byte
    * - ``0x01``
      - LOAD
-     - asserts the hold, waits for the hold acknowledge, answers, then
-       takes exactly ``RING_BYTES`` data bytes and shifts each into the ring
+     - asserts the hold, restarts a stopped clock under the hold, waits for
+       the hold acknowledge, answers, then takes exactly ``RING_BYTES`` data
+       bytes and shifts each into the ring
      - a status byte when ready for data, and a status byte after the last
        data byte
    * - ``0x02``
@@ -352,8 +358,8 @@ at least 4 ``cfg_clk`` cycles after the last shift; the clock may restart
 earlier under an acknowledged hold, as during a load.
 
 While BIST runs, the fabric domain keeps the fabric held and its clock
-running, whatever the controller asks. A RUN during BIST therefore answers
-only once the test has finished.
+running, whatever the controller asks. A RUN or STOP during BIST therefore
+answers only once the test has finished.
 
 Status byte
 ~~~~~~~~~~~
@@ -391,7 +397,9 @@ Status byte
 
 Bits 1 to 5 cross from the ``fabric_clk`` domain through synchronizers, so
 they can lag the fabric by up to 3 ``cfg_clk`` cycles. Bits 1 and 2 are
-exact in the response to the command that changed them.
+exact in the response to the command that changed them. While
+``fabric_rst_n`` is in effect, held reads 1 and stopped reads 0, also while
+the controller asks for a stop.
 
 Bitstream format
 ~~~~~~~~~~~~~~~~
@@ -552,24 +560,34 @@ BIST data register
      - refused: the last start request was refused
      -
 
-A start request is held in the ``tck`` domain until the fabric domain
-acknowledges it through a synchronizer handshake, so a request is never lost
-while the fabric clock is slow or briefly stopped. The fabric domain accepts
+A start request is raised at the ``tck`` edge that leaves Update-DR, so
+``tck`` may stop after it. It is held in the ``tck`` domain until the fabric
+domain acknowledges it through a synchronizer handshake, so a request is
+never lost while the fabric clock is slow or briefly stopped. The fabric domain accepts
 the start only if the controller's hold is in force and no test is running.
 Otherwise it refuses: it sets refused and leaves done, pass and fail as
-they were. An accepted start clears refused, done, pass and fail.
+they were. An accepted start clears refused, done, pass and fail. A start
+made while ``fabric_rst_n`` is in effect is answered after the reset, and is
+accepted if the hold is then in force.
 
 From Update-DR with a start until the fabric domain's answer, the captured
-done bits read 0, so a tester never reads an old result as new. Done, pass
+done bits read 0, so a tester never reads an old result as new. The answer
+crosses to ``tck`` through synchronizers. Counting only the rising edges of
+``tck`` after the fabric domain gives it, a Capture-DR at the sixth edge or
+later shows a refusal, and one at the fifth or later shows the results of a
+finished test. Each is seen one edge earlier where the synchronizer's first
+stage takes the change at once. Done, pass
 and fail live in the ``fabric_clk`` domain. A ``trst_n`` or Test-Logic-Reset
 during a test neither stops the test nor clears its results. The results
 cross to ``tck`` qualified by a synchronized done.
 
-A ``fabric_rst_n`` ends a running test at the next ``fabric_clk`` edge and
-clears its results. The test reads and writes no block RAM at the first
-three edges after the one that accepts it, at which ``bist_busy`` rises, so
-a ``fabric_rst_n`` asserted before the third of them leaves every word as it
-was.
+A ``fabric_rst_n`` ends a running test, and clears its results, at the edge
+at which it takes effect (section Resets). No new test starts after the
+reset unless a new start is made. The test reads and writes no block RAM
+at the first five edges after the one that accepts it, at which
+``bist_busy`` rises, so a ``fabric_rst_n`` asserted before the third of them
+leaves every word as it was. Where the pin's timing to ``fabric_clk`` is
+unknown, it must be asserted before the second.
 
 The test runs March C- and then a byte-mask pass on all 8 macros in
 parallel, in under 3,000 ``fabric_clk`` cycles from acceptance to done:
@@ -657,12 +675,13 @@ Requests that can meet
      - refused; the running test goes on
    * - BIST start while the fabric runs (no hold)
      - refused
-   * - RUN while BIST runs
-     - answered after the test ends; the fabric is released then
+   * - RUN or STOP while BIST runs
+     - answered after the test ends, when the fabric is released or its
+       clock stopped
    * - BIST start while the fabric clock is stopped
      - accepted if the hold is in force, and the root clock then runs for
        the test and stops again after it; refused otherwise
-   * - CAPTURE while the fabric runs or is held
+   * - CAPTURE while the fabric clock runs (running or held)
      - refused
    * - READBACK while the fabric runs
      - refused
@@ -670,5 +689,7 @@ Requests that can meet
      - none: ``soc_out_advance`` is low
    * - ``fabric_rst_n`` during a load
      - the load goes on; the fabric stays held
+   * - ``fabric_rst_n`` ending before a LOAD or HOLD is acknowledged
+     - the fabric may run from reset until the hold arrives
    * - ``cfg_rst_n`` during a load, readback or run
      - the fabric is held until the next complete load
