@@ -11,7 +11,9 @@ version 2 were read the same way against their first layout (commit
 4263c03), which added S10 to S21. The control register was then moved onto
 the write data (commit 9bbae4f), and the top's hold repair now keeps 22 ps
 in hand (commit fc93d3f). S10 to S21 were worked again on that final
-layout, which added S22. Each row gives the failing case, its severity,
+layout, which added S22. Five faults in the top's control logic, shown at
+the ports or by the RTL's structure, added S23 to S27, and the top's new
+layout and power at the peak workload added S28 to S30. Each row gives the failing case, its severity,
 the fix now in the plan or the reason for none, and the test or run that
 covers it. Severity "none" marks a case that was worked and holds. Bench
 runs are named by their ``+test`` argument. Path figures are worst slacks
@@ -463,3 +465,80 @@ the layout of run signoff-5.
        cut.
      - sign-off ``exceptions``: 3 of 3 items pass with 94 exceptions on the
        final layout of 9bbae4f (2 of 96 matched no path before the fix)
+   * - S23
+     - Block RAM access at the release of a hold or ``fabric_rst_n``. The
+       user enable left the hold with the spine's hold stage, one edge
+       before the tiles' copy that ``soc_out_advance`` follows, so the
+       block RAMs were read and written once with the spine's reset
+       registers (address 0, zero data). The first transfer then showed
+       word 0 in place of the held read data, and a hold that came back
+       before any transfer left collision zeros and lost words.
+     - serious
+     - The enable rises with ``soc_out_advance`` and still falls a stage
+       early.
+     - bench ``bram_hold_release`` (after RUN, after ``fabric_rst_n`` and
+       across a sweep of HOLD under ``fabric_rst_n``); it fails on the
+       previous RTL
+   * - S24
+     - BIST start with ``tck`` parked. The edge that leaves Update-DR only
+       marked the start pending, and the request rose at a later edge, so
+       an SoC that parks ``tck`` after the start waited for ever.
+     - serious
+     - The request rises at the edge that leaves Update-DR.
+     - bench ``bist_start_idle_tck``; it fails on the previous RTL
+   * - S25
+     - ``fabric_rst_n`` during or after a start. The reset cleared the
+       fabric side of the start handshake while the TAP still held the
+       request, so after the reset the request looked new and a whole test
+       ran that nobody had asked for, rewriting every word.
+     - serious
+     - The fabric side of the handshake is not reset; a request that
+       arrives during the reset waits for its end.
+     - bench ``bist_reset_restart`` (``tck`` parked, ``tck`` running, a
+       refused start before the reset); it fails on the previous RTL
+   * - S26
+     - A refused start captured one ``tck`` cycle early showed refused with
+       done, pass and fail at 0.
+     - minor
+     - Refused is shown through its own ready register, with the results.
+     - bench ``bist_refused_capture`` (captures 3 to 12 edges after
+       Update-DR); it fails on the previous RTL
+   * - S27
+     - Reset assertion unordered. The reset synchronizers set their output
+       straight from the pin, and the synchronous logic behind them saw the
+       assertion through paths of different delay, so registers could take
+       it one edge apart and the SoC could lose or repeat a word.
+     - serious
+     - Plain two-flop synchronizers in both directions; the latency is in
+       "Cesme-EFPGA interface", section Resets, and the BIST warm-up is
+       three cycles. No scan chain ends on their first stages.
+     - ``make check-reset-reach`` (the CI step ``top-reset-reach`` on the
+       synthesized top): it fails on the previous RTL's netlist and passes
+       on the new synthesized and final netlists
+   * - S28
+     - The ``bist`` constraints of S22 relied on synthesis blocking every
+       configured path. The new synthesis keeps a consensus term in the
+       BIST's write-data multiplexer, so configuration flops reach the
+       register files' write data, and the crossing bound of one
+       ``fabric_clk`` period failed (-229 ps at SS, 95 endpoints).
+     - serious
+     - The ``bist`` constraints bound these paths as the functional mode
+       does, with the reason that busy makes the output independent of
+       them.
+     - sign-off ``slack`` and ``exceptions`` on the new layout
+   * - S29
+     - Both clock pins of a register file hung on one clock leaf (25 fF
+       each) gave that leaf's 14 flops 64.9 ps of clock slew at TT,
+       against 60.
+     - serious
+     - The tree step hangs the two pins on two leaves.
+     - sign-off ``clocks`` (49 of 49) on the new layout
+   * - S30
+     - Power and static IR drop were measured over the whole workload run,
+       in which the fabric toggles for about 0.25% of the time.
+     - serious
+     - Sign-off takes power and IR over the peak window of the workload
+       (its last uninterrupted stretch of the case, with every element
+       toggling). The top then misses its IR limit (``signoff/pending``).
+     - sign-off ``power`` and ``ir`` at both levels; ``make
+       check-ir-split``

@@ -303,11 +303,12 @@ so each rail has 20 bumps.
      - VDD
      - VSS
 
-The figures below come from the whole sign-off runs in "Block RAM test
-points: layout, whole sign-off and scan coverage" (``runs/``), on the
-bench's peak workload at TT with ``cfg_clk`` at 5 ns. The register files
-count with 1.2 mW each, so power and drop are estimates. Both whole runs
-are at commit 964b554, the tile's on its layout of commit 67942b1.
+The figures below come from the whole sign-off runs of signoff-7
+(``runs/``), over the workload's peak window at TT with ``cfg_clk`` at
+5 ns: the last uninterrupted stretch of the bench's workload case, 117 ns
+in which every element toggles and every block RAM reads and writes at each
+edge. The register files count with the power of their Liberty view plus
+1.2 mW each, so power and drop are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -316,21 +317,27 @@ are at commit 964b554, the tile's on its layout of commit 67942b1.
      - measured
      - limit
    * - power of the macro at TT
-     - 66.9 mW, with each tile at its own 4.95 mW and each register file
-       at 1.2 mW
+     - 147 mW: eight tiles at 8.99 mW each, the spine's cells 27.8 mW,
+       the register files 47.4 mW
      - none
    * - power of one tile at TT
-     - 4.95 mW
+     - 8.99 mW
      - none
    * - static drop in the top, VDD / VSS
-     - 1.13% (7.9 mV) / 0.99% (7.0 mV)
-     - 2.0%
+     - 3.42% (23.9 mV) / 3.40% (23.8 mV), in the spine's band
+     - 2.0%, missed
    * - static drop in the tile
-     - 0.061% (0.43 mV)
+     - 0.23% (1.59 mV) / 0.21% (1.50 mV)
      - 0.4%
    * - both levels together
-     - 1.19%
-     - 2.4% (3% at 1.25 times the workload)
+     - 3.65%
+     - 2.4% (3% at 1.25 times the workload), missed
+
+The top's drop misses its limit at the peak workload. The spine's cells and
+register files switch at every edge there and draw about 2.9 W/mm2 through
+the spine's straps between the register-file pairs, while the tiles' area
+stays under 6 mV. An SoC that runs the macro at its peak must allow for
+this drop until the spine's grid is strengthened.
 
 The drop is measured from ideal supplies at the bump pads, so the drop in
 the SoC's package and bumps comes on top of it. The timing views hold no
@@ -391,6 +398,9 @@ Resets and power-up
 
 * Assert ``fabric_rst_n``, ``cfg_rst_n`` and ``trst_n`` together at power-up,
   with ``fabric_clk`` and ``cfg_clk`` running for at least 4 cycles.
+  ``fabric_rst_n`` and ``cfg_rst_n`` pass two-flop synchronizers, so each
+  takes effect, and ends, at the third or fourth edge of its domain's clock
+  after the pin changes.
 * Keep ``tck`` low when ``trst_n`` rises. The TAP has no synchronizer on
   ``trst_n`` and follows ``tms`` from the first ``tck`` edge.
 * After power-up the configuration is unknown and the fabric stays held
@@ -451,7 +461,9 @@ JTAG and test
   and stop with a plain failure at that read on a part of another release.
   Release 1.1 answers ``0x2CE51001`` and release 1.0 ``0x1CE51001``, and the
   scan capture responses of the two differ, since release 1.1 adds the
-  block RAM test points.
+  block RAM test points. The top's layout after release 1.1 (commit
+  5b219f4) has other chains and still answers ``0x2CE51001``, so its tester
+  file must be the one built from its own netlists.
 * In test mode each block RAM's read data, and so any ``soc_out`` bit or
   fabric input that the configuration routes from it, shows the block RAM's
   control register, which takes the write data of every ``fabric_clk``
@@ -470,14 +482,18 @@ Physical
   drop was measured with all of them. The macro has no other supply pins.
 * The macro's own drop is budgeted at 2.4% at the peak workload (0.4% in
   the tiles and 2.0% in the spine and top grid), which is 3% at 1.25 times
-  that workload.
+  that workload. The top misses its share at the peak (section Power and
+  bumps).
 
 Open points
 -----------
 
 * The views were written again from the top's final layout of commit
-  9bbae4f, with the block RAM test points, and the top's whole run compares
-  them with those it builds (``rebuilt``).
+  5b219f4, and the top's whole run compares them with those it builds
+  (``rebuilt``).
+* The static drop at the peak workload misses the limits (3.42% in the top,
+  3.65% with the tile, against 2.0% and 2.4%). The spine's grid needs more
+  straps or bumps over it.
 * The view check samples a dozen ports of each view, not all 349.
 * Sign-off holds ``scan_en`` constant in its shift and capture modes, so the
   ``scan_en`` arcs of the test views were judged only by the view check,

@@ -269,14 +269,16 @@ The fabric domain's control logic runs on the ungated ``fabric_clk`` (after
 the test-mode clock mux, before the root clock gate). It takes the
 controller's hold and stop requests through synchronizers and sets:
 
-* the effective hold, which is the hold request, or ``fabric_rst_n``, or a
-  running BIST. It reaches the user logic through registers: the spine's
-  user-reset register and each tile's input register.
+* the effective hold, which is the hold request, or the synchronized
+  ``fabric_rst_n``, or a running BIST. It reaches the user logic through
+  registers: the spine's user-reset register and each tile's input
+  register.
 * the root clock gate enable, which is the inverse of the stop request, or
   a running BIST.
-* the block RAM user-enable register, which is low while the effective hold
-  is in force, so that neither a half-loaded configuration nor reset
-  up-links can write a block RAM.
+* the block RAM user-enable register, which falls with the spine's
+  user-reset register and rises only with ``soc_out_advance``, so that
+  neither a half-loaded configuration nor the spine's reset registers can
+  read or write a block RAM.
 * ``soc_out_advance``, high when the next edge passes the root gate and the
   effective hold is released.
 
@@ -291,7 +293,14 @@ register, and after the clock gate has taken the new enable.
 
 The BIST sequencer also runs on the ungated clock. A start arrives from the
 TAP as a level request with an acknowledge (four-phase), so the request is
-seen whatever the fabric is doing.
+seen whatever the fabric is doing. ``fabric_rst_n`` resets the sequencer
+but not its side of the handshake, so a request that the TAP still holds
+is not taken twice.
+
+``fabric_rst_n`` and ``cfg_rst_n`` pass a two-flop synchronizer in both
+directions, and the logic behind it resets synchronously. Every register of
+a domain therefore takes the reset at one edge, wherever the pin's edge
+falls in the clock cycle.
 
 Clocks
 ------
@@ -449,8 +458,8 @@ SRAM.
 Test
 ----
 
-Scan replaces every flop except the TAP's own, which hold ``test_mode``, and
-the asynchronous stages of the reset synchronizers. ASAP7's scan flop has
+Scan replaces every flop except the TAP's own, which hold ``test_mode``.
+ASAP7's scan flop has
 only QN, so chains invert. Each tile has 16 chains from ``scan_in[15:0]`` on
 its west edge to ``scan_out[15:0]`` on its east edge, balanced within one
 flop. Each chain runs once through fabric-tree flops and once through
@@ -459,7 +468,8 @@ lockup latch sits at that change and at the chain's end, since the next
 partition follows. At the top, chain j (0 to 31) enters on ``scan_in[j]``,
 passes chain j mod 16 of the four tiles of row j div 16 from west to east,
 then a segment of the spine's own flops, and leaves on ``scan_out[j]``. No
-chain ends on the first stage of a synchronizer. The test protocol, the
+chain ends on the first stage of a synchronizer, the reset synchronizers'
+included. The test protocol, the
 chain lists and the tester files are specified in "Cesme-EFPGA production
 test".
 
@@ -486,8 +496,8 @@ A first control register held in test mode and followed the memory's read
 data in functional mode. Its multiplexer's functional leg was untestable,
 and the spine's coverage fell to 88.76% (production test, section
 Coverage), so the register was changed to the form above. With that form
-the spine's coverage is 89.99%, still under the usual 95%, and the macro's
-97.04% (commit 9bbae4f).
+the spine's coverage is 90.24%, still under the usual 95%, and the macro's
+97.06% (commit 5b219f4).
 
 The functional constraints hold ``test_mode`` at 0, so in functional mode
 the test points add a multiplexer to the read path (with the XOR on the

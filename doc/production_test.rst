@@ -1,9 +1,8 @@
 Cesme-EFPGA production test
 ===========================
 
-The macro is tested through scan. Every flop except the TAP's own and the
-asynchronous stages of the reset synchronizers is an ASAP7 scan flop
-(``SDFHx1``), which has only a QN output, so a chain inverts once per flop.
+The macro is tested through scan. Every flop except the TAP's own is an
+ASAP7 scan flop (``SDFHx1``), which has only a QN output, so a chain inverts once per flop.
 In test mode the clock mux feeds the fabric tree from ``cfg_clk``, every
 clock gate is open, and ``cfg_clk`` clocks every scanned flop. The
 patterns are stuck-at patterns with one capture pulse at 200 MHz. The
@@ -317,8 +316,8 @@ setup to the end of the test, apart from the TAP pins during the setup.
        ``test_mode`` changes, and in test mode it reaches no flop
    * - ``fabric_rst_n``, ``cfg_rst_n``
      - 1
-     - resets inactive, so the unscanned synchronizer stages settle at 0
-       within two ``cfg_clk`` pulses
+     - resets inactive, as the patterns assume: each reset synchronizer's
+       first stage captures its pin like any scanned flop
    * - ``trst_n``
      - 1
      - the TAP holds ``test_mode``
@@ -597,10 +596,9 @@ replay fails with the word that the part answered, for example::
     replay stops there, after 46 of 1253801 cycles, 43 bits compared,
     2 mismatches
 
-These are the replays of the final netlists with the block RAM control
-registers by ``make scan-replay``, on commit b006be2 (replay scripts as of
-33bd4d4). The time is the simulator's wall time for one level, with one
-thread, on a loaded machine, over two runs of each file. Expanding a file
+These are the replays of the final netlists of commit 5b219f4 by ``make
+scan-replay``. The time is the simulator's wall time for one level, with
+one thread, on a loaded machine, in one run of each file. Expanding a file
 into cycles takes one to three more minutes.
 
 .. list-table::
@@ -617,19 +615,17 @@ into cycles takes one to three more minutes.
      - 877,035
      - 14,083,971
      - 0
-     - 57 to 73 s
+     - 57 s
    * - top
      - 3 flush, 768 capture
      - 1,253,801
-     - 40,020,637
+     - 40,023,721
      - 0
-     - 171 to 174 s
+     - 173 s
 
 The top's count includes the IDCODE read, 37 cycles and as many bits
 compared. The flipped-bit replay reports exactly the flipped bit on both
-levels, and on the top's file again after the block RAM test points (final
-netlists of commit 964b554); it has not been run on the netlists with the
-control registers.
+levels of the same netlists.
 
 Negative cases
 ~~~~~~~~~~~~~~
@@ -668,9 +664,8 @@ nothing to change, so neither target can pass on an unchanged netlist.
        of 1,253,801 cycles and 43 bits compared, with 2 mismatches
      - IDCODE bit 28
    * - observation register of block RAM 4 held
-     - 1,253,801 cycles, 40,020,637 bits compared, 3,085 mismatches, 207
-       to 225 s
-     - unload of pattern 1.2, ``scan_out[21]`` bit 80
+     - 1,253,801 cycles, 40,023,721 bits compared, 3,092 mismatches, 186 s
+     - unload of pattern 1.2, ``scan_out[20]`` bit 8
 
 These ran on the same netlists and commit as the table above. The held
 register gives more mismatches than on the netlists of commit 964b554,
@@ -799,9 +794,9 @@ simulator must confirm every fault that a pattern was built for, or the
 generation stops. A fault whose miter is unsatisfiable is proven untestable
 with one capture pulse. Both pattern sets are seeded and repeat exactly.
 
-The top's figures below are from its final netlist of commit 9bbae4f, in
+The top's figures below are from its final netlist of commit 5b219f4, in
 which each block RAM's 64-bit control register takes the write data at the
-memory's pins. The tile's netlist is unchanged since commit 7e73d63, and
+memory's pins and the reset synchronizers are scanned. The tile's netlist is unchanged since commit 7e73d63, and
 its patterns come out the same.
 
 .. list-table::
@@ -819,18 +814,18 @@ its patterns come out the same.
      - 97.70%
    * - top, spine cells
      - 2 flush, 768 capture (320 random, 448 SAT)
-     - 241,916 (147,819)
-     - 133,028
-     - 89.99%
+     - 245,260 (148,045)
+     - 133,603
+     - 90.24%
    * - macro, eight tiles and the spine
      - as above
-     - 1,703,667 collapsed
-     - 1,653,164
-     - 97.04%
+     - 1,703,893 collapsed
+     - 1,653,739
+     - 97.06%
 
 The macro's figure counts the tile's collapsed faults and detections once
 for each tile instance in the top netlist and adds the spine's:
-8 x 194,481 + 147,819 faults, of which 8 x 190,017 + 133,028 are detected.
+8 x 194,481 + 148,045 faults, of which 8 x 190,017 + 133,603 are detected.
 The eight instances are one netlist, so each is counted with the tile's own
 figure, and the coverage run refuses to add them if the tile's figure was
 measured on another tile netlist or if an instance differs from it in cell
@@ -851,30 +846,30 @@ collapsed faults:
      - top, spine cells
    * - reach only register-file inputs, which scan does not observe
      - 0
-     - 0.45%
+     - 0.49%
    * - need known register-file outputs
      - 0
      - 0.37%
    * - need state outside the chains (TAP, synchronizers)
      - 0
-     - 0.02%
+     - 0.01%
    * - unreachable: no scanned flop in the fan-out, or only flops outside
        the chains (split below)
      - 0.09%
-     - 2.08%
+     - 2.09%
    * - tied or blocked by the test-mode constants, or a lockup latch left
        open
      - 0.02%
-     - 2.62%
+     - 2.54%
    * - proven untestable with one capture pulse
      - 2.06%
-     - 3.87%
+     - 3.63%
    * - aborted (no solver answer within 20 s, or a miter too large)
-     - 0.03%
-     - 0.01%
+     - 0.02%
+     - 0.02%
    * - testable, but not detected by the patterns
      - 0.10%
-     - 0.59%
+     - 0.61%
 
 The spine's figure has had three attempts, all below the usual 95%:
 
@@ -915,9 +910,10 @@ form) to 5,720. The figure rose by only 0.54 points over the second
 attempt, since the registers add 7,315 collapsed faults, the faults tied or
 blocked grew by about 1,600, and the top-up stopped at its 768 capture
 patterns with 876 testable faults left. 96.24% of the 138,232 testable
-faults are detected. What is left at commit 9bbae4f:
+faults are detected. On the netlist of commit 5b219f4, 96.17% of the
+138,919 testable faults are detected, and this is what is left:
 
-* 3.87% are proven untestable with one capture pulse. On the first form
+* 3.63% are proven untestable with one capture pulse. On the first form
   5,210 of the 7,149 such faults reached no scanned flop but the
   observation registers. That split was not made again on this netlist.
   The observation register folds the register file's 88 input pins by XOR
@@ -925,16 +921,16 @@ faults are detected. What is left at commit 9bbae4f:
   the pins of one bit cancels there. The BIST's write value is one bit
   driven onto all 64 data pins, eight of them in every bit of the fold,
   and the user and BIST controls reach several pins each.
-* 2.62% are tied or blocked by the test-mode constants, or leave a lockup
+* 2.54% are tied or blocked by the test-mode constants, or leave a lockup
   latch open. Most sit on the register files' own read data in front of
   the test multiplexer, which only functional mode selects. The memory
   BIST reads through that leg (its compare takes the multiplexer's output
   in functional mode), but the stuck-at figure does not count it.
-* 2.08% are unreachable (below).
-* 0.82% are at the register files. 0.45% reach only their input pins
+* 2.09% are unreachable (below).
+* 0.86% are at the register files. 0.49% reach only their input pins
   (addresses, enables and the byte mask widened to the 64 bit-mask pins)
   that the fold does not take or cancels, and 0.37% need known read data.
-* 0.59% are testable but not detected. They are left because the top-up
+* 0.61% are testable but not detected. They are left because the top-up
   stops at 768 capture patterns, which keeps the replay to minutes.
 
 The unreachable faults are split by what their comb fan-out reaches, from
@@ -950,7 +946,7 @@ synchronizer wrappers' instances. ``make scan-coverage`` prints the split:
      - why it is left, or what observes it
    * - the TAP: only the TAP's flops, on ``tck``
      - 0
-     - 1.60% (2,361)
+     - 1.63% (2,410)
      - The TAP is not scanned by design, since it holds ``test_mode``
        through the scan test. Its state machine, instruction, IDCODE, BIST
        and SCAN_SEL registers and ``tdo`` are exercised by the setup of
@@ -961,25 +957,19 @@ synchronizer wrappers' instances. ``make scan-coverage`` prints the split:
        neither.
    * - synchronizer first stages: only their data inputs
      - 0
-     - 0.01% (10)
+     - 0.00% (6)
      - The first stages of the TAP's three synchronizers from the BIST
-       (start acknowledge, done, refused), and of the two reset
-       synchronizers (a tie cell). The BIST vectors pass through the
-       TAP's three, ungraded: the start is acknowledged, done reads low and
-       then high, and refused reads low. The reset synchronizers are left
-       by design.
+       (start acknowledge, done, refused). The BIST vectors pass through
+       them, ungraded: the start is acknowledged, done reads low and then
+       high, and refused reads low.
    * - other synchronizer stages outside the chains
      - 0
-     - 0.02% (36)
-     - The two reset synchronizers (``u_cfg_reset_sync``,
-       ``u_fabric_reset_sync``): their clear and clock pins, the second
-       stages' data inputs and the reset input buffers. Their stages are
-       asynchronous and not scanned by design. A stuck stage keeps its
-       domain in reset or out of it, which the BIST vectors, starting from
-       the resets, would show, ungraded.
+     - 0
+     - None: the reset synchronizers (``u_cfg_reset_sync``,
+       ``u_fabric_reset_sync``) are plain flops and are scanned.
    * - the clock network: only clock pins
      - 0.09% (173)
-     - 0.05% (72)
+     - 0.05% (70)
      - A clock fault counts as detected only where the flush shows that
        it stops a shift clock (class above), and these do not. At the top
        they are the functional enables of clock gates, which ``test_mode``
@@ -988,16 +978,15 @@ synchronizer wrappers' instances. ``make scan-coverage`` prints the split:
        that reach only lockup latches, which a stuck clock leaves open.
    * - nothing: no flop, latch, register file or output in the fan-out
      - 0
-     - 0.40% (596)
+     - 0.41% (614)
      - The carry outputs of full adders that drive no net: synthesis uses
-       298 full adders as three-input XORs in the observation registers'
+       307 full adders as three-input XORs in the observation registers'
        folds and leaves their carries open. A stuck-at there changes no
        logic value, so no test can detect it.
    * - several of the above together
      - 0
      - 0
-     - None on this netlist (6 tie cells shared by TAP flops and the reset
-       synchronizers on the first form).
+     - None on this netlist.
 
 The tile's figure is unchanged, and its missed faults were not targeted.
 
