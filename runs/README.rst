@@ -370,3 +370,48 @@ run.
      - -
      - -
      - ``release_1_1.rst``
+   * - repair-1
+     - 2076be7 (files)
+     - top
+     - whole sign-off of the first layout after the control repairs:
+       fails ``slack`` (``bist``), ``clocks``, ``exceptions`` and ``ir``
+     - -229 in ``bist`` (sign-off)
+     - -6.3 ns over 95 endpoints
+     - +19.5 (sign-off)
+     - none
+     - 0
+     - 4,439 cells
+     - ``top_repair_1.rst``
+   * - signoff-7
+     - 2076be7 (files)
+     - tile
+     - whole sign-off with power over the peak window, SIGNOFF PASS
+     - +31.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - none
+     - 0
+     - 4,330 cells (53.0%)
+     - ``top_repair_1.rst``
+   * - signoff-7
+     - 9e901b9
+     - top
+     - whole sign-off of the final layout: SIGNOFF OPEN, `ir` pending
+     - 0 at latches (sign-off)
+     - 0
+     - +22.2 (sign-off)
+     - none
+     - 0
+     - 4,439 cells, 421.2 x 261.36 die
+     - ``top_repair_1.rst``
+   * - flat-7
+     - 5b219f4
+     - both
+     - flat timing of the final netlists, 5 modes, SS and FF
+     - met
+     - 0
+     - +9
+     - -
+     - -
+     - -
+     - ``top_repair_1.rst``

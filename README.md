@@ -15,7 +15,29 @@ registers, commands and the outcome wherever requests meet). The design
 review is `doc/design_review.rst`, the integration notes
 `doc/integration.rst`, and the runs that decided something are in `runs/`.
 
-**Status.** Release 1.1 is commit 9013882. It adds test points at the eight
+**Status.** Main has moved past release 1.1. Five faults in the top's
+control logic are mended at commit 1872a68 (design review rows S23 to S27):
+the block RAM user enable now leaves a hold with `soc_out_advance`, a BIST
+start takes effect at Update-DR with `tck` parked, `fabric_rst_n` no longer
+lets a held start request start a second test, a refused start is never
+captured with done at 0, and the reset synchronizers are plain two-flop
+synchronizers, so every register takes a reset at one edge (checked on the
+netlists by `make check-reset-reach`). The top was laid out again, and
+sign-off now takes power and static IR drop over the workload's peak window
+at both levels. In run signoff-7 the tile gives SIGNOFF PASS and the top
+gives SIGNOFF OPEN: 30 checks pass and `ir` is open on its pending row. The top's static drop at the peak workload is 3.42% on VDD
+and 3.40% on VSS against 2.0%, and both levels together 3.65% against
+2.4%, so `make check-ir-split`, and with it `make own-checks`, fails: the spine draws about 2.9 W/mm2 at the
+peak through a grid that was sized on the whole-run power. That miss, and
+the spine's stuck-at coverage of 90.24%, are the rows in `signoff/pending`.
+The layout's only ECO is the flow's scripted stage (`flow/eco.tcl`), which
+runs in every build; there is no ECO or metal-change patch. The scan chains
+of the new layout differ from release 1.1's while IDCODE still reads
+`0x2CE51001`, so release 1.1's tester files do not fit this layout, and a
+release from main needs a new IDCODE version. The run record is
+`runs/top_repair_1.rst`.
+
+**Release 1.1** is commit 9013882. It adds test points at the eight
 block RAMs (an observation register and a control register in each
 wrapper, active only in test mode) and its own IDCODE, `0x2CE51001`, on the
 RTL of 9bbae4f. On that commit `signoff run --release` gives SIGNOFF PASS
@@ -36,7 +58,7 @@ check passing, including the scan and BIST replays. Its sign-off and own
 checks took 191 minutes after a `make final` of about 25 minutes, against
 110 minutes for the whole of clean-1 on release 1.0's design files. The spine's
 stuck-at coverage is 89.99% after three
-attempts, below the usual 95%, the one row in `signoff/pending`; the tile's
+attempts, below the usual 95%, then the one row in `signoff/pending`; the tile's
 is 97.70% and the macro's 97.04%. That aim is a hand-off's, not one of the
 specification's limits, and `make scan-coverage` fails on it until it is
 met. The release record is `runs/release_1_1.rst`.
@@ -54,55 +76,58 @@ the top alone: at 1927378 in the BIST sequencer, since the memory fault
 runs showed that an ignored mask on an even byte and a read address bit 0
 stuck at either value escaped the test; at 5904618 in the block RAM
 wrapper, whose observation register acts only in test mode; at 4263c03
-with the control registers and IDCODE version 2; and at 9bbae4f, where the
-control register takes the write data at every edge. The tile's RTL is
+with the control registers and IDCODE version 2; at 9bbae4f, where the
+control register takes the write data at every edge; and at 1872a68 in the
+fabric control, the TAP, the BIST sequencer and the reset synchronizer. The tile's RTL is
 unchanged, and its layout comes out of `make final` as in release 1.0
 (`runs/release_1_1.rst`). The tile's outline is a 95.04 um square (90.72
 um core) with 4,330 um2 of cells, 53.0% of the core, after routing.
 
 ## Targets
 
-Figures from whole runs name their run. release-1.1 is the pair of
-`signoff run --release` runs on commit 9013882, both SIGNOFF PASS.
-record-6 is the pair of partial `--record` runs of the
-top on the same layout (`runs/release_1_1.rst`). The own checks and the scan
-and BIST runs ran on that commit's final files, which equal those of
-9bbae4f and those that a clean checkout builds.
+Figures from whole runs name their run. signoff-7 is the pair of whole
+sign-off runs on the final layouts: the tile's on the files of commit
+2076be7 (SIGNOFF PASS), the top's on commit 9e901b9 (SIGNOFF OPEN, `ir` pending). Both
+layouts come from the design files of commit 5b219f4, and the own checks and
+the scan and BIST runs ran on those final files (`runs/top_repair_1.rst`).
+Power and IR are taken over the workload's peak window.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| element evaluations per cycle | 1,024 | 1,024 | release-1.1 (bench `workload`), commit 9013882 |
-| element to element inside a tile | 1 cycle | 1 | release-1.1 (top bench `latency`), commit 9013882 |
-| element to element across tiles | at most 5 cycles | 4 | release-1.1 (top bench `latency`), commit 9013882 |
-| BIST, all 8 macros, both ports and masks | under 3,000 cycles | 1,555 from the start request to done on the final netlist (the bench's TAP polling sees done within 1,684) | own check `bist-replay` and release-1.1 (top bench `bist`), commit 9013882 |
-| BIST fault detection | each planted fault fails its macro alone | 96 of 96 cases: 9 fault kinds on all 8 macros of the RTL and 2 of the netlist | `make bist-faults` on the netlists of 9bbae4f |
-| coverage of lines and branches | 90% | 100% and 100% in the tile; 100% (516 of 516 lines) and 100% (239 of 239 branches) at the top | release-1.1, commit 9013882 |
-| mutants caught in the tile | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | release-1.1 (tile), commit 9013882 |
-| mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); the two survivors are proven equivalent by `make check-mutant-equivalence` (sign-off's own proof of them was killed for memory). The survivor of signoff-5 (block RAM 4's observation capture) is caught by the bench's test-point case | release-1.1 (top `mutants`), commit 9013882 |
-| tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | release-1.1 (tile `size`, `placement`), commit 9013882 |
-| spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 16,648 synthesized, with the block RAM test points (36,586 placed with scan, trees and repair) | release-1.1 (top `size`), own check `check-vt-share`, commit 9013882 |
-| tile outline | 9,000 to 9,100 um2 | 9,032.6 um2 (95.04 um square) | release-1.1 (tile `goals`), commit 9013882 |
-| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | release-1.1 (top `goals`, 5 of 5), commit 9013882 |
-| tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps | release-1.1 (tile), commit 9013882 |
-| tile hold at FF, every mode | >= 0 | +3.7 ps, beyond a 75 ps test-mode pin-skew budget between its trees | release-1.1 (tile), commit 9013882 |
-| tile utilization | 52% routed | 53.0% (4,330 of 8,230 um2) | release-1.1 (tile), commit 9013882 |
-| tile static IR drop | 0.4% per rail | 0.061% | release-1.1 (tile), commit 9013882 |
-| tile power, bench workload at TT | - | 4.95 mW | release-1.1 (tile), commit 9013882 |
-| top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +22.0 ps) | release-1.1 (top `slack`, 105 of 105), commit 9013882 |
-| top static IR drop | 2.0% per rail | 1.13% (7.92 mV) on VDD, 1.00% on VSS, fed from the 50 um bump array | release-1.1 (top `ir`, 2 of 2, figures from its solver logs), commit 9013882 |
-| top power, bench workload at TT | - | 67.3 mW, with each tile at its own 4.95 mW and each register file at an estimated 1.2 mW (66.9 mW in signoff-5) | release-1.1 (top `power`, 5 of 5), commit 9013882 |
-| router DRC and sign-off DRC, both levels | 0 | 0 router markers at both levels; sign-off `drc` passes at both levels (its deck ran on 36 of the tile's 100 windows and 233 of the top's 1,161, as sign-off draws them, and the GDS holds every wire, via, pin and cell of the database) | router: `make final` of 9013882; sign-off: release-1.1, commit 9013882 |
-| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.193% (tile 0.061% + top 1.132%) | own check `check-ir-split` on the reports of release-1.1, commit 9013882 |
-| flat timing across the hierarchy, 5 modes, SS and FF | >= 0 | setup met, hold +9 ps at FF and +34 ps at SS; tile pin skew at most 41.4 ps at FF and 65.2 ps at SS against 75 | own check `check-flat-timing` on the final netlists of 9013882 |
-| SLVT share | at most 35% | 0% (RVT and LVT only; LVT 8.6% of all cells) | own check `check-vt-share`, commit 9013882 |
-| scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,616 to 1,621 (0.3%) | own check `check-scan-shift`, `make scan-chains`, commit 9013882; chain lists in `handoff/scan` |
-| scan shift through every chain | all chains | passes on the final tile and top netlists (48 chains) | own check `check-scan-shift`, commit 9013882 |
-| scan patterns on the final netlists | no mismatch | tile 2,306 patterns (14,083,971 bits), top 770 (40,020,637 bits), every scan-out bit compared, no mismatch | `make scan-replay`, commit 9013882 |
-| IDCODE read first | a part of another release fails at the IDCODE read | the top's tester file and the BIST vectors each stop at the IDCODE read on a netlist copy that answers `0x1CE51001` | `make scan-replay-idcode`, `make bist-replay-idcode`, commit 9013882 |
-| stuck-at coverage | 95%, the usual hand-off aim | tile 97.70%; spine 89.99% (pending; 68.59% before the block RAM test points, 89.45% with the observation registers alone); macro 97.04% | `make scan-coverage` on the netlists of 9bbae4f |
-| control outputs known after reset | all | passes on the RTL and the final netlists | own check `check-reset-x`, commit 9013882 |
-| BIST on the final netlist | passes | passes, all 8 macros | own checks `check-bist-netlist` and `bist-replay`, commit 9013882 |
-| hand-off timing views against the routed top | within 2 ps | 146 of 146 arcs | own check `check-views`, commit 9013882 |
+| element evaluations per cycle | 1,024 | 1,024 | signoff-7 (bench `workload`), commit 9e901b9 |
+| element to element inside a tile | 1 cycle | 1 | signoff-7 (top bench `latency`), commit 9e901b9 |
+| element to element across tiles | at most 5 cycles | 4 | signoff-7 (top bench `latency`), commit 9e901b9 |
+| BIST, all 8 macros, both ports and masks | under 3,000 cycles | 1,557 from the start request to done on the final netlist (the bench's TAP polling sees done within 1,633) | own check `bist-replay` on the final files of 5b219f4, and signoff-7 (top bench `bist`) |
+| BIST fault detection | each planted fault fails its macro alone | 96 of 96 cases: 9 fault kinds on all 8 macros of the RTL and 2 of the netlist; the release-only faults planted by sign-off are caught (4 of 4) | `make bist-faults` on the netlists of 9bbae4f (not run again); signoff-7 (top `faults`) |
+| coverage of lines and branches | 90% | 100% and 100% in the tile; 100% (514 of 514 lines) and 100% (239 of 239 branches) at the top | tile: signoff-7 and a bench-only run on 9e901b9; top: signoff-7, commit 9e901b9 |
+| mutants caught in the tile | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff-7 (tile), files of 2076be7 |
+| mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); the two survivors (the LOAD code's bit 0 in the ring controller's refusal, and the BIST warm-up condition in the logic of `element` alone) are proven equivalent at the ports by `make check-mutant-equivalence` (4 of 4 cases), since sign-off's own proof was killed for memory | signoff-7 (top `mutants`), commit 9e901b9 |
+| tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | signoff-7 (tile `size`, `placement`) |
+| spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 16,680 synthesized (37,368 placed with scan, trees and repair) | signoff-7 (top `size`), own check `check-vt-share` |
+| tile outline | 9,000 to 9,100 um2 | 9,032.6 um2 (95.04 um square) | signoff-7 (tile `goals`) |
+| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | signoff-7 (top `goals`, 5 of 5) |
+| tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps | signoff-7 (tile) |
+| tile hold at FF, every mode | >= 0 | +3.7 ps, beyond a 75 ps test-mode pin-skew budget between its trees | signoff-7 (tile) |
+| tile utilization | 52% routed | 53.0% (4,330 of 8,230 um2) | signoff-7 (tile) |
+| tile static IR drop at the peak workload | 0.4% per rail | 0.23% (1.59 mV) on VDD, 0.21% on VSS | signoff-7 (tile `ir`) |
+| tile power at the peak workload, TT | - | 8.99 mW | signoff-7 (tile `power`) |
+| top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +22.2 ps) | signoff-7 (top `slack`, 105 of 105) |
+| top clock slew at TT | 60 ps | met (`clocks` 49 of 49) | signoff-7 (top) |
+| top static IR drop at the peak workload | 2.0% per rail | **missed**: 3.42% (23.9 mV) on VDD, 3.40% on VSS, fed from the 50 um bump array; pending | signoff-7 (top `ir`) |
+| top power at the peak workload, TT | - | 147.0 mW: eight tiles at 8.99 mW, the spine's cells 27.8 mW, the register files 47.4 mW (their Liberty's 37.8 mW and 1.2 mW each) | signoff-7 (top `power`, 5 of 5) |
+| router DRC and sign-off DRC, both levels | 0 | 0 router markers at both levels; sign-off `drc` passes at both levels | router: `make final` of 5b219f4; sign-off: signoff-7 |
+| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | **missed**: 3.65% (tile 0.23% + top 3.42%); pending | own check `check-ir-split` on the reports of signoff-7 |
+| flat timing across the hierarchy, 5 modes, SS and FF | >= 0 | setup met, hold +9 ps at FF and +34 ps at SS; tile pin skew at most 39.6 ps at FF and 66.8 ps at SS against 75 | own check `check-flat-timing` on the final netlists of 5b219f4 |
+| SLVT share | at most 35% | 0% (RVT and LVT only; LVT 9.1% of all cells) | own check `check-vt-share`, 5b219f4 |
+| scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,616 to 1,621 (0.3%) | `make scan-chains`, 5b219f4; chain lists in `handoff/scan` |
+| scan shift through every chain | all chains | passes on the final tile and top netlists (48 chains) | own check `check-scan-shift`, 5b219f4 |
+| scan patterns on the final netlists | no mismatch | tile 2,306 patterns (14,083,971 bits), top 770 (40,023,721 bits), every scan-out bit compared, no mismatch | `make scan-replay`, 5b219f4 |
+| IDCODE read first | a part of another release fails at the IDCODE read | the top's tester file and the BIST vectors each stop at the IDCODE read on a netlist copy that answers `0x1CE51001` | `make scan-replay-idcode`, `make bist-replay-idcode`, 5b219f4 |
+| stuck-at coverage | 95%, the usual hand-off aim | tile 97.70%; spine 90.24% of 148,045 collapsed faults (pending); macro 97.06% | `make scan-coverage` on the netlists of 5b219f4 |
+| control outputs known after reset | all | passes on the RTL and the final netlists | own check `check-reset-x`, 5b219f4 |
+| reset pins reach only their synchronizers | each reset | passes on the synthesized and final top netlists (fails on the previous RTL's) | own check `check-reset-reach`, 5b219f4 |
+| BIST on the final netlist | passes | passes, all 8 macros | own checks `check-bist-netlist` and `bist-replay`, 5b219f4 |
+| hand-off timing views against the routed top | within 2 ps | 146 of 146 arcs | own check `check-views`, 5b219f4 |
 
 ## Using the repository
 
@@ -113,12 +138,13 @@ equivalence and the flat-timing check are named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `scripts/check.sh` | the test command that CI runs: the model's and scripts' own tests, the ring controller's settling rule, the mutant equivalence proofs, the bench, coverage and mutants, the tile through global placement with its equivalence and floorplan checks, and the early sign-off of both levels. The steps run side by side beside the longest, sign-off's function checks, and the top's synthesis and early sign-off wait for memory. A clean run took 31 minutes at db6e785, when the steps ran one after another, and 2,324 s (38.7 minutes) on the CI machine at e44c31a, whose scripts, bench and design files equal release 1.1's. A clean run of bae3fb0 on the 15-core build machine took 1,823 s, all 25 steps passing: sign-off's function step 1,470 s (bench 245 s, coverage 300 s, mutants ending at 1,465 s), the smaller steps beside it 940 s in all, then the top's synthesis (395 s) and early sign-off (113 s), which wait until the mutants' proof has freed its memory at 1,315 s. With the release 1.1 bench, sign-off's mutants check alone took 1,656 s at `-j 8` (run beside other jobs), 1,372 s of it in one synthesis process of 35.4 GB at its peak that prepares sign-off's equivalence proof of the two survivors, so CI cannot reach the 20-minute aim without dropping that check |
+| `scripts/check.sh` | the test command that CI runs: the model's and scripts' own tests, the ring controller's settling rule, the mutant equivalence proofs, the bench, coverage and mutants, the tile through global placement with its equivalence and floorplan checks, the reset reach of the synthesized top, and the early sign-off of both levels. The steps run side by side beside the longest, sign-off's function checks, and the top's synthesis and early sign-off wait for memory. A clean run took 31 minutes at db6e785, when the steps ran one after another, and 2,324 s (38.7 minutes) on the CI machine at e44c31a, whose scripts, bench and design files equal release 1.1's. A clean run of bae3fb0 on the 15-core build machine took 1,823 s, all 25 steps passing: sign-off's function step 1,470 s (bench 245 s, coverage 300 s, mutants ending at 1,465 s), the smaller steps beside it 940 s in all, then the top's synthesis (395 s) and early sign-off (113 s), which wait until the mutants' proof has freed its memory at 1,315 s. With the release 1.1 bench, sign-off's mutants check alone took 1,656 s at `-j 8` (run beside other jobs), 1,372 s of it in one synthesis process of 35.4 GB at its peak that prepares sign-off's equivalence proof of the two survivors, so CI cannot reach the 20-minute aim without dropping that check |
 | `make place` | both levels through detailed placement |
 | `make final` | both levels routed, through the ECO stage, filled, with GDS |
 | `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of the tile and the top, then the project's own checks (`make own-checks`) |
 | `make handoff` | writes the hand-off views of `efpga_top` from the final layouts into `build/handoff`: abstract, Liberty at SS, TT and FF for the functional and test modes, the SDC of each mode, both netlists, parasitics and the GDS; `make handoff-update` copies the abstract and Liberty into `handoff/` |
 | `make check-views` | compares port arcs of every timing view with the routed top's own timing |
+| `make check-reset-reach` | checks that `fabric_rst_n` and `cfg_rst_n` reach only their synchronizers' first stages, through buffers and inverters, in the final top netlist (`RESET_REACH_NETLIST=` names another) |
 | `make check-mutant-equivalence` | proves the top's two surviving mutants equivalent at the ports that `tests/cases/mutant_equivalence/cases.toml` names, and two changed copies different |
 | `make check-settle` | the ring controller's unit bench: from random command sequences, resets and acknowledge delays, the ring shifts only while the fabric is held or stopped, and the fabric is freed at least 4 `cfg_clk` cycles after the last shift; two broken copies of the controller must fail it |
 | `make scan-patterns`, `make scan-replay` | writes the flush and capture patterns of both levels with their expected responses, the tester files, and replays them on the final netlists |
