@@ -102,21 +102,21 @@ Power and IR are taken over the workload's peak window.
 | coverage of lines and branches | 90% | 100% and 100% in the tile; 100% (514 of 514 lines) and 100% (239 of 239 branches) at the top | tile: signoff-7 and a bench-only run on 9e901b9; top: signoff-7, commit 9e901b9 |
 | mutants caught in the tile | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff-7 (tile), files of 2076be7 |
 | mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); the two survivors (the LOAD code's bit 0 in the ring controller's refusal, and the BIST warm-up condition in the logic of `element` alone) are proven equivalent at the ports by `make check-mutant-equivalence` (4 of 4 cases), since sign-off's own proof was killed for memory | signoff-7 (top `mutants`), commit 9e901b9 |
-| tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | signoff-7 (tile `size`, `placement`) |
-| spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 16,680 synthesized (37,368 placed with scan, trees and repair) | signoff-7 (top `size`), own check `check-vt-share` |
-| tile outline | 9,000 to 9,100 um2 | 9,032.6 um2 (95.04 um square) | signoff-7 (tile `goals`) |
-| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | signoff-7 (top `goals`, 5 of 5) |
-| tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps | signoff-7 (tile) |
-| tile hold at FF, every mode | >= 0 | +3.7 ps, beyond a 75 ps test-mode pin-skew budget between its trees | signoff-7 (tile) |
-| tile utilization | 52% routed | 53.0% (4,330 of 8,230 um2) | signoff-7 (tile) |
-| tile static IR drop at the peak workload | 0.4% per rail | 0.23% (1.59 mV) on VDD, 0.21% on VSS | signoff-7 (tile `ir`) |
-| tile power at the peak workload, TT | - | 8.99 mW | signoff-7 (tile `power`) |
-| top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +22.2 ps) | signoff-7 (top `slack`, 105 of 105) |
-| top clock slew at TT | 60 ps | met (`clocks` 49 of 49) | signoff-7 (top) |
-| top static IR drop at the peak workload | 2.0% per rail | **missed**: 3.42% (23.9 mV) on VDD, 3.40% on VSS, fed from the 50 um bump array; pending | signoff-7 (top `ir`) |
-| top power at the peak workload, TT | - | 147.0 mW: eight tiles at 8.99 mW, the spine's cells 27.8 mW, the register files 47.4 mW (their Liberty's 37.8 mW and 1.2 mW each) | signoff-7 (top `power`, 5 of 5) |
+| tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | signoff-7 (tile `size`, `placement`), files of 2076be7 |
+| spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 16,680 synthesized (37,368 placed with scan, trees and repair) | signoff-7 (top `size`), own check `check-vt-share`, commit 9e901b9 |
+| tile outline | 9,000 to 9,100 um2 | 9,032.6 um2 (95.04 um square) | signoff-7 (tile `goals`), files of 2076be7 |
+| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | signoff-7 (top `goals`, 5 of 5), commit 9e901b9 |
+| tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps | signoff-7 (tile), files of 2076be7 |
+| tile hold at FF, every mode | >= 0 | +3.7 ps, beyond a 75 ps test-mode pin-skew budget between its trees | signoff-7 (tile), files of 2076be7 |
+| tile utilization | 52% routed | 53.0% (4,330 of 8,230 um2) | signoff-7 (tile), files of 2076be7 |
+| tile static IR drop at the peak workload | 0.4% per rail | 0.23% (1.59 mV) on VDD, 0.21% on VSS | signoff-7 (tile `ir`), files of 2076be7 |
+| tile power at the peak workload, TT | - | 8.99 mW | signoff-7 (tile `power`), files of 2076be7 |
+| top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +22.2 ps) | signoff-7 (top `slack`, 105 of 105), commit 9e901b9 |
+| top clock slew at TT | 60 ps | met (`clocks` 49 of 49) | signoff-7 (top), commit 9e901b9 |
+| top static IR drop at the peak workload | 2.0% per rail | **missed**: 3.42% (23.9 mV) on VDD, 3.40% on VSS, fed from the 50 um bump array; pending | signoff-7 (top `ir`), commit 9e901b9 |
+| top power at the peak workload, TT | - | 147.0 mW: eight tiles at 8.99 mW, the spine's cells 27.8 mW, the register files 47.4 mW (their Liberty's 37.8 mW and 1.2 mW each) | signoff-7 (top `power`, 5 of 5), commit 9e901b9 |
 | router DRC and sign-off DRC, both levels | 0 | 0 router markers at both levels; sign-off `drc` passes at both levels | router: `make final` of 5b219f4; sign-off: signoff-7 |
-| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | **missed**: 3.65% (tile 0.23% + top 3.42%); pending | own check `check-ir-split` on the reports of signoff-7 |
+| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | **missed**: 3.65% (tile 0.23% + top 3.42%); pending | own check `check-ir-split` on the reports of signoff-7, commit 9e901b9 |
 | flat timing across the hierarchy, 5 modes, SS and FF | >= 0 | setup met, hold +9 ps at FF and +34 ps at SS; tile pin skew at most 39.6 ps at FF and 66.8 ps at SS against 75 | own check `check-flat-timing` on the final netlists of 5b219f4 |
 | SLVT share | at most 35% | 0% (RVT and LVT only; LVT 9.1% of all cells) | own check `check-vt-share`, 5b219f4 |
 | scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,616 to 1,621 (0.3%) | `make scan-chains`, 5b219f4; chain lists in `handoff/scan` |
