@@ -372,8 +372,9 @@ the layout of run signoff-5.
        the BIST's value on the write data now observes each of the 64 pins
        in a flop of its own. The fold gives each of its bits eight of these
        pins, so a fault on the broadcast value cancels there. The BIST
-       vectors replay on the RTL and on the final netlist of 9bbae4f in
-       1,555 ``fabric_clk`` cycles with every result bit as expected. A BIST
+       vectors replay on the RTL at 934605e and on the final netlists of
+       5b219f4 in 1,557 ``fabric_clk`` cycles with every result bit as
+       expected. A BIST
        run with ``test_mode`` at 1 would compare the previous edge's write
        value instead of the memory and fail a good macro (compare word
        ``0x3A`` against a stored word of ones in the simulation). The

@@ -575,9 +575,7 @@ done bits read 0, so a tester never reads an old result as new. The answer
 crosses to ``tck`` through synchronizers. Counting only the rising edges of
 ``tck`` after the fabric domain gives it, a Capture-DR at the sixth edge or
 later shows a refusal, and one at the fifth or later shows the results of a
-finished test. Each is seen one edge earlier where the synchronizer's first
-stage takes the change at once. Done, pass
-and fail live in the ``fabric_clk`` domain. A ``trst_n`` or Test-Logic-Reset
+finished test. Done, pass and fail live in the ``fabric_clk`` domain. A ``trst_n`` or Test-Logic-Reset
 during a test neither stops the test nor clears its results. The results
 cross to ``tck`` qualified by a synchronized done.
 

@@ -1113,9 +1113,9 @@ block RAM b reads 0 on row ``result.pass[b]`` and 1 on row
 The result is captured 183 rows (3,660 ns) after the start's Update-DR
 edge. That covers 3,000 ``fabric_clk`` cycles (3,528 ns), the BIST's
 bound, and 6 ``tck`` periods for the start and done synchronizers and the
-TAP's result register. The BIST itself takes 1,555 cycles (below), so the
-wait is 1.9 times the count. The replay fails if the wait falls below 1.25
-times the measured count.
+TAP's result register. The BIST takes 1,557 cycles (below), so the wait
+of 3,010 cycles is 1.9 times the count. The replay fails if the wait falls
+below 1.25 times the measured count.
 
 Vector file
 ~~~~~~~~~~~
@@ -1177,34 +1177,14 @@ or ends early, on a simulator error and on a time-out (900 s by default).
 The replay also counts the ``fabric_clk`` rising edges from the first one
 after the TAP's start request rises to the one at which the sequencer sets
 done. It reads the two registers directly, in a netlist as the output nets
-of the flops named after them. The testbench's figure of 1,684
-(``bench_bist_cycles``) is an upper bound, from Update-DR to the first TAP
-capture that shows done.
-
-.. list-table::
-   :header-rows: 1
-
-   * - design
-     - ``tdo`` bits compared
-     - mismatches
-     - BIST cycles
-     - time
-   * - RTL
-     - 111
-     - 0
-     - 1,555
-     - 0.7 s
-   * - final netlists (the top with the tile in its eight places)
-     - 111
-     - 0
-     - 1,555
-     - 5 to 9 s
-
-The count lies under the target of 3,000 cycles. The test that inverts one
-expected ``tdo`` bit (``result.fail[3]``) reports exactly that row. The
-replay of the final netlists with the block RAM control registers, with
-the scripts of commit 33bd4d4, again compared 111 bits without a mismatch
-and counted 1,555 cycles.
+of the flops named after them. ``make bist-replay-rtl`` at commit 934605e
+and ``make bist-replay`` on the final netlists of commit 5b219f4 (the top
+with the tile in its eight places) each compare the 111 ``tdo`` bits without
+a mismatch and count 1,557 cycles, under the target of 3,000. The
+testbench's figure (``bench_bist_cycles``, 1,633 in run signoff-7) is an
+upper bound, from Update-DR to the first TAP capture that shows done. In
+the CI tests, a replay that inverts one expected ``tdo`` bit
+(``result.fail[3]``) reports exactly that row.
 
 The IDCODE read comes first. If any of its bits mismatches, the bench
 applies no row after it and the replay reports only the word that the part
