@@ -16,15 +16,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # holds the supply pins. M5 and M7 both run upright and never cross, so
 # sparse M6 straps join them; the grid cuts every strap round the tiles,
 # whose M6 is their own, so that M6 straps stand in the spine, the channels
-# and the margin alone. The spine's horizontal nets crowd its middle, where
-# a strap overflowed M6, so its two pairs stand a quarter of its height
-# either side of the middle, across the register files.
+# and the margin alone, and cut round the register-file pairs. The spine's
+# cells hang on the narrow M5 straps between M6 pairs. With two pairs 31 um
+# apart, the spine's rows farthest from them dropped up to 24 mV at the peak
+# workload, against 5 to 11 mV beside them. Four pairs, an eighth of the
+# spine's height from its edges and a quarter apart, halve the M5 span, which
+# cuts the drop along it about fourfold. None lies at the middle, where the
+# horizontal nets crowd and a strap once overflowed M6.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tile_height [expr {double([[[ord::get_db] findMaster efpga_tile] getHeight]) / $dbu}]
-set spine_middle [expr {$tile_height + $SPINE_HEIGHT / 2}]
-set m6_pitch [expr {$SPINE_HEIGHT / 2}]
-set m6_offset [expr {fmod($spine_middle - $SPINE_HEIGHT / 4, $m6_pitch)}]
+set m6_pitch [expr {$SPINE_HEIGHT / 4}]
+set m6_offset [expr {fmod($tile_height + $SPINE_HEIGHT / 8, $m6_pitch)}]
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width $RAIL_WIDTH -followpins
