@@ -93,6 +93,44 @@ foreach {name pin count} $skewed {
 }
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
+
+# HOLD LEFT BY THE REPAIR
+# The repair can leave endpoints short of hold where it finds no room for
+# its cells. Each endpoint whose hold slack at any
+# scene lies under a quarter of the repair's margin gets one hold cell, the
+# slowest of HOLD_CELLS, ahead of that pin alone, where the pin's setup
+# slack (over 200 ps) can spare the cell's delay many times over. The
+# quarter leaves the routed wires of the cells a few ps in hand.
+set hold_cell [lindex [lsort [lmap cell [get_lib_cells $HOLD_CELLS] {get_name $cell}]] end]
+set hold_floor [expr {$HOLD_MARGIN / 4.0}]
+set short {}
+foreach scene [get_scenes] {
+    foreach end [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 1000 \
+        -endpoint_path_count 1 -scene [get_name $scene]] {
+        set pin [get_property $end endpoint]
+        set name [get_full_name $pin]
+        if {![dict exists $short $name] && [get_property $pin slack_max] > 200} {
+            dict set short $name $pin
+        }
+    }
+}
+# A cell ahead of a register in a placement region joins that region, whose
+# rows are closed to other cells.
+dict for {name pin} $short {
+    set tag [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name ${tag}_eco_hold \
+        -net_name ${tag}_eco_hold
+    set load [sta::sta_to_db_pin $pin]
+    set region [[$load getInst] getRegion]
+    if {$region ne "NULL"} {
+        foreach iterm [[$load getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $region addInst [$iterm getInst]
+            }
+        }
+    }
+}
+puts "ECO: [dict size $short] $hold_cell cells ahead of endpoints that the repair left under $hold_floor ps of hold"
 detailed_placement
 
 set moved {}
