@@ -162,10 +162,10 @@ for {set tile 0} {$tile < 8} {incr tile} {
     set height [expr {$rows * $row_height}]
     set x [expr {$CORE_MARGIN + ($tile % 4) * $column_pitch}]
     if {$tile < 4} {
-        set top [expr {$spine_top - $MACRO_HALO}]
+        set top [expr {$spine_top - $ROW_HALO_Y}]
         set box [list $x [expr {$top - $height}] [expr {$x + $tile_width}] $top]
     } else {
-        set bottom [expr {$spine_bottom + $MACRO_HALO}]
+        set bottom [expr {$spine_bottom + $ROW_HALO_Y}]
         set box [list $x $bottom [expr {$x + $tile_width}] [expr {$bottom + $height}]]
     }
     make_band down_links_$tile $box $registers
@@ -177,8 +177,13 @@ make_band soc_ports [list $CORE_MARGIN $spine_bottom [expr {$CORE_MARGIN + $site
     $soc_registers
 
 # TAPS
+# Rows stop short of each macro by the halo across and by ROW_HALO_Y above
+# and below. The grid ends its M5 straps at the last rail outside a register
+# file's halo that a via can reach; with the halo alone, the row under each
+# register file kept a rail 12 nm from it, which met no M5 strap over the
+# width of the pair and dropped the most of the spine at the peak workload.
 tapcell -distance $TAP_DISTANCE -tapcell_master $TAP_CELL -endcap_master $TAP_CELL \
-    -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+    -halo_width_x $MACRO_HALO -halo_width_y $ROW_HALO_Y
 
 write_db $results/2_1_floorplan.odb
 write_def $results/2_1_floorplan.def

@@ -17,17 +17,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # sparse M6 straps join them; the grid cuts every strap round the tiles,
 # whose M6 is their own, so that M6 straps stand in the spine, the channels
 # and the margin alone, and cut round the register-file pairs. The spine's
-# cells hang on the narrow M5 straps between M6 pairs. With two pairs 31 um
-# apart, the spine's rows farthest from them dropped up to 24 mV at the peak
-# workload, against 5 to 11 mV beside them. Four pairs, an eighth of the
-# spine's height from its edges and a quarter apart, halve the M5 span, which
-# cuts the drop along it about fourfold. None lies at the middle, where the
-# horizontal nets crowd and a strap once overflowed M6.
+# cells hang on narrow M5 straps between M6 pairs, and the drop along a
+# strap grows with the square of the span between pairs and with the
+# current that the strap carries. With two pairs 31 um apart and M5 at the
+# tile's 5.4 um pitch, the spine's middle rows dropped up to 24 mV at the
+# peak workload. SPINE_M6_PAIRS pairs, half a pitch from the spine's edges
+# and none at its crowded middle, and M5 straps at half the tile's pitch
+# keep that span and current small. The pairs stop at the register-file
+# pairs, where M6 is the one horizontal routing layer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tile_height [expr {double([[[ord::get_db] findMaster efpga_tile] getHeight]) / $dbu}]
-set m6_pitch [expr {$SPINE_HEIGHT / 4}]
-set m6_offset [expr {fmod($tile_height + $SPINE_HEIGHT / 8, $m6_pitch)}]
+set m6_pitch [expr {$SPINE_HEIGHT / $SPINE_M6_PAIRS}]
+set m6_offset [expr {fmod($tile_height + $m6_pitch / 2, $m6_pitch)}]
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width $RAIL_WIDTH -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width $RAIL_WIDTH -followpins
@@ -60,9 +62,12 @@ add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch 0.078
 # Each register file draws its current through 45 M4 rails per net. The
 # spine's narrow M5 straps would carry it tens of um to an M6 strap, so each
 # register file gets its own wide M5, M6 and M7 straps up to the M8 mesh.
-# Its M6 straps are sparse, since across a register-file pair M6 is the
-# one horizontal routing layer. The upright straps keep out of the halo,
-# where the signal wires turn into the pins.
+# Its M6 straps are few, since across a register-file pair M6 is the one
+# horizontal routing layer: three pairs, one at its middle, so that no M5
+# strap runs more than 5.6 um to one. With two pairs the register files'
+# own supply nodes dropped 15.9 mV at the peak workload, the most of the
+# top. The upright straps keep out of the halo, where the signal wires turn
+# into the pins.
 define_pdn_grid -name register_file_grid -voltage_domains CORE -macro -cells fakeregfile_128x64 \
     -halo [list $MACRO_HALO $MACRO_HALO $MACRO_HALO $MACRO_HALO]
 add_pdn_stripe -grid register_file_grid -layer M5 -width $SRAM_M5_WIDTH -spacing $SRAM_M5_SPACING \

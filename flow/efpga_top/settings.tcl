@@ -5,6 +5,7 @@ set TILE_CHANNEL 10.8           ;# at most 12 um between tiles in a row
 set SPINE_HEIGHT 62.64          ;# from the worst vertical cut, see floorplan.tcl
 set SRAM_GAP 2.16               ;# between the two register files of a pair
 set MACRO_HALO 1.08
+set ROW_HALO_Y 1.35             ;# rows end a row short of the grid's halo, on a rail that meets M5
 set REGISTER_BAND_DENSITY 0.25   ;# link and SoC registers, with room for scan and buffers
 set PIN_LAYER M4
 set PIN_PITCH 0.144             ;# three M4 tracks
@@ -15,13 +16,14 @@ set TAP_DISTANCE 25
 set RAIL_WIDTH 0.018
 set M5_STRAP_WIDTH 0.12
 set M5_STRAP_SPACING 0.072
-set M5_STRAP_PITCH 5.4
+set M5_STRAP_PITCH 2.7          ;# half the tile's, for the spine's peak current density
+set SPINE_M6_PAIRS 4            ;# M6 pairs across the spine, none at its crowded middle
 set M6_STRAP_WIDTH 0.16         ;# the narrowest wide M6, about five of the spine's M6 tracks
 set M6_STRAP_SPACING 0.072
 set SRAM_M5_WIDTH 0.312          ;# M5 widths come from the kit's width table
 set SRAM_M5_SPACING 0.096
 set SRAM_M5_PITCH 2.16          ;# four pairs over a register file
-set SRAM_M6_PITCH 16.8          ;# two pairs over a register file, 4% of its M6 tracks
+set SRAM_M6_PITCH 11.2          ;# three pairs over a register file, one at its middle
 set SRAM_M7_PITCH 4.32          ;# two pairs over a register file
 set M7_STRAP_WIDTH 0.544
 set M7_STRAP_SPACING 0.48
