@@ -121,10 +121,30 @@ def test_timeout_fails():
     assert lines[0].startswith("FAIL rtl replay: simulator timed out after 2.0 s"), lines
 
 
+CASES = os.path.join(ROOT, "tests", "cases", "bist_replay")
+
+
+def test_probe_takes_the_flop_beside_a_tie_cell_of_its_name():
+    from bist_replay import netlist_register
+    net, inverted = netlist_register([os.path.join(CASES, "probe_tie_cell.v")], "u_jtag_tap.bist_start_request")
+    assert (net, inverted) == ("request_qn", True), (net, inverted)
+
+
+def test_probe_refuses_two_flops_of_one_register():
+    from bist_replay import netlist_register
+    try:
+        netlist_register([os.path.join(CASES, "probe_two_flops.v")], "u_jtag_tap.bist_start_request")
+    except ValueError as error:
+        assert str(error).startswith("2 flops of u_jtag_tap.bist_start_request"), error
+    else:
+        raise AssertionError("two flops of one register were accepted")
+
+
 if __name__ == "__main__":
     tests = [test_replay_passes_on_rtl, test_flipped_tdo_bit_fails, test_short_wait_fails,
              test_other_release_fails_at_the_idcode_read, test_idcode_case_passes_only_on_a_failed_read,
-             test_missing_vectors_fail, test_simulator_error_fails, test_timeout_fails]
+             test_missing_vectors_fail, test_simulator_error_fails, test_timeout_fails,
+             test_probe_takes_the_flop_beside_a_tie_cell_of_its_name, test_probe_refuses_two_flops_of_one_register]
     for test in tests:
         test()
         print(f"ok {test.__name__}")
