@@ -415,3 +415,61 @@ run.
      - -
      - -
      - ``top_repair_1.rst``
+   * - signoff-8
+     - 11a49a5
+     - top
+     - whole sign-off with four M6 pairs across the spine: SIGNOFF OPEN,
+       ``ir`` pending at 2.46% / 2.76%
+     - 0 at latches (sign-off)
+     - 0
+     - +16.8 (sign-off)
+     - none
+     - 0
+     - 4,165 cells
+     - ``top_grid_1.rst``
+   * - grid-2
+     - not committed
+     - top
+     - trial grid: rows clear of the register files, M5 every 2.7 um, six
+       M6 pairs; sign-off's power and ir alone: 2.27% / 2.07%
+     - -
+     - -
+     - -4.1 (flow, after the ECO)
+     - none
+     - 0
+     - -
+     - ``top_grid_1.rst``
+   * - grid-3
+     - 22a26be
+     - top
+     - sign-off's power and ir alone on the final grid: 1.77% / 1.74%
+     - -
+     - -
+     - +23.3 (flow, after the ECO)
+     - none
+     - 0
+     - -
+     - ``top_grid_1.rst``
+   * - flat-9
+     - 22a26be
+     - both
+     - flat timing of the final netlists, 5 modes, SS and FF
+     - met
+     - 0
+     - +9
+     - -
+     - -
+     - -
+     - ``top_grid_1.rst``
+   * - signoff-9
+     - 3a0ab81
+     - top
+     - whole sign-off of the final grid: SIGNOFF PASS, static drop 1.77% /
+       1.74%
+     - 0 at latches (sign-off)
+     - 0
+     - +22.8 (sign-off)
+     - none
+     - 0
+     - 4,557 cells
+     - ``top_grid_1.rst``

@@ -21,16 +21,16 @@ efpga_top,bench_le_evals_per_cycle,1024
 efpga_top,bench_peak_from_ns,94628
 efpga_top,bench_peak_to_ns,94745
 efpga_top,bench_tile_hop_cycles,1
-efpga_top,cell_area_um2,4439.33
+efpga_top,cell_area_um2,4556.92
 efpga_top,core_area_um2,104262
 efpga_top,die_area_um2,110085
-efpga_top,excepted_endpoints,20642
+efpga_top,excepted_endpoints,20658
 efpga_top,exceptions,96
-efpga_top,hold_slack_ns,0.022224
+efpga_top,hold_slack_ns,0.022783
 efpga_top,max_delays_ns,6.176
 efpga_top,period_ns,1.176
-efpga_top,power_mw,147.042
+efpga_top,power_mw,148.109
 efpga_top,setup_slack_ns,0
 efpga_top,synth_cells,16680
-efpga_top,timed_endpoints,46045
-efpga_top,wire_length_um,412785
+efpga_top,timed_endpoints,46035
+efpga_top,wire_length_um,405819
