@@ -13,7 +13,8 @@ the write data (commit 9bbae4f), and the top's hold repair now keeps 22 ps
 in hand (commit fc93d3f). S10 to S21 were worked again on that final
 layout, which added S22. Five faults in the top's control logic, shown at
 the ports or by the RTL's structure, added S23 to S27, and the top's new
-layout and power at the peak workload added S28 to S30. Each row gives the failing case, its severity,
+layout and power at the peak workload added S28 to S30, and the top's
+power grid at that peak S31 and S32. Each row gives the failing case, its severity,
 the fix now in the plan or the reason for none, and the test or run that
 covers it. Severity "none" marks a case that was worked and holds. Bench
 runs are named by their ``+test`` argument. Path figures are worst slacks
@@ -373,7 +374,7 @@ the layout of run signoff-5.
        in a flop of its own. The fold gives each of its bits eight of these
        pins, so a fault on the broadcast value cancels there. The BIST
        vectors replay on the RTL at 934605e and on the final netlists of
-       5b219f4 in 1,557 ``fabric_clk`` cycles with every result bit as
+       22a26be in 1,557 ``fabric_clk`` cycles with every result bit as
        expected. A BIST
        run with ``test_mode`` at 1 would compare the previous edge's write
        value instead of the memory and fail a good macro (compare word
@@ -540,6 +541,27 @@ the layout of run signoff-5.
      - serious
      - Sign-off takes power and IR over the peak window of the workload
        (its last uninterrupted stretch of the case, with every element
-       toggling). The top then misses its IR limit (``signoff/pending``).
+       toggling). The top then missed its IR limit (S31).
      - sign-off ``power`` and ``ir`` at both levels; ``make
        check-ir-split``
+   * - S31
+     - At the peak workload the top dropped 3.42% on VDD and 3.40% on VSS
+       against 2.0%: the spine's cells hung on 0.12 um M5 straps between
+       two M6 pairs 31 um apart, the row under each register file ended
+       on a rail that no M5 strap met across the pair, and each register
+       file fed its M5 straps through two M6 pairs.
+     - serious
+     - Four M6 pairs across the spine, its M5 straps at 2.7 um, rows
+       1.35 um clear of a macro, three M6 pairs over each register file.
+     - sign-off ``ir`` (1.77% and 1.74%, run signoff-9); ``make
+       check-ir-split`` (1.99% against 2.4%)
+   * - S32
+     - The ECO's hold repair can stop with endpoints short of hold where
+       it finds no room for its cells: 32 scan-in pins of the spine, up to
+       4.1 ps short, in a trial layout of S31's grid.
+     - minor
+     - The ECO puts one hold cell ahead of each endpoint still under a
+       quarter of its margin; a cell ahead of a register in a placement
+       region joins the region.
+     - the trial layout grid-2 (-4.1 ps to 0.0 ps with the first form of
+       the step); the region case has not been run

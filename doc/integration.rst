@@ -303,8 +303,8 @@ so each rail has 20 bumps.
      - VDD
      - VSS
 
-The figures below come from the whole sign-off runs of signoff-7
-(``runs/``), over the workload's peak window at TT with ``cfg_clk`` at
+The figures below come from the whole sign-off runs of signoff-7 (the
+tile) and signoff-9 (the top, commit 3a0ab81), over the workload's peak window at TT with ``cfg_clk`` at
 5 ns: the last uninterrupted stretch of the bench's workload case, 117 ns
 in which every element toggles and every block RAM reads and writes at each
 edge. The register files count with the power of their Liberty view plus
@@ -317,27 +317,29 @@ edge. The register files count with the power of their Liberty view plus
      - measured
      - limit
    * - power of the macro at TT
-     - 147 mW: eight tiles at 8.99 mW each, the spine's cells 27.8 mW,
+     - 148.1 mW: eight tiles at 8.99 mW each, the spine's cells 28.8 mW,
        the register files 47.4 mW
      - none
    * - power of one tile at TT
      - 8.99 mW
      - none
    * - static drop in the top, VDD / VSS
-     - 3.42% (23.9 mV) / 3.40% (23.8 mV), in the spine's band
-     - 2.0%, missed
+     - 1.77% (12.4 mV) / 1.74% (12.2 mV), at a register file's own
+       supply node
+     - 2.0%
    * - static drop in the tile
      - 0.23% (1.59 mV) / 0.21% (1.50 mV)
      - 0.4%
    * - both levels together
-     - 3.65%
-     - 2.4% (3% at 1.25 times the workload), missed
+     - 1.99%
+     - 2.4% (3% at 1.25 times the workload)
 
-The top's drop misses its limit at the peak workload. The spine's cells and
-register files switch at every edge there and draw about 2.9 W/mm2 through
-the spine's straps between the register-file pairs, while the tiles' area
-stays under 6 mV. An SoC that runs the macro at its peak must allow for
-this drop until the spine's grid is strengthened.
+The top's drop is worst at the register files' own supply nodes and in
+the spine's rows beside them (standard cells up to 11.6 mV), while the
+tiles' area stays under 6 mV. Sign-off counts each register file at 5.9 mW
+(its Liberty view's 4.7 mW and the specification's 1.2 mW), where the
+specification takes 1.2 mW per SRAM macro, so the figures are on the safe
+side for the register files.
 
 The drop is measured from ideal supplies at the bump pads, so the drop in
 the SoC's package and bumps comes on top of it. The timing views hold no
@@ -461,9 +463,9 @@ JTAG and test
   and stop with a plain failure at that read on a part of another release.
   Release 1.1 answers ``0x2CE51001`` and release 1.0 ``0x1CE51001``, and the
   scan capture responses of the two differ, since release 1.1 adds the
-  block RAM test points. The top's layout after release 1.1 (commit
-  5b219f4) has other chains and still answers ``0x2CE51001``, so its tester
-  file must be the one built from its own netlists.
+  block RAM test points. The top's layouts after release 1.1 (commits
+  5b219f4 and 22a26be) have other chains and still answer ``0x2CE51001``,
+  so a tester file must be the one built from its own layout's netlists.
 * In test mode each block RAM's read data, and so any ``soc_out`` bit or
   fabric input that the configuration routes from it, shows the block RAM's
   control register, which takes the write data of every ``fabric_clk``
@@ -482,18 +484,19 @@ Physical
   drop was measured with all of them. The macro has no other supply pins.
 * The macro's own drop is budgeted at 2.4% at the peak workload (0.4% in
   the tiles and 2.0% in the spine and top grid), which is 3% at 1.25 times
-  that workload. The top misses its share at the peak (section Power and
+  that workload. The top's share is 1.77% at the peak (section Power and
   bumps).
 
 Open points
 -----------
 
 * The views were written again from the top's final layout of commit
-  5b219f4, and the top's whole run compares them with those it builds
+  22a26be, and the top's whole run compares them with those it builds
   (``rebuilt``).
-* The static drop at the peak workload misses the limits (3.42% in the top,
-  3.65% with the tile, against 2.0% and 2.4%). The spine's grid needs more
-  straps or bumps over it.
+* The static drop at the peak workload is within the limits, 1.77%
+  against 2.0% at the top and 1.99% against 2.4% for both levels together
+  (``runs/top_grid_1.rst``); the drop in the SoC's package and bumps is not
+  in these figures.
 * The view check samples a dozen ports of each view, not all 349.
 * Sign-off holds ``scan_en`` constant in its shift and capture modes, so the
   ``scan_en`` arcs of the test views were judged only by the view check,

@@ -435,13 +435,18 @@ scan-enable trees, for repair buffers and for the M6 power straps. At
 60.48 um global routing left two register-file pairs one M6 track short.
 
 The spine's supply comes down from the M8 and M9 mesh through M7 straps at
-a 10.8 um pitch. M5 and M7 both run upright, so two pairs of M6 straps
-cross the spine a quarter of its height either side of its middle, away
-from the crowded middle. Each register file draws its current through
-45 M4 rails a net, which the spine's 0.12 um M5 straps cannot carry tens
-of um, so each has its own grid: four pairs of 0.312 um M5 straps, two
-pairs of M6 straps (4% of its M6 tracks, since M6 is the one horizontal
-layer across a pair) and two pairs of M7 straps, joined to the M8 mesh.
+a 10.8 um pitch. M5 and M7 both run upright, so four pairs of M6 straps
+cross the spine, an eighth of its height from its edges and a quarter of
+it apart, none at the crowded middle; the two inner pairs stop at the
+register-file pairs. The spine's 0.12 um M5 straps stand at 2.7 um, half
+the tile's pitch, for the spine's current density at the peak workload.
+Rows stop 1.35 um above and below each macro, so that the outermost rail
+of every row meets the M5 straps. Each register file draws its current
+through 45 M4 rails a net, which the spine's M5 straps cannot carry tens
+of um, so each has its own grid: four pairs of 0.312 um M5 straps, three
+pairs of M6 straps, one at its middle (6% of its M6 tracks, since M6 is
+the one horizontal layer across a pair), and two pairs of M7 straps,
+joined to the M8 mesh.
 
 Power
 ~~~~~

@@ -73,66 +73,66 @@ below includes the eight of the four tile chains.
    * - 2
      - ``scan_in[2]`` / ``scan_out[2]``
      - 2 of tiles 0 to 3
-     - 112
-     - 1,616
+     - 113
+     - 1,617
      - 10
-     - no
+     - yes
    * - 3
      - ``scan_in[3]`` / ``scan_out[3]``
      - 3 of tiles 0 to 3
-     - 113
-     - 1,617
-     - 11
-     - yes
-   * - 4
-     - ``scan_in[4]`` / ``scan_out[4]``
-     - 4 of tiles 0 to 3
      - 112
      - 1,616
      - 11
+     - no
+   * - 4
+     - ``scan_in[4]`` / ``scan_out[4]``
+     - 4 of tiles 0 to 3
+     - 110
+     - 1,614
+     - 10
      - no
    * - 5
      - ``scan_in[5]`` / ``scan_out[5]``
      - 5 of tiles 0 to 3
-     - 113
-     - 1,617
-     - 10
-     - yes
+     - 116
+     - 1,620
+     - 11
+     - no
    * - 6
      - ``scan_in[6]`` / ``scan_out[6]``
      - 6 of tiles 0 to 3
      - 113
      - 1,617
-     - 10
+     - 11
      - yes
    * - 7
      - ``scan_in[7]`` / ``scan_out[7]``
      - 7 of tiles 0 to 3
      - 112
      - 1,616
-     - 10
+     - 11
      - no
    * - 8
      - ``scan_in[8]`` / ``scan_out[8]``
      - 8 of tiles 0 to 3
      - 113
      - 1,617
-     - 10
+     - 11
      - yes
    * - 9
      - ``scan_in[9]`` / ``scan_out[9]``
      - 9 of tiles 0 to 3
-     - 112
-     - 1,616
-     - 10
-     - no
-   * - 10
-     - ``scan_in[10]`` / ``scan_out[10]``
-     - 10 of tiles 0 to 3
      - 113
      - 1,617
      - 9
      - yes
+   * - 10
+     - ``scan_in[10]`` / ``scan_out[10]``
+     - 10 of tiles 0 to 3
+     - 112
+     - 1,616
+     - 9
+     - no
    * - 11
      - ``scan_in[11]`` / ``scan_out[11]``
      - 11 of tiles 0 to 3
@@ -143,10 +143,10 @@ below includes the eight of the four tile chains.
    * - 12
      - ``scan_in[12]`` / ``scan_out[12]``
      - 12 of tiles 0 to 3
-     - 112
-     - 1,616
+     - 113
+     - 1,617
      - 11
-     - no
+     - yes
    * - 13
      - ``scan_in[13]`` / ``scan_out[13]``
      - 13 of tiles 0 to 3
@@ -166,7 +166,7 @@ below includes the eight of the four tile chains.
      - 15 of tiles 0 to 3
      - 113
      - 1,621
-     - 11
+     - 10
      - yes
    * - 16
      - ``scan_in[16]`` / ``scan_out[16]``
@@ -192,10 +192,10 @@ below includes the eight of the four tile chains.
    * - 19
      - ``scan_in[19]`` / ``scan_out[19]``
      - 3 of tiles 4 to 7
-     - 112
-     - 1,616
-     - 11
-     - no
+     - 113
+     - 1,617
+     - 10
+     - yes
    * - 20
      - ``scan_in[20]`` / ``scan_out[20]``
      - 4 of tiles 4 to 7
@@ -206,17 +206,17 @@ below includes the eight of the four tile chains.
    * - 21
      - ``scan_in[21]`` / ``scan_out[21]``
      - 5 of tiles 4 to 7
-     - 113
-     - 1,617
+     - 112
+     - 1,616
      - 10
-     - yes
+     - no
    * - 22
      - ``scan_in[22]`` / ``scan_out[22]``
      - 6 of tiles 4 to 7
-     - 112
-     - 1,616
+     - 113
+     - 1,617
      - 11
-     - no
+     - yes
    * - 23
      - ``scan_in[23]`` / ``scan_out[23]``
      - 7 of tiles 4 to 7
@@ -248,30 +248,30 @@ below includes the eight of the four tile chains.
    * - 27
      - ``scan_in[27]`` / ``scan_out[27]``
      - 11 of tiles 4 to 7
-     - 112
-     - 1,616
-     - 10
-     - no
-   * - 28
-     - ``scan_in[28]`` / ``scan_out[28]``
-     - 12 of tiles 4 to 7
      - 113
      - 1,617
      - 10
      - yes
-   * - 29
-     - ``scan_in[29]`` / ``scan_out[29]``
-     - 13 of tiles 4 to 7
+   * - 28
+     - ``scan_in[28]`` / ``scan_out[28]``
+     - 12 of tiles 4 to 7
      - 112
      - 1,616
      - 10
      - no
+   * - 29
+     - ``scan_in[29]`` / ``scan_out[29]``
+     - 13 of tiles 4 to 7
+     - 113
+     - 1,617
+     - 10
+     - yes
    * - 30
      - ``scan_in[30]`` / ``scan_out[30]``
      - 14 of tiles 4 to 7
      - 113
      - 1,617
-     - 10
+     - 9
      - yes
    * - 31
      - ``scan_in[31]`` / ``scan_out[31]``
@@ -596,7 +596,7 @@ replay fails with the word that the part answered, for example::
     replay stops there, after 46 of 1253801 cycles, 43 bits compared,
     2 mismatches
 
-These are the replays of the final netlists of commit 5b219f4 by ``make
+These are the replays of the final netlists of commit 22a26be by ``make
 scan-replay``. The time is the simulator's wall time for one level, with
 one thread, on a loaded machine, in one run of each file. Expanding a file
 into cycles takes one to three more minutes.
@@ -615,13 +615,13 @@ into cycles takes one to three more minutes.
      - 877,035
      - 14,083,971
      - 0
-     - 57 s
+     - 50 s
    * - top
      - 3 flush, 768 capture
      - 1,253,801
      - 40,023,721
      - 0
-     - 173 s
+     - 177 s
 
 The top's count includes the IDCODE read, 37 cycles and as many bits
 compared. The flipped-bit replay reports exactly the flipped bit on both
@@ -1178,10 +1178,10 @@ The replay also counts the ``fabric_clk`` rising edges from the first one
 after the TAP's start request rises to the one at which the sequencer sets
 done. It reads the two registers directly, in a netlist as the output nets
 of the flops named after them. ``make bist-replay-rtl`` at commit 934605e
-and ``make bist-replay`` on the final netlists of commit 5b219f4 (the top
+and ``make bist-replay`` on the final netlists of commit 22a26be (the top
 with the tile in its eight places) each compare the 111 ``tdo`` bits without
 a mismatch and count 1,557 cycles, under the target of 3,000. The
-testbench's figure (``bench_bist_cycles``, 1,633 in run signoff-7) is an
+testbench's figure (``bench_bist_cycles``, 1,633 in run signoff-9) is an
 upper bound, from Update-DR to the first TAP capture that shows done. In
 the CI tests, a replay that inverts one expected ``tdo`` bit
 (``result.fail[3]``) reports exactly that row.
