@@ -24,18 +24,23 @@ captured with done at 0, and the reset synchronizers are plain two-flop
 synchronizers, so every register takes a reset at one edge (checked on the
 netlists by `make check-reset-reach`). The top was laid out again, and
 sign-off now takes power and static IR drop over the workload's peak window
-at both levels. In run signoff-7 the tile gives SIGNOFF PASS and the top
-gives SIGNOFF OPEN: 30 checks pass and `ir` is open on its pending row. The top's static drop at the peak workload is 3.42% on VDD
-and 3.40% on VSS against 2.0%, and both levels together 3.65% against
-2.4%, so `make check-ir-split`, and with it `make own-checks`, fails: the spine draws about 2.9 W/mm2 at the
-peak through a grid that was sized on the whole-run power. That miss, and
-the spine's stuck-at coverage of 90.24%, are the rows in `signoff/pending`.
-The layout's only ECO is the flow's scripted stage (`flow/eco.tcl`), which
-runs in every build; there is no ECO or metal-change patch. The scan chains
-of the new layout differ from release 1.1's while IDCODE still reads
-`0x2CE51001`, so release 1.1's tester files do not fit this layout, and a
-release from main needs a new IDCODE version. The run record is
-`runs/top_repair_1.rst`.
+at both levels. The top's power grid was then mended for that peak
+(commits 11a49a5 and 22a26be): four M6 pairs across the spine, rows that
+end on a rail the M5 straps reach, the spine's M5 straps at a 2.7 um pitch
+and three M6 pairs over each register file. Both levels are signed off:
+run signoff-7 gives SIGNOFF PASS for the tile, and run signoff-9 on commit
+3a0ab81 (the layout of 22a26be) gives SIGNOFF PASS for the top, 31 checks
+passed. The top's static drop at the peak workload is 1.77% on VDD and
+1.74% on VSS against 2.0% (3.42% and 3.40% before), and both levels
+together 1.99% against 2.4%. The one row left in `signoff/pending` is the
+spine's stuck-at coverage, 90.24% at 5b219f4 against the usual 95% aim
+(not measured again on 22a26be). The layout's only ECO is the flow's
+scripted stage (`flow/eco.tcl`), which runs in every build; there is no ECO
+or metal-change patch. The scan chains of the new layout differ from
+release 1.1's while IDCODE still reads `0x2CE51001`, so release 1.1's
+tester files do not fit this layout, and a release from main needs a new
+IDCODE version. The run records are `runs/top_repair_1.rst` and
+`runs/top_grid_1.rst`.
 
 **Release 1.1** is commit 9013882. It adds test points at the eight
 block RAMs (an observation register and a control register in each
@@ -85,49 +90,50 @@ um core) with 4,330 um2 of cells, 53.0% of the core, after routing.
 
 ## Targets
 
-Figures from whole runs name their run. signoff-7 is the pair of whole
-sign-off runs on the final layouts: the tile's on the files of commit
-2076be7 (SIGNOFF PASS), the top's on commit 9e901b9 (SIGNOFF OPEN, `ir` pending). Both
-layouts come from the design files of commit 5b219f4, and the own checks and
-the scan and BIST runs ran on those final files (`runs/top_repair_1.rst`).
-Power and IR are taken over the workload's peak window.
+Figures from whole runs name their run. signoff-7 is the tile's whole
+sign-off run on the files of commit 2076be7 (SIGNOFF PASS); the tile's
+layout comes from the design files of 5b219f4 and is unchanged since.
+signoff-9 is the top's whole sign-off run on commit 3a0ab81 (SIGNOFF PASS),
+whose layout is that of 22a26be; the own checks and the scan and BIST runs
+ran on the final files of 22a26be (`runs/top_grid_1.rst`). Power and IR
+are taken over the workload's peak window.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| element evaluations per cycle | 1,024 | 1,024 | signoff-7 (bench `workload`), commit 9e901b9 |
-| element to element inside a tile | 1 cycle | 1 | signoff-7 (top bench `latency`), commit 9e901b9 |
-| element to element across tiles | at most 5 cycles | 4 | signoff-7 (top bench `latency`), commit 9e901b9 |
-| BIST, all 8 macros, both ports and masks | under 3,000 cycles | 1,557 from the start request to done on the final netlist (the bench's TAP polling sees done within 1,633) | own check `bist-replay` on the final files of 5b219f4, and signoff-7 (top bench `bist`) |
-| BIST fault detection | each planted fault fails its macro alone | 96 of 96 cases: 9 fault kinds on all 8 macros of the RTL and 2 of the netlist; the release-only faults planted by sign-off are caught (4 of 4) | `make bist-faults` on the netlists of 9bbae4f (not run again); signoff-7 (top `faults`) |
-| coverage of lines and branches | 90% | 100% and 100% in the tile; 100% (514 of 514 lines) and 100% (239 of 239 branches) at the top | tile: signoff-7 and a bench-only run on 9e901b9; top: signoff-7, commit 9e901b9 |
+| element evaluations per cycle | 1,024 | 1,024 | signoff-9 (bench `workload`), commit 3a0ab81 |
+| element to element inside a tile | 1 cycle | 1 | signoff-9 (top bench `latency`), commit 3a0ab81 |
+| element to element across tiles | at most 5 cycles | 4 | signoff-9 (top bench `latency`), commit 3a0ab81 |
+| BIST, all 8 macros, both ports and masks | under 3,000 cycles | 1,557 from the start request to done on the final netlist (the bench's TAP polling sees done within 1,633) | own check `bist-replay` on the final files of 22a26be, and signoff-9 (top bench `bist`) |
+| BIST fault detection | each planted fault fails its macro alone | 96 of 96 cases: 9 fault kinds on all 8 macros of the RTL and 2 of the netlist; the release-only faults planted by sign-off are caught (4 of 4) | `make bist-faults` on the netlists of 9bbae4f (not run again); signoff-9 (top `faults`) |
+| coverage of lines and branches | 90% | 100% and 100% in the tile; 100% (514 of 514 lines) and 100% (239 of 239 branches) at the top | tile: signoff-7 and a bench-only run on 9e901b9; top: signoff-9, commit 3a0ab81 |
 | mutants caught in the tile | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | signoff-7 (tile), files of 2076be7 |
-| mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); the two survivors (the LOAD code's bit 0 in the ring controller's refusal, and the BIST warm-up condition in the logic of `element` alone) are proven equivalent at the ports by `make check-mutant-equivalence` (4 of 4 cases), since sign-off's own proof was killed for memory | signoff-7 (top `mutants`), commit 9e901b9 |
+| mutants caught at the top | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); the two survivors (the LOAD code's bit 0 in the ring controller's refusal, and the BIST warm-up condition in the logic of `element` alone) are proven equivalent at the ports by `make check-mutant-equivalence` (4 of 4 cases), since sign-off's own proof was killed for memory | signoff-9 (top `mutants`), commit 3a0ab81 |
 | tile cells | planned 25,000 (the locked 50,000 is a ceiling at twice the estimate) | 24,815 synthesized at 8 elements per cluster (27,427 placed with scan, trees and repair) | signoff-7 (tile `size`, `placement`), files of 2076be7 |
-| spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 16,680 synthesized (37,368 placed with scan, trees and repair) | signoff-7 (top `size`), own check `check-vt-share`, commit 9e901b9 |
+| spine cells | planned 17,000 (the locked 34,000 is a ceiling at twice the estimate) | 16,680 synthesized (36,895 placed with scan, trees and repair) | signoff-9 (top `size`), commit 3a0ab81; own check `check-vt-share` on the final files of 22a26be |
 | tile outline | 9,000 to 9,100 um2 | 9,032.6 um2 (95.04 um square) | signoff-7 (tile `goals`), files of 2076be7 |
-| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | signoff-7 (top `goals`, 5 of 5), commit 9e901b9 |
+| top outline | at most 110,100 um2 | 110,084.8 um2 (421.2 x 261.36 um) | signoff-9 (top `goals`, 5 of 5), commit 3a0ab81 |
 | tile setup at SS, 1.176 ns, every mode | >= 0 | +31.2 ps | signoff-7 (tile), files of 2076be7 |
 | tile hold at FF, every mode | >= 0 | +3.7 ps, beyond a 75 ps test-mode pin-skew budget between its trees | signoff-7 (tile), files of 2076be7 |
 | tile utilization | 52% routed | 53.0% (4,330 of 8,230 um2) | signoff-7 (tile), files of 2076be7 |
 | tile static IR drop at the peak workload | 0.4% per rail | 0.23% (1.59 mV) on VDD, 0.21% on VSS | signoff-7 (tile `ir`), files of 2076be7 |
 | tile power at the peak workload, TT | - | 8.99 mW | signoff-7 (tile `power`), files of 2076be7 |
-| top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +22.2 ps) | signoff-7 (top `slack`, 105 of 105), commit 9e901b9 |
-| top clock slew at TT | 60 ps | met (`clocks` 49 of 49) | signoff-7 (top), commit 9e901b9 |
-| top static IR drop at the peak workload | 2.0% per rail | **missed**: 3.42% (23.9 mV) on VDD, 3.40% on VSS, fed from the 50 um bump array; pending | signoff-7 (top `ir`), commit 9e901b9 |
-| top power at the peak workload, TT | - | 147.0 mW: eight tiles at 8.99 mW, the spine's cells 27.8 mW, the register files 47.4 mW (their Liberty's 37.8 mW and 1.2 mW each) | signoff-7 (top `power`, 5 of 5), commit 9e901b9 |
-| router DRC and sign-off DRC, both levels | 0 | 0 router markers at both levels; sign-off `drc` passes at both levels | router: `make final` of 5b219f4; sign-off: signoff-7 |
-| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | **missed**: 3.65% (tile 0.23% + top 3.42%); pending | own check `check-ir-split` on the reports of signoff-7, commit 9e901b9 |
-| flat timing across the hierarchy, 5 modes, SS and FF | >= 0 | setup met, hold +9 ps at FF and +34 ps at SS; tile pin skew at most 39.6 ps at FF and 66.8 ps at SS against 75 | own check `check-flat-timing` on the final netlists of 5b219f4 |
-| SLVT share | at most 35% | 0% (RVT and LVT only; LVT 9.1% of all cells) | own check `check-vt-share`, 5b219f4 |
-| scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,616 to 1,621 (0.3%) | `make scan-chains`, 5b219f4; chain lists in `handoff/scan` |
-| scan shift through every chain | all chains | passes on the final tile and top netlists (48 chains) | own check `check-scan-shift`, 5b219f4 |
-| scan patterns on the final netlists | no mismatch | tile 2,306 patterns (14,083,971 bits), top 770 (40,023,721 bits), every scan-out bit compared, no mismatch | `make scan-replay`, 5b219f4 |
-| IDCODE read first | a part of another release fails at the IDCODE read | the top's tester file and the BIST vectors each stop at the IDCODE read on a netlist copy that answers `0x1CE51001` | `make scan-replay-idcode`, `make bist-replay-idcode`, 5b219f4 |
-| stuck-at coverage | 95%, the usual hand-off aim | tile 97.70%; spine 90.24% of 148,045 collapsed faults (pending); macro 97.06% | `make scan-coverage` on the netlists of 5b219f4 |
-| control outputs known after reset | all | passes on the RTL and the final netlists | own check `check-reset-x`, 5b219f4 |
-| reset pins reach only their synchronizers | each reset | passes on the synthesized and final top netlists (fails on the previous RTL's) | own check `check-reset-reach`, 5b219f4 |
-| BIST on the final netlist | passes | passes, all 8 macros | own checks `check-bist-netlist` and `bist-replay`, 5b219f4 |
-| hand-off timing views against the routed top | within 2 ps | 146 of 146 arcs | own check `check-views`, 5b219f4 |
+| top setup and hold, every mode | >= 0 | met in all five modes at SS, TT and FF (setup 0 at the lockup latches, which borrow time; hold +22.8 ps) | signoff-9 (top `slack`, 105 of 105), commit 3a0ab81 |
+| top clock slew at TT | 60 ps | 33.6 ps (`clocks` 49 of 49) | signoff-9 (top), commit 3a0ab81 |
+| top static IR drop at the peak workload | 2.0% per rail | 1.77% (12.4 mV) on VDD, 1.74% (12.2 mV) on VSS, both at a register file's own supply node, fed from the 50 um bump array | signoff-9 (top `ir`), commit 3a0ab81 |
+| top power at the peak workload, TT | - | 148.1 mW: eight tiles at 8.99 mW, the spine's cells 28.8 mW, the register files 47.4 mW (their Liberty's 37.8 mW and 1.2 mW each) | signoff-9 (top `power`, 5 of 5), commit 3a0ab81 |
+| router DRC and sign-off DRC, both levels | 0 | 0 router markers at both levels; sign-off `drc` passes at both levels | router: `make final` of 22a26be; sign-off: signoff-7 (tile), signoff-9 (top) |
+| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.99% (tile 0.23% + top 1.77%) | own check `check-ir-split` on the reports of signoff-7 and signoff-9 |
+| flat timing across the hierarchy, 5 modes, SS and FF | >= 0 | setup met, hold +9 ps at FF and +34 ps at SS; tile pin skew at most 39.9 ps at FF and 65.9 ps at SS against 75 | own check `check-flat-timing` on the final netlists of 22a26be |
+| SLVT share | at most 35% | 0% (RVT and LVT only; LVT 7.6% of all cells) | own check `check-vt-share`, 22a26be |
+| scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,614 to 1,621 (0.4%) | `make scan-chains`, 22a26be; chain lists in `handoff/scan` |
+| scan shift through every chain | all chains | passes on the final tile and top netlists (48 chains) | own check `check-scan-shift`, 22a26be |
+| scan patterns on the final netlists | no mismatch | tile 2,306 patterns (14,083,971 bits), top 770 (40,023,721 bits), every scan-out bit compared, no mismatch | `make scan-replay`, 22a26be |
+| IDCODE read first | a part of another release fails at the IDCODE read | the top's tester file and the BIST vectors each stop at the IDCODE read on a netlist copy that answers `0x1CE51001` | `make scan-replay-idcode`, `make bist-replay-idcode`, 22a26be |
+| stuck-at coverage | 95%, the usual hand-off aim | tile 97.70%; spine 90.24% of 148,045 collapsed faults (pending); macro 97.06% | `make scan-coverage` on the netlists of 5b219f4, not run again on 22a26be |
+| control outputs known after reset | all | passes on the RTL and the final netlists | own check `check-reset-x`, 22a26be |
+| reset pins reach only their synchronizers | each reset | passes on the synthesized and final top netlists (fails on the previous RTL's) | own check `check-reset-reach`, 22a26be |
+| BIST on the final netlist | passes | passes, all 8 macros | own checks `check-bist-netlist` and `bist-replay`, 22a26be |
+| hand-off timing views against the routed top | within 2 ps | 146 of 146 arcs | own check `check-views`, 22a26be |
 
 ## Using the repository
 
