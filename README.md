@@ -144,7 +144,7 @@ equivalence and the flat-timing check are named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `scripts/check.sh` | the test command that CI runs: the model's and scripts' own tests, the ring controller's settling rule, the mutant equivalence proofs, the bench, coverage and mutants, the tile through global placement with its equivalence and floorplan checks, the reset reach of the synthesized top, and the early sign-off of both levels. The steps run side by side beside the longest, sign-off's function checks, and the top's synthesis and early sign-off wait for memory. A clean run took 31 minutes at db6e785, when the steps ran one after another, and 2,324 s (38.7 minutes) on the CI machine at e44c31a, whose scripts, bench and design files equal release 1.1's. A clean run of bae3fb0 on the 15-core build machine took 1,823 s, all 25 steps passing: sign-off's function step 1,470 s (bench 245 s, coverage 300 s, mutants ending at 1,465 s), the smaller steps beside it 940 s in all, then the top's synthesis (395 s) and early sign-off (113 s), which wait until the mutants' proof has freed its memory at 1,315 s. With the release 1.1 bench, sign-off's mutants check alone took 1,656 s at `-j 8` (run beside other jobs), 1,372 s of it in one synthesis process of 35.4 GB at its peak that prepares sign-off's equivalence proof of the two survivors, so CI cannot reach the 20-minute aim without dropping that check. On b611a94, with the layouts already built, its 27 steps passed in 1,241 s |
+| `scripts/check.sh` | the test command that CI runs: the model's and scripts' own tests, the ring controller's settling rule, the mutant equivalence proofs, the bench, coverage and mutants, the tile through global placement with its equivalence and floorplan checks, the reset reach of the synthesized top, and the early sign-off of both levels. The steps run side by side beside the longest, sign-off's function checks, and the top's synthesis and early sign-off wait for memory. A clean run took 31 minutes at db6e785, when the steps ran one after another, and 2,324 s (38.7 minutes) on the CI machine at e44c31a, whose scripts, bench and design files equal release 1.1's. A clean run of bae3fb0 on the 15-core build machine took 1,823 s, all 25 steps passing: sign-off's function step 1,470 s (bench 245 s, coverage 300 s, mutants ending at 1,465 s), the smaller steps beside it 940 s in all, then the top's synthesis (395 s) and early sign-off (113 s), which wait until the mutants' proof has freed its memory at 1,315 s. With the release 1.1 bench, sign-off's mutants check alone took 1,656 s at `-j 8` (run beside other jobs), 1,372 s of it in one synthesis process of 35.4 GB at its peak that prepares sign-off's equivalence proof of the two survivors, so CI cannot reach the 20-minute aim without dropping that check. On b611a94, with the layouts already built, its 27 steps passed in 1,241 s, and on f305c90 in 1,492 s |
 | `make place` | both levels through detailed placement |
 | `make final` | both levels routed, through the ECO stage, filled, with GDS |
 | `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of the tile and the top, then the project's own checks (`make own-checks`) |
