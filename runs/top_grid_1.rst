@@ -162,7 +162,37 @@ after the start request flop; the probe now takes the clocked instance
 alone (commit 989ea4a). ``make scan-coverage``, ``make scan-fault-confirm``
 and ``make bist-faults`` were not run on this layout.
 
-::
+Sign-off excerpts
+-----------------
+
+signoff-8, whole run on 11a49a5::
+
+    OPEN  ir           0 of 2 items passed, 3379 s
+            fail drop/VDD: 2.4594 % (at most 2), 17.2 mV at load_slew13510 (62.613, 129.87)
+            fail drop/VSS: 2.7597 % (at most 2), 19.3 mV at load_slew11707 (154.926, 112.86)
+    SIGNOFF OPEN efpga_top (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, record
+
+grid-2, ``--only power,ir`` on the trial layout::
+
+    OPEN  ir           0 of 2 items passed, 1468 s
+            fail drop/VDD: 2.2724 % (at most 2), 15.9 mV at g_bram[7].u_bram.u_macro (374.62, 130.896)
+            fail drop/VSS: 2.0659 % (at most 2), 14.5 mV at g_bram[0].u_bram.u_macro (46.57, 130.512)
+
+grid-3, ``--only power,ir`` on the layout of 22a26be, with the pending row
+of the top's drop still in place; both drop items passed, and the run
+failed only because the row had nothing left under it, so the row was
+removed (commit 3a0ab81)::
+
+    FAIL  ir           2 of 3 items passed, 1412 s
+            fail pending/*: nothing fails under the pending row efpga_top:ir: remove the row
+
+signoff-9, whole run on 3a0ab81 (items from its report)::
+
+    PASS  ir           2 of 2 items passed, 3233 s
+            drop/VDD: 1.7659 % (at most 2), 12.4 mV at g_bram[7].u_bram.u_macro (374.62, 130.896)
+            drop/VSS: 1.7369 % (at most 2), 12.2 mV at g_bram[0].u_bram.u_macro (46.57, 130.512)
+    SIGNOFF PASS efpga_top: 31 passed; not applicable: frozen, antenna, record
+
+``make check-ir-split`` on the reports of signoff-7 and signoff-9::
 
     PASS tile and top: 0.228% + 1.766% = 1.993% at the peak workload (limit 2.4%, 3% at 1.25 times it)
-    SIGNOFF PASS efpga_top: 31 passed; not applicable: frozen, antenna, record

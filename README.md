@@ -122,7 +122,7 @@ are taken over the workload's peak window.
 | top static IR drop at the peak workload | 2.0% per rail | 1.77% (12.4 mV) on VDD, 1.74% (12.2 mV) on VSS, both at a register file's own supply node, fed from the 50 um bump array | signoff-9 (top `ir`), commit 3a0ab81 |
 | top power at the peak workload, TT | - | 148.1 mW: eight tiles at 8.99 mW, the spine's cells 28.8 mW, the register files 47.4 mW (their Liberty's 37.8 mW and 1.2 mW each) | signoff-9 (top `power`, 5 of 5), commit 3a0ab81 |
 | router DRC and sign-off DRC, both levels | 0 | 0 router markers at both levels; sign-off `drc` passes at both levels | router: `make final` of 22a26be; sign-off: signoff-7 (tile), signoff-9 (top) |
-| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.99% (tile 0.23% + top 1.77%) | own check `check-ir-split` on the reports of signoff-7 and signoff-9 |
+| total static IR drop at the peak workload | at most 2.4% (3% at 1.25 x peak) | 1.99% (tile 0.23% + top 1.77%) | own check `check-ir-split` on the reports of signoff-7 (files of 2076be7) and signoff-9 (commit 3a0ab81) |
 | flat timing across the hierarchy, 5 modes, SS and FF | >= 0 | setup met, hold +9 ps at FF and +34 ps at SS; tile pin skew at most 39.9 ps at FF and 65.9 ps at SS against 75 | own check `check-flat-timing` on the final netlists of 22a26be |
 | SLVT share | at most 35% | 0% (RVT and LVT only; LVT 7.6% of all cells) | own check `check-vt-share`, 22a26be |
 | scan chains | 16 per tile, 32 at the top within 2% | tile 376 to 377; top 1,614 to 1,621 (0.4%) | `make scan-chains`, 22a26be; chain lists in `handoff/scan` |
